@@ -1,0 +1,407 @@
+Manduria-GCE interface
+======================
+
+This page specifies everything that can be seen at the ports of ``gce_top``:
+the signals, the register map, the transfer rules and what each reset does.
+A testbench must be able to check the engine from this page and the
+arithmetic given in the plan (section "Arithmetic").
+Widths are given for the parameter ``LANES`` (L, 1 to 3, set to 2).
+
+Ports
+-----
+
+All ports except the register port, ``cfg_clk``, ``cfg_rst_n`` and scan are
+synchronous to ``clk``. The register port is synchronous to ``cfg_clk``.
+Every output is driven straight from a flip-flop, and every input goes
+straight into a flip-flop or through one level of logic into one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 709 ps in functional mode.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low. Asynchronous to ``clk`` at the pin, synchronized inside.
+   * - ``cfg_clk``
+     - in
+     - 1
+     - Configuration clock, 5 ns, asynchronous to ``clk``.
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - Configuration reset, active low, synchronized inside.
+   * - ``act_req_valid``
+     - out
+     - 1
+     - A read request is offered.
+   * - ``act_req_ready``
+     - in
+     - 1
+     - The buffer accepts the request.
+   * - ``act_req_addr``
+     - out
+     - 20 L
+     - Voxel address of lane l in bits ``[20l +: 20]``.
+   * - ``act_req_lane``
+     - out
+     - L
+     - Bit l is set when lane l reads. A lane that is clear reads nothing and its return bytes are ignored.
+   * - ``act_ret_valid``
+     - in
+     - 1
+     - Return beat, exactly 4 cycles after the request was accepted.
+   * - ``act_ret_data``
+     - in
+     - 384 L
+     - Bank b, lane l in bits ``[32(Lb + l) +: 32]``.
+   * - ``wgt_valid``
+     - in
+     - 1
+     - A weight beat is offered.
+   * - ``wgt_ready``
+     - out
+     - 1
+     - The engine accepts a beat.
+   * - ``wgt_data``
+     - in
+     - 256
+     - Weight beat.
+   * - ``res_valid``
+     - out
+     - 1
+     - A result voxel is offered.
+   * - ``res_ready``
+     - in
+     - 1
+     - The buffer accepts the result.
+   * - ``res_data``
+     - out
+     - 384
+     - Output voxel in bank order.
+   * - ``res_addr``
+     - out
+     - 20
+     - Voxel address of the result.
+   * - ``reg_req``
+     - in
+     - 1
+     - Register request (four-phase).
+   * - ``reg_ack``
+     - out
+     - 1
+     - Register acknowledge (four-phase).
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr``
+     - in
+     - 16
+     - Byte address of a 32-bit register.
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``reg_ack`` is high after a read.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional mode.
+   * - ``scan_in``
+     - in
+     - C
+     - Scan chain inputs, C = ``GCE_SCAN_CHAINS`` (see "Scan").
+   * - ``scan_out``
+     - out
+     - C
+     - Scan chain outputs.
+
+Valid/ready transfers
+---------------------
+
+A transfer on ``act_req_``, ``wgt_`` or ``res_`` happens at a rising ``clk``
+edge where valid and ready are both high. Once the engine raises
+``act_req_valid`` or ``res_valid``, it keeps the valid and the data steady
+until the transfer. The weight source must do the same with ``wgt_valid`` and
+``wgt_data``. A valid never waits for its ready.
+
+Activation reads
+----------------
+
+The engine reads one input voxel per lane with each request. The buffer must
+return the data of a request accepted at edge n with ``act_ret_valid`` high at
+edge n + 4 (``RETURN_LATENCY``), and never at any other time. Only the lanes
+whose ``act_req_lane`` bit was set carry data. The buffer may hold
+``act_req_ready`` low for any number of cycles.
+
+A voxel at column x holds channel group g in bank (g + x) mod 12, so byte
+``4b + j`` of a lane's 384 bits holds channel 4((b - x) mod 12) + j.
+The read address of the input voxel (x, y, z) of a layer W wide and H high is
+(``IN_BASE`` + x + W(y + Hz)) mod 2^20.
+
+Requests follow the schedule of the plan (section "Schedule"): within a batch
+the tap is the outer loop and the slot the inner one. Voxels outside the
+volume are not requested. A token whose lanes all need no read is not offered
+on the port, so the port shows only real reads, in schedule order.
+
+Weight stream
+-------------
+
+A tap's weights are six beats. Beat k carries tile 2k in bits 127:0 and tile
+2k + 1 in bits 255:128. Byte 4j + i of a tile's half is w[j][i], the weight
+from operand i of tile t to output channel 4t + j. Operand i of tile t is
+input channel ``SHUFFLE[4t + i]``.
+
+The stream of a layer is the 27 taps in tap order, repeated for every batch,
+so it has 162 beats per batch. ``wgt_ready`` is high only while a layer runs,
+and the engine accepts exactly 162 B beats in a layer of B batches. The
+source must begin each layer with tap 0, beat 0 of batch 0.
+
+After ``rst_n`` alone, the control processor must flush the weight source,
+including a beat that it holds with ``wgt_valid`` high, before it starts the
+next layer. The port has no way to tell the source that a layer was
+abandoned, so a held beat would otherwise be taken as beat 0 of the next
+layer.
+
+Tap order
+---------
+
+Tap k, from 0 to 26, is the kernel offset (dx, dy, dz) with
+k = 9(dz + 1) + 3(dy + 1) + (dx + 1). The input voxel of output voxel
+(x, y, z) at tap k is (x + dx, y + dy, z + dz). An input voxel outside the
+volume reads as zero (zero padding on every face).
+
+Result writes
+-------------
+
+Each write carries one output voxel of 48 channels. ``res_addr`` is
+(``OUT_BASE`` + x + W(y + Hz)) mod 2^20 for the output voxel (x, y, z), and
+``res_data`` is in the same bank order as the read data: bits ``[32b +: 32]``
+hold group (b - x) mod 12, and byte j of that word is channel
+4((b - x) mod 12) + j. Every output voxel of a layer is written exactly once.
+The order of the writes is free within the order of batches: a testbench must
+accept the writes of one batch in any order. All writes of batch b come
+before any write of batch b + 1.
+
+The buffer may hold ``res_ready`` low for any number of cycles. The engine
+then stops issuing work, and resumes when ``res_ready`` returns.
+
+Register port
+-------------
+
+The port is a four-phase handshake in the ``cfg_clk`` domain. The processor
+sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``.
+The engine performs the access and raises ``reg_ack``. The processor then
+lowers ``reg_req`` and the engine lowers ``reg_ack``. The address, write flag
+and write data must stay steady while ``reg_req`` is high. ``reg_rdata`` is
+valid while ``reg_ack`` is high after a read. A new request may rise in any
+cycle after ``reg_ack`` has fallen. The engine holds a new request until the
+previous access has finished in the core domain, so a request can wait a few
+cycles longer than usual after a reset.
+
+An access takes about eight ``cfg_clk`` cycles, because the request and the
+acknowledge each cross a two-flop synchronizer.
+
+Register map
+------------
+
+Registers are 32 bits wide at addresses that are multiples of 4. Bits that the
+table does not name read as 0 and ignore writes. An address that the table
+does not name reads as 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 14 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x474345_0L
+     - [31:8] 0x474345, [7:0] ``LANES``.
+   * - 0x0004
+     - ``CTRL``
+     - WO
+     - 0
+     - [0] ``START``: writing 1 starts a layer when the engine is idle. Reads as 0.
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``BUSY``: a layer runs. [1] ``DONE``: the last layer has finished. ``START`` clears ``DONE``.
+   * - 0x000C
+     - ``CONFIG``
+     - RW
+     - 0
+     - [0] ``RELU``: clamp negative results to 0.
+   * - 0x0010
+     - ``SHAPE_X``
+     - RW
+     - 1
+     - [9:0] width W in voxels.
+   * - 0x0014
+     - ``SHAPE_Y``
+     - RW
+     - 1
+     - [9:0] height H.
+   * - 0x0018
+     - ``SHAPE_Z``
+     - RW
+     - 1
+     - [9:0] depth D.
+   * - 0x001C
+     - ``IN_BASE``
+     - RW
+     - 0
+     - [19:0] address of input voxel (0, 0, 0).
+   * - 0x0020
+     - ``OUT_BASE``
+     - RW
+     - 0
+     - [19:0] address of output voxel (0, 0, 0).
+   * - 0x0100 + 4o
+     - ``SHUFFLE[o]``
+     - RW
+     - o
+     - [5:0] input channel that feeds operand byte o (tile o/4, operand o mod 4), o = 0 to 47.
+   * - 0x0200 + 4c
+     - ``BIAS[c]``
+     - WO
+     - none
+     - [19:0] signed bias of output channel c, c = 0 to 47.
+   * - 0x0300 + 4c
+     - ``SCALE[c]``
+     - WO
+     - none
+     - [15:0] unsigned scale of output channel c.
+   * - 0x0400 + 4c
+     - ``SHIFT[c]``
+     - WO
+     - none
+     - [4:0] right shift of output channel c.
+
+``BIAS``, ``SCALE`` and ``SHIFT`` live in the tiles, which have no read path,
+so they read as 0. They have no reset value: software writes all three for
+every channel before the first layer.
+
+The volume W x H x D must be at most 2^20 voxels, and a ``SHUFFLE`` entry
+must be at most 47. Other settings give undefined results but never hang the
+engine. A start with W, H or D equal to 0 finishes at once with ``DONE`` set,
+and makes no request, takes no weight beat and writes nothing.
+
+Accesses that meet
+^^^^^^^^^^^^^^^^^^
+
+* A write to any register but ``CTRL`` while ``BUSY`` is set is acknowledged
+  and has no effect. The layer that runs keeps the settings that it started
+  with.
+* A write of ``START`` while ``BUSY`` is set is acknowledged and has no effect.
+* A read of ``STATUS`` in the cycle where a layer finishes returns either the
+  old or the new value, never a mix of the two bits.
+* The register port and the datapath share no resource that one can take from
+  the other: a register access never stalls a layer, and a layer never delays
+  an access.
+
+Layer start and finish
+^^^^^^^^^^^^^^^^^^^^^^
+
+``START`` sets ``BUSY`` and clears ``DONE``. The engine then raises
+``wgt_ready`` and begins to read. When the last result of the layer has been
+written (its transfer on ``res_`` has happened), ``BUSY`` falls and ``DONE``
+rises together.
+
+Resets
+------
+
+Both resets are active low and may fall and rise at any time. Each is
+synchronized to its own clock with two flip-flops, for assertion and release
+alike, so the logic of a domain changes only at its clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum low time
+     - Where the domain stands
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - The core domain enters reset at the third rising ``clk`` edge after ``rst_n`` falls (edge R), and leaves it at the third rising edge after ``rst_n`` rises.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - The configuration domain enters reset at the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, and leaves it at the third rising edge after ``cfg_rst_n`` rises.
+
+The minimum of ``rst_n`` covers the synchronizer (3 edges) and the return
+latency of 4 cycles plus one, so that every return of a request accepted
+before edge R has arrived while the domain is in reset. The minimum of
+``cfg_rst_n`` covers its synchronizer and one cycle of the handshake state.
+The clock of a domain must run while its reset is low.
+
+``rst_n`` alone
+^^^^^^^^^^^^^^^
+
+* The layer is abandoned. Every pipeline and queue is emptied, and the core
+  registers (``STATUS``, ``CONFIG``, ``SHAPE_*``, ``*_BASE``, ``SHUFFLE``)
+  return to their reset values. ``BIAS``, ``SCALE`` and ``SHIFT`` keep
+  whatever they hold, which is not defined.
+* ``act_req_valid``, ``res_valid`` and ``wgt_ready`` are low from edge R until
+  a new layer starts. A transfer at an edge before R completes normally on the
+  neighbour's side. A transfer at edge R completes on the neighbour's side,
+  and the engine discards it. No transfer happens after R while the domain is
+  in reset.
+* Returns of requests accepted before the reset are ignored.
+* A register access in flight completes once the core domain has left reset.
+  It has no lasting effect, and its read data are undefined. A core domain
+  that comes out of reset acknowledges, without effect, a request that it has
+  not seen low since the reset.
+* ``reg_ack`` is not changed by ``rst_n``. Once high, it stays high until
+  ``reg_req`` falls, so every access gets exactly one acknowledge.
+
+``cfg_rst_n`` alone
+^^^^^^^^^^^^^^^^^^^
+
+* The register port drops the request that it had passed to the core domain,
+  and ``reg_ack`` is low from the edge where the domain enters reset.
+* A write that the core domain had already taken takes effect whole, and
+  otherwise not at all. A read has no effect either way.
+* After the release, a request that is already high (one that was high at the
+  edge where the domain left reset) is acknowledged without effect, with
+  undefined read data, and the port then waits for it to fall. The processor,
+  which is not in this reset, can therefore finish its four-phase cycle, and
+  no access is performed twice.
+* A request that rises after the domain has left reset is performed normally.
+
+Both resets
+^^^^^^^^^^^
+
+Together, the two resets return every register with a reset value to it, and
+the register port is idle once both domains have left reset, whatever the
+state before.
+
+Scan
+----
+
+In shift mode (``scan_en`` high) both clocks run at 200 MHz and every
+flip-flop but the synchronizer stages lies on one of C = ``GCE_SCAN_CHAINS``
+chains, each of at most 1,500 flip-flops and one clock domain. Chains
+0 to ``TOP_CFG_CHAINS`` - 1 are clocked by ``cfg_clk``, the next
+``TOP_CORE_CHAINS`` are the top's own in the ``clk`` domain, and chain
+``TOP_CHAINS + TILE_SCAN_CHAINS t + k`` is chain k of tile t. The RTL ties
+``scan_out`` low; the chains are stitched in the layout. ``scan_en`` must be
+0 in functional mode.
