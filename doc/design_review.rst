@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. A second reading of the
+plan added four cases on resets and handshakes (the last four rows). Each row
+gives the failing case as it was shown, how serious it is, what the design now
+does, and the test or run that shows it. Bench runs are named by their
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With ``act_req_ready`` registered at the pin and a token issued only on
+       acceptance, the sequencer sees ready a cycle late and a request leaves
+       every second cycle: 54 cycles per voxel instead of 27.
+     - serious
+     - A two-entry skid queue at the request pins, filled on a registered
+       credit. Every token passes through it in order, padded ones too.
+     - ``workload`` prints ``cycles_per_voxel`` 27; ``random`` runs with
+       ``act_req_ready`` stalls stay bit-exact.
+   * - 2
+     - ``rst_n`` falls with ``wgt_valid`` and ``wgt_ready`` high; the beat is
+       retired by the source at the next edge and dropped by the FIFO reset.
+       Valid outputs stay high through a reset with the clock stopped.
+     - serious
+     - Resets are synchronized for assertion as well as release (row 14).
+       The handshake pin registers are cleared at the edge where the domain
+       enters reset, and the interface specification states which transfers
+       complete. A clock must run while its reset is low.
+     - ``reset_core`` and ``reset_both`` with the bench's reset monitor, which
+       fails on any transfer after the edge where a domain enters reset.
+   * - 3
+     - A core reset a cycle after the core raised its acknowledge: the
+       configuration side catches the short pulse only sometimes, so the
+       access completes with its effect wiped or is replayed.
+     - serious
+     - The core's acknowledge falls only after the synchronized request has
+       fallen; a request not seen low since the core reset is acknowledged
+       without effect; after a configuration reset a request already high is
+       acknowledged without effect (row 11).
+     - ``reset_core`` and ``reset_cfg``: a reset at each cycle of a write and
+       of a read handshake, checked against the stated outcome; an assertion
+       in the register port on the acknowledge.
+   * - 4
+     - After a core reset the idle engine accepts beats of the old stream and
+       loads them as tap 0 of the next layer.
+     - serious
+     - ``wgt_ready`` is high only while a layer runs, for exactly 162 beats a
+       batch; the source starts each layer at tap 0 of batch 0 (see row 12).
+     - ``reset_core``: a core reset in mid-stream, then a new layer checked
+       bit-exact, with no beat accepted while idle.
+   * - 5
+     - Four signed 8x8 products reduced to two rows in one stage need about
+       eight full-adder levels, 620 to 700 ps against about 540 ps.
+     - serious
+     - Each product is reduced to two rows on its own; the sum stage reduces
+       the eight rows of a channel and does the 18-bit add.
+     - Trial synthesis and placement of the tile at SS with scan flops
+       (run records in the runs folder).
+   * - 6
+     - If the zero flag blocks the slot write, a voxel whose tap 0 or tap 26
+       is padding keeps a stale value or never drains.
+     - minor
+     - The zero flag forces the operand bytes to zero and nothing else; bias
+       load, drain write and the slot's clock gate follow the lane's valid
+       bit.
+     - ``review``: 1x1x1, 4x4x4 and 12x4x3 layers with non-zero biases.
+   * - 7
+     - Token bits left without reset are X after reset; a stray tap 26 flag
+       could write a drain entry and raise ``res_valid`` before any start.
+     - minor
+     - Every valid, flag, pointer, state and bank bit is reset, in every
+       stage of the token's path.
+     - The four-state reset simulation; the bench checks that
+       ``act_req_valid`` and ``res_valid`` stay low until a start.
+   * - 8
+     - The bank rotation taken from the output column picks byte 17 instead of
+       21 for dx = +1, output column 3, channel 5.
+     - minor
+     - The selects use the input voxel's column, carried by the token as
+       x mod 12.
+     - ``review``: layers 13 voxels wide with base addresses that are not
+       multiples of 12; the model's own unit test of this example.
+   * - 9
+     - The whole-layer figure of a 12x4x3 layer is 28.2 cycles per voxel
+       because it counts fill and drain.
+     - minor
+     - ``cycles_per_voxel`` is measured from the first result write of batch 1
+       to that of the last full batch.
+     - ``workload``, which also prints the whole-layer figure.
+   * - 10
+     - A 2.0% share of the drop budget for the top leaves no margin at an
+       estimated 1.0 to 1.3 W/mm2 with one feed point per bump.
+     - minor
+     - 0.5% for the tile and 2.5% for the top; bumps are modelled as points
+       on the M9 straps under each pad.
+     - The tile's IR run, then the top's at the tile's measured power.
+   * - 11
+     - ``cfg_rst_n`` pulses alone while the processor holds ``reg_req`` high
+       waiting for the acknowledge; a port that ignores a request already high
+       until it falls deadlocks with the processor.
+     - serious
+     - After the configuration domain leaves reset, a request already high is
+       acknowledged without effect, and the port then waits for it to fall.
+     - ``reset_cfg`` with a processor model that is not reset and keeps
+       ``reg_req`` high.
+   * - 12
+     - The weight source holds beat 37 with ``wgt_valid`` high across a core
+       reset; the next layer takes it as tap 0, beat 0 and finishes with wrong
+       results.
+     - serious
+     - The interface specification requires the control processor to flush
+       the weight source, its held beat included, after ``rst_n`` and before
+       the next start. The port has no signal that could do this.
+     - ``weight_hold``: a source that holds its beat across the reset and is
+       flushed as specified.
+   * - 13
+     - ``reg_ack`` forced low by ``rst_n`` while ``reg_req`` is still high lets
+       a second acknowledge of access A complete access B.
+     - serious
+     - ``reg_ack`` is not touched by ``rst_n`` and stays high until
+       ``reg_req`` falls; a new access starts only after the core side's
+       acknowledge of the previous one has returned low.
+     - ``reset_core``: ``rst_n`` while ``reg_ack`` is high and the processor
+       has not lowered ``reg_req``, checking one acknowledge per access.
+   * - 14
+     - Asynchronous gating of the handshake outputs by the reset drops a
+       valid a few picoseconds before a running neighbour's clock edge, which
+       can go metastable or split a write.
+     - serious
+     - Reset assertion is synchronized as well as release, and the pin
+       registers are cleared at the domain's own clock edge. No pin gates.
+       ``reg_ack`` does not depend on ``rst_n``.
+     - Timing of every output from its clock edge (sign-off timing);
+       ``reset_core`` and ``reset_cfg`` with the reset monitor.
