@@ -1,0 +1,164 @@
+"""Hand-computed cases for the reference model."""
+
+import random
+
+import pytest
+
+from gce_model import (CHANNELS, Layer, TAPS, TILES, pack_voxel, requantize, source_byte, tap_offset,
+                       unpack_voxel)
+
+
+def zero_weights():
+    return [[[[0] * 4 for _ in range(4)] for _ in range(TILES)] for _ in range(TAPS)]
+
+
+# Requantizer
+@pytest.mark.parametrize("acc, scale, shift, relu, expected", [
+    (-3, 1, 1, False, -2),          # -1.5 rounds away from zero
+    (3, 1, 1, False, 2),            # 1.5
+    (5, 1, 1, False, 3),            # 2.5
+    (-5, 1, 1, False, -3),
+    (1, 1, 1, False, 1),            # 0.5
+    (-1, 1, 1, False, -1),
+    (1, 1, 2, False, 0),            # 0.25
+    (-1, 1, 2, False, 0),
+    (6, 1, 2, False, 2),            # 1.5
+    (-6, 1, 2, False, -2),
+    (7, 1, 2, False, 2),            # 1.75
+    (-9, 1, 2, False, -2),          # -2.25
+    (100, 1, 0, False, 100),
+    (127, 1, 0, False, 127),
+    (128, 1, 0, False, 127),
+    (-128, 1, 0, False, -128),
+    (-129, 1, 0, False, -128),
+    (1000, 3, 0, False, 127),
+    (-1000, 3, 0, False, -128),
+    (-1000, 3, 0, True, 0),
+    (1000, 3, 0, True, 127),
+    (-1, 1, 0, True, 0),
+    (55, 1, 0, True, 55),
+    (524287, 0, 0, False, 0),       # scale 0
+    (-524288, 0, 31, False, 0),
+    (100, 65535, 16, False, 100),   # 99.998
+    (-100, 65535, 16, False, -100),
+    (524287, 65535, 31, False, 16),  # 15.99993
+    (-524288, 65535, 31, False, -16),
+    (32768, 32768, 31, False, 1),   # exactly one half
+    (-32768, 32768, 31, False, -1),
+    (32767, 32768, 31, False, 0),   # just under one half
+    (-32767, 32768, 31, False, 0),
+    (2293759, 65535, 31, False, 70),  # largest accumulator: 70.0002
+    (-2279936, 65535, 31, False, -70),
+    (-524288, 65535, 28, False, -128),
+    (-524288, 65535, 29, False, -64),
+    (-524288, 65535, 27, False, -128),
+    (3, 3, 0, False, 9),
+])
+def test_requantize(acc, scale, shift, relu, expected):
+    assert requantize(acc, scale, shift, relu) == expected
+
+
+def test_requantize_rejects_out_of_range():
+    with pytest.raises(ValueError):
+        requantize(1, 1 << 16, 0, False)
+    with pytest.raises(ValueError):
+        requantize(1, 1, 32, False)
+
+
+# Tap order and bank rotation
+def test_tap_order():
+    assert tap_offset(0) == (-1, -1, -1)
+    assert tap_offset(13) == (0, 0, 0)
+    assert tap_offset(14) == (1, 0, 0)
+    assert tap_offset(15) == (-1, 1, 0)
+    assert tap_offset(16) == (0, 1, 0)
+    assert tap_offset(26) == (1, 1, 1)
+
+
+def test_bank_rotation_example():
+    # dx = +1 from output column 3 reads input column 4; channel 5 is group 1, which sits in bank 5
+    assert source_byte(5, 3 + 1) == 21
+    assert source_byte(5, 3) == 17
+
+
+def test_pack_round_trip():
+    values = [random.Random(1).randrange(-128, 128) for _ in range(CHANNELS)]
+    for column in (0, 1, 11, 12, 13):
+        word = pack_voxel(values, column)
+        assert unpack_voxel(word, column) == values
+    # Channel 47 at column 1 wraps to bank 0
+    assert pack_voxel([0] * 47 + [-1], 1) == 0xFF << 24
+
+
+def test_bank_order_by_column():
+    channels = list(range(CHANNELS))
+    word = pack_voxel(channels, 2)
+    # Bank 0 holds group 10 at column 2
+    assert [word >> (8 * byte) & 0xFF for byte in range(4)] == [40, 41, 42, 43]
+
+
+# Layers
+def test_single_voxel_bias_only():
+    layer = Layer(1, 1, 1, bias=[c - 24 for c in range(CHANNELS)], weights=zero_weights(),
+                  inputs=[[1] * CHANNELS])
+    assert layer.result_channels(0) == [c - 24 for c in range(CHANNELS)]
+    assert layer.requests() == [(0, 13, 0, {0: 0})]
+
+
+def test_padding_and_shuffle():
+    # One centre tap weight: operand 2 of tile 1 to channel 5, shuffle routes input channel 40 there
+    weights = zero_weights()
+    weights[13][1][1][2] = 3
+    shuffle = list(range(CHANNELS))
+    shuffle[6] = 40
+    inputs = [[0] * CHANNELS for _ in range(4)]
+    for v in range(4):
+        inputs[v][40] = v + 1
+    layer = Layer(2, 2, 1, shuffle=shuffle, bias=[7] * CHANNELS, weights=weights, inputs=inputs)
+    assert [layer.result_channels(v)[5] for v in range(4)] == [10, 13, 16, 19]
+    # Tap 14 (dx = +1) of voxel 1 is padding, of voxel 0 reads voxel 1
+    weights[13][1][1][2] = 0
+    weights[14][1][1][2] = 1
+    assert [layer.result_channels(v)[5] for v in range(4)] == [9, 7, 11, 7]
+
+
+def test_addresses_wrap():
+    layer = Layer(3, 1, 1, in_base=0xFFFFE, out_base=0xFFFFF, weights=zero_weights(),
+                  inputs=[[0] * CHANNELS] * 3)
+    assert [layer.input_address(v) for v in range(3)] == [0xFFFFE, 0xFFFFF, 0]
+    assert sorted(layer.results()) == [0, 1, 0xFFFFF]
+
+
+def test_schedule_and_batches():
+    layer = Layer(17, 1, 1, weights=zero_weights(), inputs=[[0] * CHANNELS] * 17)
+    assert layer.batches == 2
+    assert layer.batch_of(15) == 0 and layer.batch_of(16) == 1
+    requests = layer.requests()
+    # Tap 0 has dy = -1, so nothing before tap 12 reads in a one-row layer
+    assert requests[0][:3] == (0, 12, 0)
+    # Slot 0 of tap 12 in batch 0: lane 0 output 0 reads x = -1 (padding), lane 1 output 8 reads x = 7
+    assert requests[0][3] == {1: 7}
+    # Batch 1 holds voxel 16 alone, in lane 0 slot 0
+    assert all(reads.keys() == {0} for batch, _, _, reads in requests if batch == 1)
+    assert [tap for batch, tap, _, _ in requests if batch == 1] == [12, 13]
+
+
+def test_weight_beat_layout():
+    weights = zero_weights()
+    weights[0][3][2][1] = -2      # tile 3 is beat 1, upper half, byte 4 * 2 + 1
+    weights[1][0][0][0] = 5
+    layer = Layer(1, 1, 1, weights=weights, inputs=[[0] * CHANNELS])
+    beats = layer.batch_beats()
+    assert len(beats) == 162
+    assert beats[1] == 0xFE << (8 * (16 + 9))
+    assert beats[6] == 5
+    assert layer.weight_stream() == beats
+
+
+def test_extreme_accumulator():
+    weights = [[[[-128] * 4 for _ in range(4)] for _ in range(TILES)] for _ in range(TAPS)]
+    layer = Layer(3, 3, 3, bias=[524287] * CHANNELS, weights=weights, inputs=[[-128] * CHANNELS] * 27,
+                  scale=[65535] * CHANNELS, shift=[31] * CHANNELS)
+    centre = layer.index(1, 1, 1)
+    assert layer.accumulators(centre, layer.input_words())[0] == 2293759
+    assert layer.result_channels(centre)[0] == 70
