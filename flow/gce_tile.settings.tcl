@@ -1,0 +1,55 @@
+# Layout settings of the group tile, by stage
+
+# Floorplan
+# 151 x 0.432 um (sites and M5 tracks alike) by 283 rows. The core keeps two
+# rows free at the south and north edges and eight sites at the sides. Trial
+# placement gave 3,110 um2 of cells with scan, which with the clock tree and
+# hold buffers (about 10%) fills this core (4,849 um2) to 70%.
+set die_size {65.232 76.41}
+set core_margin {0.54 0.54 0.432 0.432}
+set tap_distance 25
+set macro_halo 0
+
+# Pins
+set pin_layer M5
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set pin_track_step 2
+set pin_size {0.024 0.4}
+
+# Power grid
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.592
+set strap_offset 1.0
+
+# Scan swap: no synchronizer in the tile
+set scan_exclude {}
+
+# Slices: register bands from the pins northward, each with its registers
+# per slice, columns, row step and first row
+set slice_bands {
+  {operand 8 4 1 1}
+  {product 124 4 2 6}
+  {sum 18 4 1 70}
+  {accumulator 192 4 2 78}
+  {drain 192 4 2 176}
+}
+
+# Global placement
+set place_density 0.72
+set place_seed 1
+
+# Scan stitch
+set scan_domains {{clk TILE_SCAN_CHAINS 0}}
+set scan_max_length 1500
+set scan_columns 8
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# Repair
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_setup_margin 0
+
+# Routing
+set route_layers M2-M5

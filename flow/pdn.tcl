@@ -1,0 +1,10 @@
+# Power grid
+source flow/common.tcl
+read_db $::env(INPUT)
+
+source flow/${level}_grid.tcl
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage

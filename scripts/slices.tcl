@@ -1,0 +1,161 @@
+# Sites of the datapath registers, computed from their names
+#
+# Tile: slice (l, i) is column 4l + i from the west and holds operand byte i
+# of lane l and every register of output channel i of lane l, in bands that
+# stack north of the pins (slice_bands of the level's settings).
+
+proc slice_layout {} {
+  global slice_layout
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  dict set slice_layout left [$core xMin]
+  dict set slice_layout right [$core xMax]
+  dict set slice_layout bottom [$core yMin]
+  dict set slice_layout site_width [$site getWidth]
+  dict set slice_layout row_height [$site getHeight]
+  set lanes 0
+  foreach bterm [$block getBTerms] {
+    if {[string match {op_valid*} [$bterm getName]]} {
+      incr lanes
+    }
+  }
+  dict set slice_layout lanes $lanes
+  dict set slice_layout slices [expr {4 * $lanes}]
+
+  # Taps and end caps are fixed before the slices, so a register that would
+  # overlap one moves east past it
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  dict set slice_layout taps $taps
+}
+
+# {slice band index} of a tile register, or {} for any other instance
+proc gce_tile_register {name} {
+  set name [string map {\\ {}} $name]
+  set lane {g_lane\[(\d+)\]\.u_lane\.g_channel\[(\d+)\]}
+  if {[regexp "^$lane\\.(operand_q|sum_q)\\\[(\\d+)\\\]" $name -> l i band bit]} {
+    return [list [expr {4 * $l + $i}] [string range $band 0 end-2] $bit]
+  }
+  if {[regexp "^$lane\\.g_product\\\[(\\d+)\\\]\\.product_(sum|carry)_q\\\[(\\d+)\\\]" $name -> l i k row bit]} {
+    set offset [expr {$row eq "sum" ? $bit : 15 + $bit}]
+    return [list [expr {4 * $l + $i}] product [expr {31 * $k + $offset}]]
+  }
+  if {[regexp "^$lane\\.g_slot\\\[(\\d+)\\\]\\.(accumulator|drain)_q\\\[(\\d+)\\\]" $name -> l i s band bit]} {
+    return [list [expr {4 * $l + $i}] $band [expr {24 * $s + $bit}]]
+  }
+  return {}
+}
+
+# Lower left corner {x y} in database units of a register's site. The
+# registers of one band row are spread evenly over their slice, then moved
+# east, in order, past the taps and each other.
+proc gce_tile_site {slice band index width} {
+  global slice_layout slice_bands
+  dict with slice_layout {}
+  set spec [lsearch -inline -index 0 $slice_bands $band]
+  lassign $spec - count columns step first
+  if {$index >= $count} {
+    error "$band register $index is past the band's $count"
+  }
+  set slice_width [expr {($right - $left) / double($slices)}]
+  set slice_left [expr {$left + $slice * $slice_width}]
+  set pitch [expr {$slice_width / $columns}]
+  set row [expr {$index / $columns}]
+  set y [expr {$bottom + ($first + $step * $row) * $row_height}]
+  set row_taps [expr {[dict exists $taps $y] ? [lsort -integer -index 0 [dict get $taps $y]] : {}}]
+
+  set cursor [expr {$left + $site_width * int(ceil(($slice_left - $left) / $site_width))}]
+  for {set column 0} {$column <= $index % $columns} {incr column} {
+    set x [expr {$slice_left + ($column + 0.5) * $pitch - $width / 2.0}]
+    set x [expr {max($cursor, $left + $site_width * int(round(($x - $left) / $site_width)))}]
+    foreach tap $row_taps {
+      lassign $tap tap_left tap_right
+      if {$x < $tap_right && $x + $width > $tap_left} {
+        set x $tap_right
+      }
+    }
+    set cursor [expr {$x + $width}]
+  }
+  if {$cursor > $slice_left + $slice_width} {
+    error "$band register $index of slice $slice runs past its slice"
+  }
+  list $x $y
+}
+
+proc gce_tile_expected {} {
+  global slice_layout slice_bands
+  set total 0
+  foreach spec $slice_bands {
+    incr total [lindex $spec 1]
+  }
+  expr {$total * [dict get $slice_layout slices]}
+}
+
+# {instance x y} of every listed register of the block
+proc slice_sites {} {
+  global level
+  slice_layout
+  set sites {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set register [${level}_register [$inst getName]]
+    if {![llength $register]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    lappend sites [list $inst {*}[${level}_site {*}$register $width]]
+  }
+  set expected [${level}_expected]
+  if {[llength $sites] != $expected} {
+    error "found [llength $sites] slice registers, expected $expected"
+  }
+  return $sites
+}
+
+# Places and fixes every listed register on its site
+proc place_slices {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    dict set rows [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  set sites [slice_sites]
+  foreach site $sites {
+    lassign $site inst x y
+    if {![dict exists $rows $y]} {
+      error "no row at the site of [$inst getName]"
+    }
+    $inst setOrient [dict get $rows $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  return [llength $sites]
+}
+
+# Names every listed register that is unplaced or off its site
+proc check_slices {} {
+  set failures {}
+  set sites [slice_sites]
+  foreach site $sites {
+    lassign $site inst x y
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lappend failures "unplaced $name"
+      continue
+    }
+    lassign [$inst getLocation] at_x at_y
+    if {$at_x != $x || $at_y != $y} {
+      lappend failures [format "off site %s: at (%.3f %.3f), site (%.3f %.3f)" $name \
+        [ord::dbu_to_microns $at_x] [ord::dbu_to_microns $at_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  list [llength $sites] $failures
+}
