@@ -1,0 +1,34 @@
+# Group tile, hardened once and placed twelve times by the top
+include = "signoff/gce_tile.limits.toml"
+design = "designs/gce_tile.json"
+patience = 2
+
+[files]
+synth = "build/gce_tile/1_synth.v"
+def = "build/gce_tile/final.def"
+gds = "build/gce_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gce_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gce_tile_shift.sdc"]
+
+# Port budgets of the tile, derived from the top's hops (the plan, section "Tile port budgets")
+[[timing.port]]
+name = ["op_*", "wgt_load*", "drain_*", "param_*", "relu_en", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
