@@ -21,7 +21,7 @@ SDC_gce_top := constraints/gce_top_func.sdc constraints/gce_top_shift.sdc
 
 # The top places the tile as a macro
 TILE_VIEWS := $(BUILD)/gce_tile/views/gce_tile.lef $(BUILD)/gce_tile/views/gce_tile_SS.lib
-MACROS_gce_top := gce_tile
+MACROS_gce_top :=
 MACRO_LIBS_gce_top := $(BUILD)/gce_tile/views/gce_tile_SS.lib
 MACRO_LEFS_gce_top := $(BUILD)/gce_tile/views/gce_tile.lef
 VIEWS_gce_tile :=
@@ -40,7 +40,7 @@ SCRIPT_6_global_place := flow/global_place.tcl
 SCRIPT_7_scan_stitch := flow/scan_stitch.tcl
 SCRIPT_8_repair := flow/repair.tcl
 SCRIPT_9_detail_place := flow/detail_place.tcl
-EXTRA_2_floorplan = flow/$(1)_pins.tcl $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+EXTRA_2_floorplan = flow/$(1)_pins.tcl $(wildcard flow/$(1)_macros.tcl) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
 EXTRA_3_pdn = flow/$(1)_grid.tcl
 EXTRA_5_slices = scripts/slices.tcl
 EXTRA_7_scan_stitch = rtl/gce_pkg.sv
@@ -155,3 +155,21 @@ $(1)-image: $(BUILD)/$(2)/$(PLACED).odb
 endef
 $(eval $(call placed_reports,tile,gce_tile))
 $(eval $(call placed_reports,top,gce_top))
+
+# Views of the hardened tile for the top: abstract and timing model, each
+# corner in a session of its own
+VIEW_SOURCE := $(PLACED)
+define view_rules
+$(BUILD)/gce_tile/views/gce_tile_$(1).sha: $(BUILD)/gce_tile/$(VIEW_SOURCE).odb flow/views.tcl constraints/gce_tile_func.sdc $(FLOW_COMMON) FORCE
+	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/gce_tile/views/gce_tile_$(1).lib: $(BUILD)/gce_tile/views/gce_tile_$(1).sha | $(BUILD)/gce_tile/logs
+	LEVEL=gce_tile STAGE=views CORNER=$(1) INPUT=$(BUILD)/gce_tile/$(VIEW_SOURCE).odb \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/gce_tile/logs/views_$(1).log 2>&1 || \
+	  { tail -30 $(BUILD)/gce_tile/logs/views_$(1).log; exit 1; }
+endef
+$(foreach corner,SS TT FF,$(eval $(call view_rules,$(corner))))
+$(BUILD)/gce_tile/views/gce_tile.lef: $(BUILD)/gce_tile/views/gce_tile_SS.lib
+
+.PHONY: tile-views
+tile-views: $(foreach corner,SS TT FF,$(BUILD)/gce_tile/views/gce_tile_$(corner).lib)

@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
   dict lappend domains $port [list $x $y $inst]
 }
 
-set file [open [file join $reports $stage.rpt] w]
+set file [open [file join $reports $stage.chains.rpt] w]
 set buffer_master [$db findMaster $scan_out_buffer]
 foreach domain $scan_domains {
   lassign $domain port count first

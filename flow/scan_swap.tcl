@@ -12,6 +12,7 @@ if {$scan_enable eq "NULL"} {
 # DFFHQN to SDFH and DFFLQN to SDFL, same drive and flavour; both keep QN
 set swapped 0
 set kept {}
+set matched {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $master -> edge drive suffix]} {
@@ -22,6 +23,7 @@ foreach inst [$block getInsts] {
   foreach pattern $scan_exclude {
     if {[string match $pattern $name]} {
       set skip 1
+      dict incr matched $pattern
     }
   }
   if {$skip} {
@@ -57,6 +59,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+foreach pattern $scan_exclude {
+  if {![dict exists $matched $pattern]} {
+    error "no synchronizer stage matches $pattern"
+  }
+}
 puts "scan swap: $swapped flops swapped, [llength $kept] synchronizer stages kept"
 set file [open [file join $reports $stage.rpt] w]
 puts $file "swapped $swapped"

@@ -14,11 +14,11 @@ proc slice_layout {} {
   dict set slice_layout bottom [$core yMin]
   dict set slice_layout site_width [$site getWidth]
   dict set slice_layout row_height [$site getHeight]
-  set lanes 0
-  foreach bterm [$block getBTerms] {
-    if {[string match {op_valid*} [$bterm getName]]} {
-      incr lanes
-    }
+  set channel [open rtl/gce_pkg.sv]
+  set package [read $channel]
+  close $channel
+  if {![regexp {localparam int LANES = (\d+);} $package -> lanes]} {
+    error "no LANES in gce_pkg"
   }
   dict set slice_layout lanes $lanes
   dict set slice_layout slices [expr {4 * $lanes}]
@@ -101,21 +101,131 @@ proc gce_tile_expected {} {
 proc slice_sites {} {
   global level
   slice_layout
-  set sites {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set register [${level}_register [$inst getName]]
-    if {![llength $register]} {
-      continue
-    }
-    set width [[$inst getMaster] getWidth]
-    lappend sites [list $inst {*}[${level}_site {*}$register $width]]
-  }
+  set sites [${level}_sites]
   set expected [${level}_expected]
   if {[llength $sites] != $expected} {
     error "found [llength $sites] slice registers, expected $expected"
+  }
+  return $sites
+}
+
+proc registers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc gce_tile_sites {} {
+  set sites {}
+  foreach inst [registers] {
+    set register [gce_tile_register [$inst getName]]
+    if {[llength $register]} {
+      lappend sites [list $inst {*}[gce_tile_site {*}$register [[$inst getMaster] getWidth]]]
+    }
+  }
+  return $sites
+}
+
+# Top: the crossbar's input registers sit north of their return pins, its
+# output registers under the tile pin that they drive, in one band for the
+# front row and one for the back. Where registers would overlap, the later
+# one (by pin position, then name) takes the next row of its band.
+
+# {pin tile} that a crossbar register serves, or {} for any other instance
+proc gce_top_register {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^u_xbar\.bank\[(\d+)\]\.lane\[(\d+)\]\.octet\[(\d+)\]\.data_q\[(\d+)\]} $name -> b l j k]} {
+    set lanes [dict get $::slice_layout lanes]
+    return [list "act_ret_data\[[expr {32 * ($lanes * $b + $l) + 8 * $j + $k}]\]" {}]
+  }
+  set row {^u_xbar\.column\[(\d+)\]\.u_column\.row\[(\d+)\]\.}
+  if {[regexp "${row}lane\\\[(\\d+)\\\]\\.operand\\\[(\\d+)\\\]\\.data_q\\\[(\\d+)\\\]" $name -> c r l i k]} {
+    return [list "op_data\[[expr {32 * $l + 8 * $i + $k}]\]" [expr {2 * $c + $r}]]
+  }
+  if {[regexp "${row}valid_q\\\[(\\d+)\\\]" $name -> c r l]} {
+    return [list "op_valid\[$l\]" [expr {2 * $c + $r}]]
+  }
+  if {[regexp "${row}slot_out_q\\\[(\\d+)\\\]" $name -> c r k]} {
+    return [list "op_slot\[$k\]" [expr {2 * $c + $r}]]
+  }
+  if {[regexp "${row}(first|last|bank)_out_q\\\$" $name -> c r flag]} {
+    return [list "op_$flag" [expr {2 * $c + $r}]]
+  }
+  return {}
+}
+
+proc gce_top_expected {} {
+  set lanes [dict get $::slice_layout lanes]
+  expr {384 * $lanes + 12 * (32 * $lanes + $lanes + 6)}
+}
+
+proc gce_top_sites {} {
+  global slice_layout input_band_row output_band_rows band_depth
+  set block [ord::get_db_block]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "gce_tile" && [regexp {tile\\?\[(\d+)\\?\]} [$inst getName] -> t]} {
+      dict set tiles $t $inst
+    }
+  }
+
+  # Registers by band, with the centre of the pin that each serves
+  set bands {}
+  foreach inst [registers] {
+    set register [gce_top_register [$inst getName]]
+    if {![llength $register]} {
+      continue
+    }
+    lassign $register pin tile
+    if {$tile eq ""} {
+      set box [lindex [[lindex [[$block findBTerm $pin] getBPins] 0] getBoxes] 0]
+      set band input
+      set first $input_band_row
+    } else {
+      set box [[[dict get $tiles $tile] findITerm $pin] getBBox]
+      set band [expr {$tile % 2 ? "back" : "front"}]
+      set first [dict get $output_band_rows $band]
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict lappend bands $band [list $centre [$inst getName] $inst $first]
+  }
+
+  dict with slice_layout {}
+  set sites {}
+  dict for {band members} $bands {
+    set rows {}
+    foreach member [lsort -integer -index 0 [lsort -index 1 $members]] {
+      lassign $member centre name inst first
+      set width [[$inst getMaster] getWidth]
+      set x [expr {$left + $site_width * int(round(($centre - $width / 2.0 - $left) / $site_width))}]
+      set placed 0
+      for {set row 0} {$row < $band_depth && !$placed} {incr row} {
+        set y [expr {$bottom + ($first + $row) * $row_height}]
+        set taken [expr {[dict exists $rows $row] ? [dict get $rows $row] : {}}]
+        if {[dict exists $taps $y]} {
+          lappend taken {*}[dict get $taps $y]
+        }
+        set free 1
+        foreach interval $taken {
+          lassign $interval from to
+          if {$x < $to && $x + $width > $from} {
+            set free 0
+          }
+        }
+        if {$free} {
+          dict lappend rows $row [list $x [expr {$x + $width}]]
+          lappend sites [list $inst $x $y]
+          set placed 1
+        }
+      }
+      if {!$placed} {
+        error "no room in the $band band for $name"
+      }
+    }
   }
   return $sites
 }

@@ -1,0 +1,63 @@
+# Layout settings of the engine top level, by stage
+
+# Floorplan
+# 1054 x 0.432 um by 843 rows, 2:1. Tiles sit on a 75.168 um pitch (tile
+# 65.232 um and a channel of 9.936 um, 23 x 0.432 um) from x = 6.912 um, the
+# front row at y = 63.72 um (236 rows of strip) and the back row 86.4 um
+# above it (tile 76.41 um and a channel of 9.99 um, 37 rows).
+set die_size {455.328 227.61}
+set core_margin {1.08 1.08 1.08 1.08}
+set tap_distance 25
+set macro_halo 0.54
+set tile_origin {6.912 63.72}
+set tile_pitch {75.168 86.4}
+
+# Pins
+set pin_layer M5
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set pin_size {0.024 0.4}
+set west_pin_layer M4
+set west_track_offset 0.012
+set west_track_pitch 0.048
+set west_pin_size {0.4 0.024}
+
+# Power grid
+set rail_strap_width 0.12
+set rail_strap_spacing 0.072
+set rail_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch 25.0
+
+# Scan swap: the synchronizer stages stay plain flops
+set scan_exclude {
+  u_core_reset.*
+  u_cfg_reset.*
+  u_reg_port_cfg.u_ack_sync.*
+  u_reg_port_core.u_req_sync.*
+}
+
+# Slices: input registers in rows north of their pins, output registers in a
+# band for the front row and one for the back, at the top of the strip
+set input_band_row 4
+set output_band_rows {front 208 back 186}
+set band_depth 20
+
+# Global placement
+set place_density 0.60
+set place_seed 1
+
+# Scan stitch
+set scan_domains {{cfg_clk TOP_CFG_CHAINS 0} {clk TOP_CORE_CHAINS TOP_CFG_CHAINS}}
+set scan_max_length 1500
+set scan_columns 4
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# Repair
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_setup_margin 0
+
+# Routing
+set route_layers M2-M7

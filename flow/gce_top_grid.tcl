@@ -1,0 +1,26 @@
+# Rails under the strip's rows joined by M5 straps, an M8 and M9 mesh over
+# everything, and stacked vias from M8 straight down to the tiles' M5 straps,
+# which leaves M6 and M7 over the tiles to the back row's buses
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $rail_strap_width -spacing $rail_strap_spacing \
+  -pitch $rail_strap_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name tiles -macro -cells gce_tile -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid tiles -layers {M5 M8}
