@@ -57,7 +57,16 @@ budget clk [get_ports res_*] 320
 budget cfg_clk [get_ports reg_*] 2750
 
 # Scan chains, timed in the shift mode
-budget clk [get_ports {scan_in* scan_out*}] 1500
+# Chain 0 is the configuration domain's, the others are the core's
+set configuration_scan [get_ports {scan_in[0] scan_out[0]}]
+set core_scan {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_name $port] ni {scan_in[0] scan_out[0]}} {
+    lappend core_scan $port
+  }
+}
+budget cfg_clk $configuration_scan 1500
+budget clk $core_scan 1500
 
 # In this mode scan_en is 0, so no scan flop takes its scan input and the
 # scan outputs carry nothing: their paths are timed in the shift mode alone.

@@ -57,7 +57,16 @@ budget clk [get_ports res_*] 320
 budget cfg_clk [get_ports reg_*] 2750
 
 # Scan chains
-budget clk [get_ports {scan_in* scan_out*}] 1500
+# Chain 0 is the configuration domain's, the others are the core's
+set configuration_scan [get_ports {scan_in[0] scan_out[0]}]
+set core_scan {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_name $port] ni {scan_in[0] scan_out[0]}} {
+    lappend core_scan $port
+  }
+}
+budget cfg_clk $configuration_scan 1500
+budget clk $core_scan 1500
 
 # Register port crossings
 # The address, write data and read data registers hold still from before
