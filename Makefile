@@ -142,6 +142,8 @@ $(eval $(call vt_check,top,gce_top))
 # Congestion of a placed level by a trial global route, and its picture
 # (OpenROAD's own GUI renders it offscreen)
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+IMAGE_WIDTH_gce_tile := 1000
+IMAGE_WIDTH_gce_top := 2000
 define placed_reports
 .PHONY: $(1)-congestion $(1)-image
 $(1)-congestion: $(BUILD)/$(2)/$(PLACED).odb
@@ -150,7 +152,7 @@ $(1)-congestion: $(BUILD)/$(2)/$(PLACED).odb
 	@grep -h "GRT-0096" -A9 $(BUILD)/$(2)/logs/congestion.log
 
 $(1)-image: $(BUILD)/$(2)/$(PLACED).odb
-	LEVEL=$(2) INPUT=$(BUILD)/$(2)/$(PLACED).def OUTPUT=$(BUILD)/$(2)/reports/$(PLACED).png WIDTH=1000 \
+	LEVEL=$(2) INPUT=$(BUILD)/$(2)/$(PLACED).def OUTPUT=$(BUILD)/$(2)/reports/$(PLACED).png WIDTH=$(IMAGE_WIDTH_$(2)) \
 	  MACRO_LEFS="$(MACRO_LEFS_$(2))" $(IMAGE_RUN) flow/image.tcl > $(BUILD)/$(2)/logs/image.log 2>&1
 endef
 $(eval $(call placed_reports,tile,gce_tile))
