@@ -35,7 +35,7 @@ does, and the test or run that shows it. Bench runs are named by their
        The handshake pin registers are cleared at the edge where the domain
        enters reset, and the interface specification states which transfers
        complete. A clock must run while its reset is low.
-     - ``reset_core`` and ``reset_both`` with the bench's reset monitor, which
+     - ``reset_core`` and ``resets_both`` with the bench's reset monitor, which
        fails on any transfer after the edge where a domain enters reset.
    * - 3
      - A core reset a cycle after the core raised its acknowledge: the

@@ -16,16 +16,34 @@ sdc = ["constraints/gce_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/gce_tile_shift.sdc"]
 
-# Port budgets of the tile, derived from the top's hops (the plan, section "Tile port budgets")
+# Drivers and loads of the tile's pins: leaf buffer of the top's tree on the
+# clock, repeaters of the top's buses on the other inputs, a repeater and a few
+# um of wire on the outputs
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+# Port budgets of the tile, derived from the top's hops (the plan, section
+# "Tile port budgets")
 [[timing.port]]
 name = ["op_*", "wgt_load*", "drain_*", "param_*", "relu_en", "rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["res_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.35]
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -16,6 +16,31 @@ sdc = ["constraints/gce_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/gce_top_shift.sdc"]
 
+# Drivers and loads of the top's pins: the buffer partition's registers on the
+# wide buses, the control processor's long wire on the register port
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["cfg_clk", "cfg_rst_n", "reg_*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 40
+
+[[timing.port]]
+name = ["rst_n", "act_*", "wgt_*", "res_*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+# Scan ports of the tester, timed in the shift mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
 [[macro]]
 name = "gce_tile"
 lef = "build/gce_tile/views/gce_tile.lef"
