@@ -17,7 +17,7 @@ package gce_pkg;
   // Scan chains
   localparam int TILE_SCAN_CHAINS = 4;
   localparam int TOP_CFG_CHAINS = 1;
-  localparam int TOP_CORE_CHAINS = 10;
+  localparam int TOP_CORE_CHAINS = 11;
   localparam int TOP_CHAINS = TOP_CFG_CHAINS + TOP_CORE_CHAINS;
   localparam int GCE_SCAN_CHAINS = TOP_CHAINS + TILES * TILE_SCAN_CHAINS;
 
