@@ -19,11 +19,14 @@ RTL_gce_top := $(RTL_LIB) $(sort $(wildcard rtl/top/*.sv)) rtl/gce_top.sv
 SDC_gce_tile := constraints/gce_tile_func.sdc constraints/gce_tile_shift.sdc
 SDC_gce_top := constraints/gce_top_func.sdc constraints/gce_top_shift.sdc
 
-# The top places the tile as a macro
-TILE_VIEWS := $(BUILD)/gce_tile/views/gce_tile.lef $(BUILD)/gce_tile/views/gce_tile_SS.lib
+# The top places the routed tile as a macro. Layout sessions are given its
+# slow view and take the others by the corner's name.
+CORNERS := SS TT FF
+TILE_VIEWS := $(BUILD)/gce_tile/views/gce_tile.lef $(foreach corner,$(CORNERS),$(BUILD)/gce_tile/views/gce_tile_$(corner).lib)
 MACROS_gce_top :=
 MACRO_LIBS_gce_top := $(BUILD)/gce_tile/views/gce_tile_SS.lib
 MACRO_LEFS_gce_top := $(BUILD)/gce_tile/views/gce_tile.lef
+MACRO_GDS_gce_top := $(BUILD)/gce_tile/final.gds
 VIEWS_gce_tile :=
 VIEWS_gce_top := $(TILE_VIEWS)
 
@@ -31,7 +34,8 @@ FLOW_COMMON := flow/common.tcl flow/kit.tcl tools/tools.mk
 
 # Layout stages in order, each with its script and the inputs beside the
 # checkpoint before it
-STAGES := 2_floorplan 3_pdn 4_scan_swap 5_slices 6_global_place 7_scan_stitch 8_repair 9_detail_place
+STAGES := 2_floorplan 3_pdn 4_scan_swap 5_slices 6_global_place 7_scan_stitch 8_repair 9_detail_place \
+  10_cts 11_global_route 12_detail_route 13_fill
 SCRIPT_2_floorplan := flow/floorplan.tcl
 SCRIPT_3_pdn := flow/pdn.tcl
 SCRIPT_4_scan_swap := flow/scan_swap.tcl
@@ -40,7 +44,12 @@ SCRIPT_6_global_place := flow/global_place.tcl
 SCRIPT_7_scan_stitch := flow/scan_stitch.tcl
 SCRIPT_8_repair := flow/repair.tcl
 SCRIPT_9_detail_place := flow/detail_place.tcl
-EXTRA_2_floorplan = flow/$(1)_pins.tcl $(wildcard flow/$(1)_macros.tcl) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+SCRIPT_10_cts := flow/cts.tcl
+SCRIPT_11_global_route := flow/global_route.tcl
+SCRIPT_12_detail_route := flow/detail_route.tcl
+SCRIPT_13_fill := flow/fill.tcl
+SCRIPT_14_eco := flow/eco.tcl
+EXTRA_2_floorplan = flow/$(1)_pins.tcl $(wildcard flow/$(1)_macros.tcl) $(VIEWS_$(1))
 EXTRA_3_pdn = flow/$(1)_grid.tcl
 EXTRA_5_slices = scripts/slices.tcl
 EXTRA_7_scan_stitch = rtl/gce_pkg.sv
@@ -89,27 +98,67 @@ PREV_6_global_place := 5_slices
 PREV_7_scan_stitch := 6_global_place
 PREV_8_repair := 7_scan_stitch
 PREV_9_detail_place := 8_repair
+PREV_10_cts := 9_detail_place
+PREV_11_global_route := 10_cts
+PREV_12_detail_route := 11_global_route
+PREV_13_fill := 12_detail_route
+PREV_14_eco := 13_fill
 PLACED := 9_detail_place
+
+# The ECO round on the filled database is run only where ECO_<level> = 1
+ECO_gce_tile ?=
+ECO_gce_top ?=
+LAST_gce_tile := $(if $(ECO_gce_tile),14_eco,13_fill)
+LAST_gce_top := $(if $(ECO_gce_top),14_eco,13_fill)
 
 $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),2_floorplan,$(BUILD)/$(level)/1_synth.v))\
-  $(foreach stage,$(wordlist 2,99,$(STAGES)),\
+  $(foreach stage,$(wordlist 2,99,$(STAGES)) 14_eco,\
     $(eval $(call stage_rules,$(level),$(stage),$(BUILD)/$(level)/$(PREV_$(stage)).odb))))
+
+# Final database, DEF, netlist, parasitics and constraints, from the last
+# stage run
+define final_rules
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/$(LAST_$(1)).odb flow/final.tcl flow/$(1).settings.tcl $(SDC_$(1)) $(FLOW_COMMON) FORCE
+	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha | $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	LEVEL=$(1) STAGE=final INPUT=$(BUILD)/$(1)/$(LAST_$(1)).odb MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  $(PNR_RUN) flow/final.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/logs/final.log; exit 1; }
+	@test -f $$@
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.sdc: $(BUILD)/$(1)/final.odb
+
+# GDS: KLayout reads the DEF with the platform's layer map and puts the
+# cells' own GDS (and the tiles') in place of their LEF views. It runs in the
+# DEF's folder, which the platform's technology file counts LEF paths from.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(MACRO_GDS_$(1))
+	cd $(BUILD)/$(1) && klayout -zz -rd design=$(1) -rd def_file=final.def -rd output=final.gds.part \
+	  -rd kit=$(FLOW_HOME)/platforms/asap7 -rd lefs="$(abspath $(MACRO_LEFS_$(1)))" \
+	  -rd gds="$(abspath $(MACRO_GDS_$(1)))" -r $(abspath flow/gds.py) > logs/gds.log 2>&1 || \
+	  { tail -20 logs/gds.log; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 
 # Short names: tile-synth, tile-floorplan, ... tile-detail_place (tile-place),
 # and the same for the top
 short = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 define short_names
-.PHONY: $(1)-synth $(1)-place $(foreach stage,$(STAGES),$(1)-$(call short,$(stage)))
+.PHONY: $(1)-synth $(1)-place $(1)-eco $(1)-final $(1)-gds $(foreach stage,$(STAGES),$(1)-$(call short,$(stage)))
 $(1)-synth: $(BUILD)/$(2)/1_synth.v
 $(foreach stage,$(STAGES),$(1)-$(call short,$(stage)): $(BUILD)/$(2)/$(stage).odb
 )
 $(1)-place: $(BUILD)/$(2)/$(PLACED).odb
+$(1)-eco: $(BUILD)/$(2)/14_eco.odb
+$(1)-final: $(BUILD)/$(2)/final.odb
+$(1)-gds: $(BUILD)/$(2)/final.gds
 endef
 $(eval $(call short_names,tile,gce_tile))
 $(eval $(call short_names,top,gce_top))
-tile: tile-place
-top: top-place
+tile: tile-gds
+top: top-gds
 
 # Slice check on a level's placed database, and once on a database with one
 # register moved, where it must fail
@@ -158,20 +207,45 @@ endef
 $(eval $(call placed_reports,tile,gce_tile))
 $(eval $(call placed_reports,top,gce_top))
 
-# Views of the hardened tile for the top: abstract and timing model, each
-# corner in a session of its own
-VIEW_SOURCE := $(PLACED)
+# Views of a level from its routed database: abstract and timing model,
+# each corner in a session of its own. The tile's are the top's macro views.
 define view_rules
-$(BUILD)/gce_tile/views/gce_tile_$(1).sha: $(BUILD)/gce_tile/$(VIEW_SOURCE).odb flow/views.tcl constraints/gce_tile_func.sdc $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/views/$(1)_$(2).sha: $(BUILD)/$(1)/final.odb flow/views.tcl constraints/$(1)_func.sdc $(FLOW_COMMON) FORCE
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
-$(BUILD)/gce_tile/views/gce_tile_$(1).lib: $(BUILD)/gce_tile/views/gce_tile_$(1).sha | $(BUILD)/gce_tile/logs
-	LEVEL=gce_tile STAGE=views CORNER=$(1) INPUT=$(BUILD)/gce_tile/$(VIEW_SOURCE).odb \
-	  $(PNR_RUN) flow/views.tcl > $(BUILD)/gce_tile/logs/views_$(1).log 2>&1 || \
-	  { tail -30 $(BUILD)/gce_tile/logs/views_$(1).log; exit 1; }
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views/$(1)_$(2).sha | $(BUILD)/$(1)/logs
+	LEVEL=$(1) STAGE=views CORNER=$(2) INPUT=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef \
+	  MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/logs/views_$(2).log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
 endef
-$(foreach corner,SS TT FF,$(eval $(call view_rules,$(corner))))
-$(BUILD)/gce_tile/views/gce_tile.lef: $(BUILD)/gce_tile/views/gce_tile_SS.lib
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).lef: $(BUILD)/$(level)/views/$(level)_SS.lib))
 
-.PHONY: tile-views
-tile-views: $(foreach corner,SS TT FF,$(BUILD)/gce_tile/views/gce_tile_$(corner).lib)
+.PHONY: tile-views top-views
+tile-views: $(foreach corner,$(CORNERS),$(BUILD)/gce_tile/views/gce_tile_$(corner).lib)
+top-views: $(foreach corner,$(CORNERS),$(BUILD)/gce_top/views/gce_top_$(corner).lib)
+
+# Hand-off: GDS, abstract, timing models, netlist, parasitics and the
+# constraints as the final timing read them
+define handoff_rules
+$(BUILD)/$(2)/handoff/$(2).gds: $(BUILD)/$(2)/final.gds
+$(BUILD)/$(2)/handoff/$(2).v: $(BUILD)/$(2)/final.v
+$(BUILD)/$(2)/handoff/$(2).spef: $(BUILD)/$(2)/final.spef
+$(BUILD)/$(2)/handoff/$(2).sdc: $(BUILD)/$(2)/final.sdc
+$(BUILD)/$(2)/handoff/$(2).lef: $(BUILD)/$(2)/views/$(2).lef
+$(foreach corner,$(CORNERS),$(BUILD)/$(2)/handoff/$(2)_$(corner).lib: $(BUILD)/$(2)/views/$(2)_$(corner).lib
+)
+HANDOFF_$(2) := $(foreach name,$(2).gds $(2).v $(2).spef $(2).sdc $(2).lef $(foreach corner,$(CORNERS),$(2)_$(corner).lib),$(BUILD)/$(2)/handoff/$(name))
+$$(HANDOFF_$(2)):
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: $(1)-handoff
+$(1)-handoff: $$(HANDOFF_$(2))
+endef
+$(eval $(call handoff_rules,tile,gce_tile))
+$(eval $(call handoff_rules,top,gce_top))
+
+.PHONY: handoff
+handoff: tile-handoff top-handoff

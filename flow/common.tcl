@@ -22,28 +22,68 @@ proc read_views {} {
   }
 }
 
+# A macro's views differ from its slow one by the corner's name
+proc macro_libs {corner} {
+  lmap lib [macro_files MACRO_LIBS] { string map [list _SS.lib _$corner.lib] $lib }
+}
+
 proc read_timing {{corner SS}} {
   global kit_no_scan_twin
-  foreach lib [kit_libs $corner] {
-    read_liberty $lib
-  }
-  foreach lib [macro_files MACRO_LIBS] {
+  foreach lib [concat [kit_libs $corner] [macro_libs $corner]] {
     read_liberty $lib
   }
   set_dont_use $kit_no_scan_twin
 }
 
-proc read_constraints {} {
-  global level kit_dir
-  read_sdc constraints/${level}_func.sdc
-  source [file join $kit_dir setRC.tcl]
-  set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+# Slow and fast corners in one session, for the clock tree and the repairs
+# behind it
+proc read_corners {{corners {SS FF}}} {
+  global kit_no_scan_twin
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [kit_libs $corner] [macro_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $kit_no_scan_twin
 }
 
-# The checkpoint of the stage before
-proc open_stage {} {
+# Once the database holds a clock tree, the SDC counts its port budgets from
+# the tree's mean arrival and the clocks are propagated
+proc tree_built {} {
+  expr {[odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"}
+}
+
+proc read_constraints {} {
+  global level kit_dir
+  set ::clock_tree_built [tree_built]
+  read_sdc constraints/${level}_func.sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source [file join $kit_dir setRC.tcl]
+  set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+  if {$::clock_tree_built} {
+    set_clock_wires
+  }
+}
+
+# The platform estimates clock wires at 51 ohm/um, the tree's upper levels
+# run on M5 at 19. This replaces the extraction rules for the estimates of
+# signal wires too, so it waits for the tree.
+proc set_clock_wires {} {
+  global clock_wire_layer
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# The checkpoint of the stage before, at the slow corner or at those given
+proc open_stage {{corners SS}} {
   read_db $::env(INPUT)
-  read_timing
+  if {$corners eq "SS"} {
+    read_timing
+  } else {
+    read_corners $corners
+  }
   read_constraints
 }
 
@@ -59,9 +99,12 @@ proc report_stage {} {
   report_design_area
   report_worst_slack -max
   report_tns
+  report_worst_slack -min
   report_design_area > $file
   report_worst_slack -max >> $file
   report_tns >> $file
   report_worst_slack -min >> $file
+  report_tns -min >> $file
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $file
 }

@@ -58,6 +58,23 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
+set repair_hold_margin 10
+
+# Clock tree
+# A BUFx12 tree with its wires estimated on M5, where its upper levels run.
+# Skew stays within the port skew allowed at sign-off (30 ps), and the slew
+# aim at the slow corner keeps the typical corner under its 60 ps.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 60
 
 # Routing
 set route_layers M2-M7
+set clock_route_layers M4-M7
+set route_adjustments {M2-M7 0.25}
+
+# Fill and the netlist handed off, which leaves out cells without logic
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set netlist_skip_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]

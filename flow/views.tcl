@@ -6,6 +6,7 @@ file mkdir $views
 
 read_db $::env(INPUT)
 read_timing $corner
+set ::clock_tree_built [tree_built]
 
 # The top drives the clock pin itself: a driving cell here would be counted
 # into every arc of the view
@@ -17,9 +18,8 @@ set channel [open $sdc w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $channel
 read_sdc $sdc
-source [file join $kit_dir setRC.tcl]
-set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 write_timing_model -library_name ${level}_$corner -cell_name $level [file join $views ${level}_$corner.lib]
 if {$corner eq "SS"} {
