@@ -193,6 +193,8 @@ $(eval $(call vt_check,top,gce_top))
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 IMAGE_WIDTH_gce_tile := 1000
 IMAGE_WIDTH_gce_top := 2000
+IMAGE_LAYERS_gce_tile := M1 M2 M3 M4 M5
+IMAGE_LAYERS_gce_top := M1 M2 M3 M4 M5 M6 M7
 define placed_reports
 .PHONY: $(1)-congestion $(1)-image
 $(1)-congestion: $(BUILD)/$(2)/$(PLACED).odb
@@ -203,6 +205,11 @@ $(1)-congestion: $(BUILD)/$(2)/$(PLACED).odb
 $(1)-image: $(BUILD)/$(2)/$(PLACED).odb
 	LEVEL=$(2) INPUT=$(BUILD)/$(2)/$(PLACED).def OUTPUT=$(BUILD)/$(2)/reports/$(PLACED).png WIDTH=$(IMAGE_WIDTH_$(2)) \
 	  MACRO_LEFS="$(MACRO_LEFS_$(2))" $(IMAGE_RUN) flow/image.tcl > $(BUILD)/$(2)/logs/image.log 2>&1
+
+.PHONY: $(1)-route-image
+$(1)-route-image: $(BUILD)/$(2)/final.def
+	LEVEL=$(2) INPUT=$$< OUTPUT=$(BUILD)/$(2)/reports/final.png WIDTH=$(IMAGE_WIDTH_$(2)) LAYERS="$(IMAGE_LAYERS_$(2))" \
+	  MACRO_LEFS="$(MACRO_LEFS_$(2))" $(IMAGE_RUN) flow/image.tcl > $(BUILD)/$(2)/logs/route_image.log 2>&1
 endef
 $(eval $(call placed_reports,tile,gce_tile))
 $(eval $(call placed_reports,top,gce_top))
@@ -249,3 +256,11 @@ $(eval $(call handoff_rules,top,gce_top))
 
 .PHONY: handoff
 handoff: tile-handoff top-handoff
+
+# Bump feed points of the top for the drop analysis at sign-off, written
+# from its routed database into a file that the top's configuration includes
+signoff/gce_top.power.toml: $(BUILD)/gce_top/final.odb scripts/bump_sources.tcl
+	DB=$< OUTPUT=$@ $(PNR_RUN) scripts/bump_sources.tcl
+
+.PHONY: top-power-sources
+top-power-sources: signoff/gce_top.power.toml

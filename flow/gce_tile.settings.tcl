@@ -30,7 +30,7 @@ set scan_exclude {}
 # per slice, columns, row step and first row
 set slice_bands {
   {operand 8 4 1 1}
-  {product 124 4 2 6}
+  {product 104 4 2 6}
   {sum 18 4 1 70}
   {accumulator 192 4 2 78}
   {drain 192 4 2 176}
@@ -47,6 +47,7 @@ set scan_columns 8
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # Repair
+set port_buffer BUFx2_ASAP7_75t_L
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0

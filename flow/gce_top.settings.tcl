@@ -55,6 +55,7 @@ set scan_columns 4
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # Repair
+set port_buffer BUFx2_ASAP7_75t_L
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0

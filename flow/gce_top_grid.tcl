@@ -1,6 +1,8 @@
 # Rails under the strip's rows joined by M5 straps, an M8 and M9 mesh over
 # everything, and stacked vias from M8 straight down to the tiles' M5 straps,
-# which leaves M6 and M7 over the tiles to the back row's buses
+# which leaves M6 and M7 over the tiles to the back row's buses. The default
+# via arrays of the stacks and of M8 to M9 break the cut spacing (45 nm on V6
+# and V7, 57 nm on V8), so their cut pitches are set.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -18,9 +20,9 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name tiles -macro -cells gce_tile -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid tiles -layers {M5 M8}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}

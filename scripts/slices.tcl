@@ -43,8 +43,9 @@ proc gce_tile_register {name} {
     return [list [expr {4 * $l + $i}] [string range $band 0 end-2] $bit]
   }
   if {[regexp "^$lane\\.g_product\\\[(\\d+)\\\]\\.product_(sum|carry)_q\\\[(\\d+)\\\]" $name -> l i k row bit]} {
-    set offset [expr {$row eq "sum" ? $bit : 15 + $bit}]
-    return [list [expr {4 * $l + $i}] product [expr {31 * $k + $offset}]]
+    # Sum row bits 14:0, carry row bits 15:5
+    set offset [expr {$row eq "sum" ? $bit : 10 + $bit}]
+    return [list [expr {4 * $l + $i}] product [expr {26 * $k + $offset}]]
   }
   if {[regexp "^$lane\\.g_slot\\\[(\\d+)\\\]\\.(accumulator|drain)_q\\\[(\\d+)\\\]" $name -> l i s band bit]} {
     return [list [expr {4 * $l + $i}] $band [expr {24 * $s + $bit}]]
