@@ -49,7 +49,8 @@ module gce_collector
   // Drain marks
   // A tap-26 token at the crossbar output register fills its drain entries at
   // edge 7. Its mark reaches the slot record three edges later, at edge 6, so
-  // the first read leaves here at edge 7 and enters the tiles at edge 8.
+  // the first read leaves here at edge 7 and enters the tiles at edge 8. That
+  // is one edge later than the tiles need, as margin on the drain write.
   logic                 mark_valid_q [2];
   logic [2:0]           mark_slot_q [2];
   logic [LANES-1:0]     mark_lanes_q [2];

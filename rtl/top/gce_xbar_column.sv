@@ -118,8 +118,7 @@ module gce_xbar_column
 
         // Source byte 4 ((c/4 + column) mod 12) + c mod 4, with c = SHUFFLE[o],
         // registered as a one-hot bank and a one-hot byte of that bank to keep
-        // the decode out of the select stage. An entry above 47 selects nothing
-        // and gives zero.
+        // the decode out of the select stage
         assign channel = shuffle_table[6*(4*r+i) +: 6];
         assign bank_sum = {1'b0, channel[5:2]} + {1'b0, tok_column[4*l +: 4]};
         assign source_bank = (bank_sum >= 5'd12) ? bank_sum - 5'd12 : bank_sum;
