@@ -16,3 +16,12 @@ report_stage
 report_clock_skew
 report_clock_skew -hold
 report_failing_paths -format tsv -max_count 200 -file [file join $reports final.failing.tsv]
+
+# Static drop of each supply by the flow's own analysis. The platform gives
+# the top's mesh layers no resistance, so they take the extraction rules'.
+foreach {layer resistance} $supply_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner SS -source_type $supply_sources
+}

@@ -68,6 +68,10 @@ set route_layers M2-M5
 set clock_route_layers M4-M5
 set route_adjustments {M2-M5 0.25}
 
+# Supply drop estimate: fed at the supply pins
+set supply_sources STRAPS
+set supply_layer_resistance {}
+
 # Fill and the netlist handed off, which leaves out cells without logic
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set netlist_skip_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]

@@ -76,6 +76,10 @@ set route_layers M2-M7
 set clock_route_layers M4-M7
 set route_adjustments {M2-M7 0.25}
 
+# Supply drop estimate: fed at the bumps
+set supply_sources BUMPS
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
 # Fill and the netlist handed off, which leaves out cells without logic
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set netlist_skip_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]
