@@ -121,6 +121,7 @@ module gce_tb;
   longint core_enter_edge = -1;
   longint cfg_enter_edge = -1;
   realtime cfg_enter_time = 0;
+  realtime cfg_leave_time = 0;
   realtime last_clk_rise = 0;
   realtime last_cfg_rise = 0;
   bit layer_active = 1'b0;
@@ -193,7 +194,10 @@ module gce_tb;
       cfg_low_edges = 0;
       if (cfg_in_reset) begin
         cfg_high_edges++;
-        if (cfg_high_edges == 3) cfg_in_reset = 1'b0;
+        if (cfg_high_edges == 3) begin
+          cfg_in_reset = 1'b0;
+          cfg_leave_time = $realtime;
+        end
       end
     end
   endtask

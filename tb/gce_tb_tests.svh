@@ -216,7 +216,7 @@ task automatic test_registers();
 
   // Unmapped addresses read 0 and ignore writes, also where they differ from a register in one high or low bit
   foreach (unmapped[k]) begin
-    port.post_write(unmapped[k], 32'h0000_0000);
+    port.post_write(unmapped[k], 32'h5A5A_5A5A);
     port.post_expect(unmapped[k], 0, $sformatf("unmapped address %h", unmapped[k]));
   end
   port.post_expect(REG_SHAPE_X, 32'h3FF, "SHAPE_X after unmapped writes");
@@ -395,7 +395,7 @@ task automatic cfg_reset_during_access(bit write, int delay, real fraction);
   join
   wait_cfg_out_of_reset();
   acknowledged_before = ack_seen_time < cfg_enter_time;
-  raised_in_reset = request_rise_time > cfg_enter_time;
+  raised_in_reset = request_rise_time > cfg_enter_time && request_rise_time < cfg_leave_time;
   reg_read32(REG_IN_BASE, data);
   if (!write || raised_in_reset) begin
     if (data !== old_value)
