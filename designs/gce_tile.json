@@ -60,7 +60,7 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=resets_both",
+      "+test=resets_both +verilator+rand+reset+2",
       "+test=vectors",
       "+test=weight_hold"
     ]
