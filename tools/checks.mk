@@ -1,0 +1,27 @@
+# Simulator and equivalence commands of the project's checks (checks.mk)
+CHECK_THREADS ?= 4
+
+# Four-state simulation; the kit's cell models leave out their specify
+# blocks, so netlists run without delays
+SIM_CHECK = $(SIM) sim --threads $(CHECK_THREADS) --seed 1 -nospecify --top
+
+# Equivalence of each level's last netlist to its RTL, the top with its
+# tiles compared at their pins; every level is tried, and the check fails
+# if one does
+EQUIV_DIR := $(BUILD)/checks/equiv
+equiv_level = RTL_FILES="$(RTL_$(1))" MACROS="$(MACROS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+  THREADS=$(CHECK_THREADS) tools/equiv.sh $(1) $(2) $(EQUIV_DIR)/$(3)
+
+.PHONY: check-eq check-eq-fault
+check-eq:
+	@rm -f $(EQUIV_DIR)/failed; mkdir -p $(EQUIV_DIR)
+	$(call equiv_level,gce_tile,$(BUILD)/gce_tile/final.v,gce_tile) || touch $(EQUIV_DIR)/failed
+	$(call equiv_level,gce_top,$(BUILD)/gce_top/final.v,gce_top) || touch $(EQUIV_DIR)/failed
+	@test ! -f $(EQUIV_DIR)/failed
+
+# The fault turns one NAND gate of the tile's netlist into an AND gate
+check-eq-fault:
+	mkdir -p $(EQUIV_DIR)
+	sed '0,/^ NAND2xp33_ASAP7_75t_L /s//  AND2x2_ASAP7_75t_L /' $(BUILD)/gce_tile/final.v > $(EQUIV_DIR)/fault.v
+	grep -q '^  AND2x2_ASAP7_75t_L ' $(EQUIV_DIR)/fault.v
+	! $(call equiv_level,gce_tile,$(EQUIV_DIR)/fault.v,fault)
