@@ -264,3 +264,5 @@ signoff/gce_top.power.toml: $(BUILD)/gce_top/final.odb scripts/bump_sources.tcl
 
 .PHONY: top-power-sources
 top-power-sources: signoff/gce_top.power.toml
+
+include checks.mk
