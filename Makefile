@@ -105,9 +105,11 @@ PREV_13_fill := 12_detail_route
 PREV_14_eco := 13_fill
 PLACED := 9_detail_place
 
-# The ECO round on the filled database is run only where ECO_<level> = 1
+# The ECO round on the filled database is run only where ECO_<level> = 1.
+# The top needs it: one scan hop in the column registers missed hold by 3 ps
+# at FF after detailed routing.
 ECO_gce_tile ?=
-ECO_gce_top ?=
+ECO_gce_top ?= 1
 LAST_gce_tile := $(if $(ECO_gce_tile),14_eco,13_fill)
 LAST_gce_top := $(if $(ECO_gce_top),14_eco,13_fill)
 

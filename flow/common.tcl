@@ -39,6 +39,7 @@ proc read_timing {{corner SS}} {
 # behind it
 proc read_corners {{corners {SS FF}}} {
   global kit_no_scan_twin
+  set ::session_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [concat [kit_libs $corner] [macro_libs $corner]] {
@@ -57,9 +58,20 @@ proc tree_built {} {
 proc read_constraints {} {
   global level kit_dir
   set ::clock_tree_built [tree_built]
-  read_sdc constraints/${level}_func.sdc
+  read_sdc -mode func constraints/${level}_func.sdc
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+  }
+
+  # Behind the tree the shift mode is timed beside the functional one, at
+  # every corner, so that hold repair covers the scan ports and chains
+  if {$::clock_tree_built && [info exists ::session_corners]
+      && ![llength [get_modes shift]]} {
+    read_sdc -mode shift constraints/${level}_shift.sdc
+    foreach corner $::session_corners {
+      define_scene shift_$corner -mode shift -liberty [concat [kit_libs $corner] [macro_libs $corner]]
+    }
+    set_mode func
   }
   source [file join $kit_dir setRC.tcl]
   set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
