@@ -158,7 +158,17 @@ module gce_tile
 
   assign scan_out = '0;
 
+  // Checks start after the first reset edge, so that the state from before
+  // any reset is never judged. The flop feeds only the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A bank loaded under a token that reads it in the next cycle would mix two taps
-  a_bank_not_in_use : assert property (@(posedge clk) disable iff (!rst_n) !(wgt_load && (|op_valid) && (op_bank == wgt_load_bank)));
+  a_bank_not_in_use : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(wgt_load && (|op_valid) && (op_bank == wgt_load_bank)));
 
 endmodule

@@ -203,6 +203,16 @@ module gce_collector
     end
   end
 
+  // Checks start after the first reset edge, so that the state from before
+  // any reset is never judged. The flop feeds only the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
       result_byte_q[t] <= result_data[8*t +: 8];
@@ -210,7 +220,7 @@ module gce_collector
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n === 1'b1 && checks_armed) begin
       assert (result_valid == '0 || result_valid == '1);
     end
   end
@@ -360,7 +370,7 @@ module gce_collector
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_n && written) begin
+    if (core_rst_n === 1'b1 && checks_armed && written) begin
       assert (writes_left_q != 21'd0);
     end
   end

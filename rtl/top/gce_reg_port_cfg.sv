@@ -117,14 +117,24 @@ module gce_reg_port_cfg (
     end
   end
 
+  // Checks start after the first reset edge, so that the state from before
+  // any reset is never judged. The flop feeds only the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   ack_held_for_request: assert property (
-    @(posedge cfg_clk) disable iff (!cfg_rst_n)
+    @(posedge cfg_clk) disable iff (cfg_rst_n !== 1'b1 || !checks_armed)
     (reg_ack && req_pin_q) |=> reg_ack
   );
 
   request_held_for_ack: assert property (
-    @(posedge cfg_clk) disable iff (!cfg_rst_n)
+    @(posedge cfg_clk) disable iff (cfg_rst_n !== 1'b1 || !checks_armed)
     (xfer_req && !ack_sync) |=> xfer_req
   );
 

@@ -71,14 +71,24 @@ module gce_reg_port_core (
     end
   end
 
+  // Checks start after the first reset edge, so that the state from before
+  // any reset is never judged. The flop feeds only the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   ack_held_for_request: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (xfer_ack && req_sync) |=> xfer_ack
   );
 
   one_access_per_request: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     access_valid |-> !xfer_ack
   );
 

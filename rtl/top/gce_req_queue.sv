@@ -163,19 +163,29 @@ module gce_req_queue
   assign tok_last = tag_flags_q[STAGES-1].last;
   assign tok_bank = tag_flags_q[STAGES-1].bank;
 
+  // Checks start after the first reset edge, so that the state from before
+  // any reset is never judged. The flop feeds only the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   push_into_free_entry: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     push |-> credit
   );
 
   request_held_until_accepted: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (act_req_valid && !act_req_ready) |=> (act_req_valid && $stable(act_req_addr) && $stable(act_req_lane))
   );
 
   request_carries_a_read: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     act_req_valid |-> (head_present_q && |act_req_lane)
   );
 

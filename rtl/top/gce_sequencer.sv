@@ -192,24 +192,34 @@ module gce_sequencer
     end
   end
 
+  // Checks start after the first reset edge, so that the state from before
+  // any reset is never judged. The flop feeds only the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   first_token_needs_weights: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (issue && issue_slot == 3'd0) |-> tap_ready
   );
 
   drain_entry_free: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (issue && issue_last) |-> !drain_pending_q[issue_slot]
   );
 
   no_stray_drain: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     slot_drained |-> drain_pending_q[slot_drained_slot]
   );
 
   table_ready_for_select: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     load_select |-> table_full[table_select]
   );
 

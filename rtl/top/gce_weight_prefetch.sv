@@ -267,14 +267,24 @@ module gce_weight_prefetch
     end
   end
 
+  // Checks start after the first reset edge, so that the state from before
+  // any reset is never judged. The flop feeds only the checks.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (core_rst_n && tok3_valid) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n === 1'b1 && checks_armed && tok3_valid) begin
       assert (bank_loaded_q[tok3_bank]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_n && tap_claim) begin
+    if (core_rst_n === 1'b1 && checks_armed && tap_claim) begin
       assert (credits_q != 3'd0);
     end
   end
