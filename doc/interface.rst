@@ -341,15 +341,23 @@ alike, so the logic of a domain changes only at its clock edges.
      - Minimum low time
      - Where the domain stands
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 36 ``clk`` cycles (25.5 ns)
      - The core domain enters reset at the third rising ``clk`` edge after ``rst_n`` falls (edge R), and leaves it at the third rising edge after ``rst_n`` rises.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - The configuration domain enters reset at the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, and leaves it at the third rising edge after ``cfg_rst_n`` rises.
 
-The minimum of ``rst_n`` covers the synchronizer (3 edges) and the return
+The minimum of ``rst_n`` covers the synchronizer (3 edges), the return
 latency of 4 cycles plus one, so that every return of a request accepted
-before edge R has arrived while the domain is in reset. The minimum of
+before edge R has arrived while the domain is in reset, and the register
+port. A register request that rose before ``rst_n`` fell reaches the core
+domain's request synchronizer within two ``cfg_clk`` cycles and two ``clk``
+cycles (11.4 ns). In a reset together with ``cfg_rst_n``, the configuration
+domain enters reset within three ``cfg_clk`` edges (15 ns) and its cleared
+request reaches the core domain two ``clk`` cycles later. The core domain
+must still be in reset in both cases, so that it never takes a request from
+before the reset as a new one. 36 cycles leave about 8 ns over the longer of
+the two. The minimum of
 ``cfg_rst_n`` covers its synchronizer and one cycle of the handshake state.
 The clock of a domain must run while its reset is low.
 
@@ -366,10 +374,17 @@ The clock of a domain must run while its reset is low.
   and the engine discards it. No transfer happens after R while the domain is
   in reset.
 * Returns of requests accepted before the reset are ignored.
-* A register access in flight completes once the core domain has left reset.
-  It has no lasting effect, and its read data are undefined. A core domain
-  that comes out of reset acknowledges, without effect, a request that it has
-  not seen low since the reset.
+* A register access whose ``reg_req`` rose before ``rst_n`` fell, and which
+  was not yet acknowledged, completes once the core domain has left reset. It
+  leaves every register with a reset value at that value, and its read data
+  are undefined. A write in flight to ``BIAS``, ``SCALE`` or ``SHIFT`` may or
+  may not take effect, since these registers have no reset value.
+* A request that rises while ``rst_n`` is low is either performed once the
+  core domain has left reset or acknowledged without effect. Software must
+  not rely on either.
+* A request that rises after ``rst_n`` has risen is performed normally.
+* A core domain that comes out of reset acknowledges, without effect, a
+  request that it has not seen low since the reset.
 * ``reg_ack`` is not changed by ``rst_n``. Once high, it stays high until
   ``reg_req`` falls, so every access gets exactly one acknowledge.
 

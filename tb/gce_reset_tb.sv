@@ -11,7 +11,7 @@ module gce_reset_tb;
 
   localparam int CLK_PERIOD = 709;
   localparam int CFG_PERIOD = 5000;
-  localparam int RST_CYCLES = 8;
+  localparam int RST_CYCLES = 36;
   localparam int CFG_RST_CYCLES = 4;
   localparam int SYNC_EDGES = 3;
   localparam int WATCH_CYCLES = 200;

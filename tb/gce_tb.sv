@@ -9,6 +9,8 @@ module gce_tb;
 
   localparam int ACK_TIMEOUT = 120;
   localparam realtime CFG_PERIOD = 5.0;
+  localparam int CORE_RESET_CYCLES = 36;
+  localparam int CFG_RESET_CYCLES = 4;
 
   // Ports
   logic clk = 1'b0;
@@ -541,11 +543,11 @@ module gce_tb;
     cfg_rst_n = 1'b0;
     fork
       begin
-        #(rise_together ? CFG_PERIOD * 4 : clk_period * 8);
+        #(rise_together ? CFG_PERIOD * CFG_RESET_CYCLES : clk_period * CORE_RESET_CYCLES);
         rst_n = 1'b1;
       end
       begin
-        #(CFG_PERIOD * 4);
+        #(CFG_PERIOD * CFG_RESET_CYCLES);
         cfg_rst_n = 1'b1;
       end
     join
@@ -672,12 +674,12 @@ module gce_tb;
     // Minimum lengths for the random start, longer otherwise
     fork
       begin
-        repeat (random_start ? 8 : 12) clk_fall();
+        repeat (random_start ? CORE_RESET_CYCLES : CORE_RESET_CYCLES + 4) clk_fall();
         #(clk_low * 0.3);
         rst_n = 1'b1;
       end
       begin
-        repeat (random_start ? 4 : 6) cfg_fall();
+        repeat (random_start ? CFG_RESET_CYCLES : CFG_RESET_CYCLES + 2) cfg_fall();
         #(CFG_PERIOD / 2 * 0.4);
         cfg_rst_n = 1'b1;
       end

@@ -290,7 +290,7 @@ task automatic reset_during_access(bit write, int delay, real fraction);
     begin
       do clk_fall(); while (!reg_req);
       repeat (delay) clk_fall();
-      core_reset_pulse(fraction, 8);
+      core_reset_pulse(fraction, CORE_RESET_CYCLES);
     end
   join
   wait_core_out_of_reset();
@@ -306,7 +306,7 @@ task automatic reset_during_held_ack(bit write, int delay);
     begin
       do clk_fall(); while (reg_ack !== 1'b1);
       repeat (delay) clk_fall();
-      core_reset_pulse(0.5, 8);
+      core_reset_pulse(0.5, CORE_RESET_CYCLES);
     end
   join
   wait_core_out_of_reset();
@@ -323,7 +323,7 @@ task automatic test_reset_core();
   start_layer(1'b0);
   while (layer.results_seen < 20) clk_fall();
   repeat (rng.range(0, 20)) clk_fall();
-  core_reset_pulse(0.4, 8);
+  core_reset_pulse(0.4, CORE_RESET_CYCLES);
   if (!layer_abandoned) fail(" the layer ended before the reset");
   while (core_in_reset) clk_fall();
   port.after_core_reset();
@@ -390,7 +390,7 @@ task automatic cfg_reset_during_access(bit write, int delay, real fraction);
         do cfg_fall(); while (!reg_req);
         repeat (delay) cfg_fall();
       end
-      cfg_reset_pulse(fraction, 4);
+      cfg_reset_pulse(fraction, CFG_RESET_CYCLES);
     end
   join
   wait_cfg_out_of_reset();
@@ -414,7 +414,7 @@ endtask
 // one that rises in the first cycle after that edge is performed
 task automatic cfg_reset_boundary(real fraction, int high_edges, logic [31:0] value);
   fork
-    cfg_reset_pulse(fraction, 4);
+    cfg_reset_pulse(fraction, CFG_RESET_CYCLES);
     begin
       do cfg_fall(); while (!cfg_in_reset);
       while (cfg_rst_n !== 1'b1 || cfg_high_edges < high_edges) cfg_fall();
@@ -579,7 +579,7 @@ task automatic test_weight_hold();
   start_layer(1'b0);
   while (beats_accepted < 200) clk_fall();
   while (!(wgt_valid && wgt_ready === 1'b0)) clk_fall();
-  core_reset_pulse(0.6, 8);
+  core_reset_pulse(0.6, CORE_RESET_CYCLES);
   if (!layer_abandoned) fail(" the layer ended before the reset");
   if (!wgt_valid) fail(" the weight source dropped its beat");
   while (core_in_reset) clk_fall();
