@@ -268,3 +268,4 @@ signoff/gce_top.power.toml: $(BUILD)/gce_top/final.odb scripts/bump_sources.tcl
 top-power-sources: signoff/gce_top.power.toml
 
 include checks.mk
+include ci.mk

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Landing checks: sign-off's lock, design, bench and mutants at both levels,
+# the flow at full size through detailed routing with its gate, sign-off's
+# early run on each placed level, and the project's own checks. A failing
+# step whose name stands as a row of signoff/pending is a listed miss; any
+# other failure fails the run.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+export THREADS
+BUILD=build
+pending=signoff/pending
+passed=0
+failed=0
+listed_misses=()
+failures=()
+mkdir -p "$BUILD/ci"
+
+step() {
+  local name=$1
+  shift
+  local log="$BUILD/ci/$name.log"
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+    tail -3 "$log"
+  elif [ -f "$pending" ] && grep -Eq "^$name([[:space:]]|$)" "$pending"; then
+    listed_misses+=("$name")
+    echo "--- $name failed in $((SECONDS - start)) s, listed in signoff/pending"
+    tail -15 "$log"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s"
+    tail -40 "$log"
+  fi
+}
+
+# Sign-off on the sources
+step lock signoff lock
+step model python3 -m pytest -q model
+step bench-gce_tile signoff run signoff/gce_tile.toml --only lock,design,bench,mutants -j 4 --out "$BUILD/signoff/ci_gce_tile"
+step bench-gce_top signoff run signoff/gce_top.toml --only lock,design,bench,mutants -j 4 --out "$BUILD/signoff/ci_gce_top"
+
+# The flow at full size, the tile first since the top places its views
+step flow-gce_tile make tile-gds tile-views
+step flow-gce_top make top-gds
+step gate-gce_tile scripts/flow_gate.sh gce_tile
+step gate-gce_top scripts/flow_gate.sh gce_top
+step gate-fault bash -c '! BUILD=tests/cases/flow_gate scripts/flow_gate.sh gce_bad'
+
+# Constraints and taps of each placed level
+step early-gce_tile signoff run signoff/gce_tile.toml --early "$BUILD/gce_tile/9_detail_place.def"
+step early-gce_top signoff run signoff/gce_top.toml --early "$BUILD/gce_top/9_detail_place.def"
+
+# The project's own checks on the routed databases
+for check in check-floorplan tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final check-latency check-scan check-reset check-flat check-eq; do
+  step "$check" make "$check" CHECK_STAGE=final
+done
+
+echo
+if [ ${#listed_misses[@]} -gt 0 ]; then
+  echo "listed misses (signoff/pending): ${listed_misses[*]}"
+fi
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failures: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
