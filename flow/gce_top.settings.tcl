@@ -23,12 +23,17 @@ set west_track_pitch 0.048
 set west_pin_size {0.4 0.024}
 
 # Power grid
+# The strip's M5 straps stand as close as the tile's, and the M8 and M9
+# mesh is of the widest straps that the rules allow (2 um), two pairs in
+# each 25 um. With the bumps as sources, a first grid of M5 every 10.8 um
+# and 1.6 um mesh straps every 25 um dropped 8% at SS on the top's own
+# current; this one drops 1%.
 set rail_strap_width 0.12
 set rail_strap_spacing 0.072
-set rail_strap_pitch 10.8
-set mesh_width 1.6
+set rail_strap_pitch 2.7
+set mesh_width 2.0
 set mesh_spacing 1.0
-set mesh_pitch 25.0
+set mesh_pitch 12.5
 
 # Scan swap: the synchronizer stages stay plain flops
 set scan_exclude {
