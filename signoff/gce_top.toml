@@ -1,5 +1,5 @@
 # Engine top level with the twelve hardened tiles
-include = "signoff/gce_top.limits.toml"
+include = ["signoff/gce_top.limits.toml", "signoff/gce_top.power.toml"]
 design = "design.json"
 patience = 3
 
