@@ -34,7 +34,7 @@ from 0 to 31::
     r = max(r, 0)                           if RELU
 
 This rounds to nearest with ties away from zero. For example, with
-acc = -3, scale 1 and shift 1, p = -3, |p| + 1 = 4, 4 >> 1 = 2, and r = -2.
+acc = -3, scale 1 and shift 1, p = -3, ``|p| + 1`` = 4, 4 >> 1 = 2, and r = -2.
 
 The reference model (``model/gce_model.py``) computes exactly this, together
 with the schedule, the bank rotation and the shuffle, and is the judge for the
@@ -313,17 +313,585 @@ the scan chains.
 Sizing and scan
 ---------------
 
-The sizing parameter is ``LANES``, planned at 2 and allowed from 1 to 3. At
-2 lanes we estimate about 23,000 cells for each tile and 40,000 for the top,
-316,000 in all; one lane gives about 170,000 and three about 460,000. We set
-``LANES`` to 2, the nearest to 300,000, and check it against the first
-synthesis.
+The sizing parameter is ``LANES``, allowed from 1 to 3, and the engine
+should come to about 300,000 cells. We count the tile once for each of its
+twelve instances, and the top's own cells without those instances. The first
+syntheses found 5,083 flip-flops in the tile (run tile-1) and 15,067 in the
+top's own logic (run top-1).
 
-A tile at 2 lanes holds about 5,000 flip-flops, so it has four chains of about
-1,250 (``TILE_SCAN_CHAINS`` = 4). The top holds about 12,000 in the core
-domain and 200 in the configuration domain, so it has ten core chains and one
-configuration chain. The top's scan ports carry its own eleven chains and the
-48 chains of the tiles, 59 in all (``GCE_SCAN_CHAINS``).
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Placed
+     - Routed
+   * - ``gce_tile``, each
+     - 16,236 (tile-1)
+     - 17,080 (tile-6)
+     - 18,306 (tile-9)
+   * - ``gce_top``, own cells
+     - 65,317 (top-1)
+     - 85,636 (top-2)
+     - 115,096 (top-7)
+   * - engine
+     - 260,149
+     - 290,596
+     - 334,768
+
+The routed counts add each level's clock tree and its hold and port
+buffers. Against the target we use the placed count, about 291,000 at
+``LANES`` = 2.
+
+To see what one or three lanes would give, we split each level into a part
+that grows with the lanes and a part that doesn't, in the ratio of its
+flip-flops. In the tile, every slice register grows with the lanes: 514 a
+slice (8 operand, 104 product, 18 sum, 192 accumulator and 192 drain), four
+slices a lane, 4,112 flip-flops in all. In the top, the crossbar grows with
+the lanes: 384 input, 6 x 384 column bus, 768 select and 384 output
+registers a lane, 7,680 in all. From the placed counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Tile
+     - Top, own
+     - Engine
+   * - 1
+     - 10,171
+     - 63,811
+     - about 186,000
+   * - 2
+     - 17,080
+     - 85,636
+     - about 291,000
+   * - 3
+     - 23,989
+     - 107,461
+     - about 395,000
+
+The product and sum stages are mostly logic and few flip-flops, so the lane
+part is if anything larger than this split makes it. One lane then falls
+lower and three lanes higher. Two lanes is the only setting within 10% of
+the target, and ``LANES`` stays 2.
+
+Scan chains hold at most 1,500 flip-flops of one clock domain each. The
+tile has four chains (``TILE_SCAN_CHAINS`` = 4), about 1,270 each at the
+first synthesis. In the top,
+chain 0 holds the 75 flip-flops of the ``cfg_clk`` domain (run record "Top:
+clock of the configuration scan chain's ports"). The synchronizer stages of
+both domains stay out of the chains. The remaining core flip-flops would
+fill ten chains to nearly 1,500 each, so the top has
+eleven core chains (``TOP_CORE_CHAINS`` = 11) of about 1,360. With the 48
+chains of the twelve tiles the engine has 60 scan chains
+(``GCE_SCAN_CHAINS``), and chain ``12 + 4t + k`` is chain k of tile t.
+Chains are stitched by location after placement.
+
+Floorplan
+---------
+
+The engine is a 2:1 rectangle whose long south edge abuts the tensor buffer.
+From south to north it holds a strip of top logic, the front row of six
+tiles and the back row of six. Every tile is placed R0, and tile column c
+(c = 0 to 5 from the west) holds tile 2c in front and tile 2c + 1 behind, so
+weight beat k feeds the two tiles of column k. Sizes are multiples of the
+kit's grid: 0.432 um across (eight placement sites, nine M5 tracks) and
+0.27 um rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - outline (um)
+     - 65.232 x 76.41
+     - 455.328 x 227.61
+   * - in grid units
+     - 151 x 283 rows
+     - 1,054 x 843 rows
+   * - core margin (um)
+     - 0.54 south and north, 0.432 east and west
+     - 1.08 on every side
+   * - signal layers
+     - M1 to M5
+     - M1 to M7
+   * - supply layers
+     - M1, M2, M5
+     - M1, M2, M5, M8, M9
+
+Tile size
+^^^^^^^^^
+
+The tile's area follows from synthesis. The plan's first tile of
+72.144 x 84.24 um placed at only 52% utilization with the datapath in its
+south half (run tile-3). With scan flip-flops the tile's cells take
+3,107 um2. We allow about 10% for the clock tree and the hold buffers, and
+at 70% utilization that needs a core of about 4,850 um2. The tile outline
+above gives a core of 64.368 x 75.33 um, 4,849 um2. The record "Tile: first
+placement and its size" shows how detailed placement at this size first lost
+73 ps and how the flow recovered it. The routed tile stands at 65%
+utilization (run tile-9).
+
+The tile's aspect was chosen so that the two rows and their channels leave
+the strip tall enough for the crossbar's horizontal wires, about 60 um for
+the 768 return bits and the weight and result buses.
+
+Rows, channels and strip
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tiles sit on a pitch of 75.168 um across and 86.4 um up, from the lower
+left corner of tile 0 at (6.912, 63.72) um. The channels are what the grid
+allows just under 10 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Derivation
+   * - between tiles of a row
+     - 9.936 um
+     - 23 x 0.432 um, pitch 75.168 less 65.232
+   * - between the rows
+     - 9.99 um
+     - 37 rows, pitch 86.4 less 76.41
+
+Six tiles and five channels span 441.072 um, which leaves 6.912 um at the
+west end and 7.344 um at the east end. The back row ends at y = 226.53 um,
+on the north core margin. The strip runs from the south core margin to the
+front row, 62.64 um or 232 rows.
+
+Pins of the top
+^^^^^^^^^^^^^^^
+
+All wide buses and the core clock are on the south edge, on M5, in the
+buffer's frozen order. The pins are 0.024 x 0.4 um and are spread by the
+pin script (``flow/gce_top_pins.tcl``) over the edge's tracks from the west
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Order
+     - x (um)
+     - Pitch
+   * - activation return
+     - ``act_ret_data[0]`` to ``[767]``, then ``act_ret_valid``; bank b, lane l in bits ``[32(2b + l) +: 32]``
+     - 2.028 to 223.212
+     - 0.288 um
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - 227.196, 228.156
+     - 
+   * - weight stream
+     - ``wgt_valid``, ``wgt_ready``, ``wgt_data[0]`` to ``[255]``
+     - 229.692 to 303.708
+     - 0.288 um
+   * - read request
+     - ``act_req_valid``, ``act_req_ready``, ``act_req_addr[0]`` to ``[39]``, ``act_req_lane[0]``, ``[1]``
+     - 303.996 to 316.38
+     - 0.288 um
+   * - result write
+     - ``res_valid``, ``res_ready``, ``res_data[0]`` to ``[383]``, ``res_addr[0]`` to ``[19]``
+     - 316.668 to 433.308
+     - 0.288 um
+
+Each bank's 64 return pins take 18.432 um, so the return bus covers only
+the west half of the edge while the tiles cover all of it. The register
+port, the configuration clock and reset, and scan are on the west edge, on
+M4, with pins of 0.4 x 0.024 um on a pitch of 1.056 um from the south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order from the south
+     - y (um)
+   * - ``reg_req``, ``reg_ack``, ``reg_write``
+     - 2.028 to 4.14
+   * - ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_rdata[0]`` to ``[31]``
+     - 5.196 to 88.62
+   * - ``cfg_clk``, ``cfg_rst_n``, ``scan_en``
+     - 89.676 to 91.788
+   * - ``scan_in[k]``, ``scan_out[k]`` in pairs, k = 0 to 59
+     - 92.844 to 218.508
+
+Pins of the tile
+^^^^^^^^^^^^^^^^
+
+Every signal pin of the tile is on its south edge on M5, on every other
+track (0.096 um), so the front row faces the strip and the back row faces
+the front row across the channel. The core is cut into 4 x ``LANES`` = 8
+slices of 8.046 um, and each pin group is centred on the logic that it
+feeds. Slice 4l + i takes operand byte i of lane l. The 32 weight bits of
+output channel j sit at slice j + 2, between the two slices of channel j
+that use them. The token, bank load, parameter, drain and result pins sit
+in the middle, where the shared control and the requantizer are, and each
+lane's valid bit in the middle of its lane. The pins of scan chain k sit at
+the centre of quarter k of the edge, counted from the west.
+
+Register bands
+^^^^^^^^^^^^^^
+
+The datapath registers are placed by script at sites computed from their
+names, and fixed before the rest is placed (``scripts/slices.tcl``). In the
+tile, every slice holds its registers in bands that stack north of its pins,
+one row in four columns across the slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Registers a slice
+     - First row
+     - Row step
+   * - operand
+     - 8
+     - 1
+     - 1
+   * - product
+     - 104
+     - 6
+     - 2
+   * - sum
+     - 18
+     - 70
+     - 1
+   * - accumulator
+     - 192
+     - 78
+     - 2
+   * - drain
+     - 192
+     - 176
+     - 2
+
+The accumulator and drain bands take every other row, so the datapath fills
+the tile's height and the logic between their registers has room beside
+them (run tile-6).
+
+In the strip, the crossbar's registers stand in three bands, each 20 rows
+deep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Rows
+     - y (um)
+     - x
+   * - input registers (edge 1)
+     - 4 to 23
+     - 2.16 to 7.56
+     - over their return pin
+   * - output registers of the back row (edge 3)
+     - 186 to 205
+     - 51.3 to 56.7
+     - under the tile pin that each drives
+   * - output registers of the front row (edge 3)
+     - 208 to 227
+     - 57.24 to 62.64
+     - under the tile pin that each drives
+
+Where two registers would overlap, the later one takes the next row of its
+band. The column bus registers and the selects of each column are left to
+the placer under their column. With ``LANES`` = 2 the script places 1,632
+registers in the top and 4,112 in each tile, and a check on the routed
+database fails if any is unplaced or off its site.
+
+The back row's buses
+^^^^^^^^^^^^^^^^^^^^
+
+The tile routes only up to M5, so M6 and M7 over the front row are free. The
+top's supply reaches the tiles by stacked vias from M8 straight down to the
+tiles' M5 straps, without straps of its own on M6 or M7. The back row's
+operand, weight, parameter and drain buses leave the back band of output
+registers, run north over the front tile on M7 with M6 for jogs, and drop to
+the back tile's pins in the channel between the rows, about 100 um in all.
+The front row's buses need only the few microns from their band to the
+front tile's edge. The top routes signals on M2 to M7 and its clock on M4
+to M7.
+
+Clocks and timing budget
+------------------------
+
+The engine has two clocks, asynchronous to each other, and two modes. In
+the functional mode ``scan_en`` is held at 0, in the shift mode at 1, and
+both are timed at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Source
+     - func
+     - shift
+   * - ``clk``
+     - south edge
+     - the buffer partition's clock spine
+     - 709 ps
+     - 5 ns
+   * - ``cfg_clk``
+     - west edge
+     - the control processor
+     - 5 ns
+     - 5 ns
+
+Both clocks have an uncertainty of 21 ps for setup and 8 ps for hold, and
+every cell and net delay is derated by 5% up on late paths and down on early
+ones. At the slow corner (SS, 0.63 V, 100 C) a stage of ``clk`` therefore
+has 709 ps less the uncertainty and the derate, less 100 to 115 ps of clock
+to output and setup of the scan flip-flop (SDFHx1), which leaves about
+540 ps of logic and wire. Hold is checked at SS and FF.
+
+Port budgets of the top
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every port has its register at the pin, and each interface's budget holds
+for all of its signals in both directions. It is the share of the period
+spent outside the engine, counted from the mean arrival of the clock at the
+registers, so the tree's own latency is not charged to the port. The
+minimum delay outside is 0 for every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Timed in
+   * - ``act_ret_*``
+     - ``clk``
+     - 280 ps
+     - func
+   * - ``act_req_*``
+     - ``clk``
+     - 320 ps
+     - func
+   * - ``wgt_*``
+     - ``clk``
+     - 300 ps
+     - func
+   * - ``res_*``
+     - ``clk``
+     - 320 ps
+     - func
+   * - ``reg_*``
+     - ``cfg_clk``
+     - 2.75 ns
+     - func
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``cfg_clk``
+     - 1.5 ns
+     - shift
+   * - other ``scan_in``, ``scan_out``
+     - ``clk``
+     - 1.5 ns
+     - shift
+
+Chain 0 holds the configuration domain's flip-flops, so its ports are timed
+on ``cfg_clk``. On ``clk`` they would form a crossing without a bound. In
+the functional mode no scan flip-flop takes its scan input, so the scan
+ports are false paths there.
+
+Crossings
+^^^^^^^^^
+
+Only the register port crosses between the clocks. The request and the
+acknowledge each land on a two-flop synchronizer. The address, write data
+and read data registers are loaded before their request or acknowledge
+rises and hold still until after it has been taken on the other side,
+which is at least two edges of the receiving clock later. Their paths are
+therefore bounded to one core period (709 ps, clock latency not counted) in
+both directions, and have no hold check. The two reset inputs enter their
+reset synchronizers at any phase and are bounded the same way.
+
+Clock tree
+^^^^^^^^^^
+
+Each level has its own tree of BUFx12 buffers with a BUFx12 at the root,
+built after detailed placement with a skew target of 25 ps, within the 30 ps
+of skew that sign-off allows at port registers, and a slew target of 60 ps
+at the slow corner.
+The tree's upper levels run on M5, so its wires are estimated with M5's
+resistance instead of the kit's default for clock nets. Clock nets are
+routed on M4 and M5 in the tile and on M4 to M7 in the top. The tile's
+clock pin is driven by a leaf buffer of the top's tree.
+
+Once the tree is built, the clocks are propagated and the port budgets are
+counted from the tree's mean arrival. The shift mode is then timed beside
+the functional one at SS and FF, so that setup and hold repair covers the
+scan ports and every hop of the chains. The top takes one more repair round
+on the filled database (run top-6), where one chain hop of the column
+registers had missed hold by 3.2 ps after detailed routing.
+
+Tile port budgets
+-----------------
+
+The tile's ports are internal to the engine, and their budgets come from
+the top's hops on either side of a tile pin. The top spends at most 350 ps
+on either side, counted like the top's own from the mean clock arrival.
+
+Into the tile, the worst hop is from a crossbar output register to a back
+row tile. The register's clock to output takes about 60 ps at SS. Its wire
+runs about 100 um, over the front tile and the channel on M6 and M7 with two
+repeaters, about 200 ps. With the 5% derate and up to 30 ps of skew between
+the port registers this comes to about 300 ps, which we round up to 350 ps.
+The weight, parameter, drain and reset inputs come from the same strip over
+the same distance and get the same budget. Out of the tile, the result
+bytes take the same wire back to the collector's register and its setup.
+
+Every tile input is driven by a repeater of the top's buses (BUFx4), and
+every output sees a repeater and a few um of wire (4 fF). That leaves
+709 - 21 - 350 = 338 ps inside the tile for the input repeater and the pin
+register's setup, or for its clock to output. The scan ports keep 350 ps in
+the functional mode and get 2 ns of the 5 ns shift cycle, because the top
+joins them to its west edge.
+
+Power
+-----
+
+The static drop budget of 3% per rail is shared between the levels, since
+their drops add. The tile gets 0.5% and the top 2.5%, because the top
+carries the whole engine's current from the bumps while the tile's dense
+straps feed short paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Straps
+     - Pitch
+   * - tile
+     - M1, M2
+     - rails under the rows, 0.018 um
+     - 0.54 um
+   * - tile
+     - M5
+     - vertical pairs, 0.12 um wide, 0.072 um apart, the tile's supply pins
+     - 2.592 um
+   * - top
+     - M1, M2
+     - rails under the strip's rows, 0.018 um
+     - 0.54 um
+   * - top
+     - M5
+     - vertical pairs in the strip, 0.12 um wide, 0.072 um apart
+     - 2.7 um
+   * - top
+     - M8, M9
+     - mesh of pairs, 2 um wide, 1 um apart, the top's supply pins on M9
+     - 12.5 um
+
+The top's M8 straps reach the tiles through stacked vias straight down to
+the tiles' M5 straps, which leaves M6 and M7 over the tiles to the back
+row's buses. The kit's default via arrays on these stacks and from M8 to M9
+break the cut spacing (45 nm on V6 and V7, 57 nm on V8), so the grid script
+sets the cut pitch to 0.078 um on the stacks and 0.114 um from M8 to M9.
+
+For the top's drop analysis the mesh is fed from bumps on a 50 um grid, 9 by
+5 with VDD and VSS alternating. Each bump is modelled as feed points 2 um
+apart on the M9 straps of its net under its 16 um pad, written from the
+routed top by ``make top-power-sources``. The kit's wire models give M8 and
+M9 no resistance, so the flow's own estimate gives them the resistance of
+the kit's extraction rules. The tile's own analysis is fed at its supply pins.
+A first top grid, with M5 straps every 10.8 um and 1.6 um mesh straps every
+25 um, dropped 8% at SS in the flow's own estimate. The grid above drops
+1.5% (run top-7).
+
+Verification
+------------
+
+The reference model computes a layer exactly as
+in "Arithmetic" and "Schedule", with the bank rotation and the shuffle. Its
+own unit tests check hand-computed cases, and it writes the layer vectors
+that the testbench replays. The self-checking testbench of ``gce_top`` is
+written from the interface specification. Its own scoreboard predicts the
+requests, the weight beats taken and the result writes of a layer, and its
+port checks fail on any transfer after the edge where a domain enters
+reset. Its runs, named by their
+``+test=`` argument:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - Sustained layers without backpressure. Prints ``FIGURE cycles_per_voxel``, which must be 27, and gives the activity for power.
+   * - ``random``
+     - Random layers with random backpressure on every port, bit-exact, with the next layer's weights queued so that a beat taken beyond 162 a batch shows. Run with seeds 1 and 2.
+   * - ``review``
+     - The design review's layers: a single voxel, a cube, a 12-wide layer whose first and last taps are mostly padding, and 13-wide layers with bases that are no multiple of 12.
+   * - ``requant``
+     - Requantizer extremes against hand-computed results, and the accumulator at full scale.
+   * - ``registers``
+     - Reset values, field widths, unmapped addresses, writes while ``BUSY`` and starts of an empty volume.
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic, at each ``clk`` cycle of a write and a read access, and while ``reg_ack`` waits for the request to fall.
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone at each ``cfg_clk`` cycle of an access at several phases, and a request high at the edge where the domain leaves reset.
+   * - ``resets_both``
+     - Both resets at their minimum lengths from a random start state, at each cycle of an access.
+   * - ``vectors``
+     - The model's layer vectors, bit-exact.
+   * - ``weight_hold``
+     - A weight source that holds its beat across ``rst_n`` and is flushed as specified.
+
+The project's own checks cover the targets that sign-off does not measure.
+Each runs on the routed databases and has a ``-fault`` target that feeds it
+a bad input and passes only when the check fails. ``make checks`` and
+``make check-faults`` run them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Fault
+   * - ``check-scan``
+     - Traces every chain in the database and shifts a pattern through it in the netlist at 200 MHz.
+     - a flip-flop with its scan enable tied low
+   * - ``check-reset``
+     - Four-state simulation from power-up on the RTL and the synthesized netlists; no control output is unknown after reset.
+     - ``res_valid`` without its reset
+   * - ``check-flat``
+     - Timing across the hierarchy from both levels' final netlists and parasitics, setup at SS and hold at SS and FF, in both modes.
+     - a core period of 600 ps
+   * - ``check-latency``
+     - At most five registers from the return pins to every tile's operand registers.
+     - two more registers before one operand pin of the last tile
+   * - ``check-floorplan``
+     - Utilization, rows, channels, pin sides and order, orientation, chains and layers against the settings and the targets.
+     - a mirrored tile, a return pin moved to the east end
+   * - ``tile-slice-check``, ``top-slice-check``
+     - Every listed register on its site.
+     - a moved register
+   * - ``tile-vt-check``, ``top-vt-check``
+     - SLVT at most 28% of the cells of each level.
+     - every cell SLVT
+   * - ``check-eq``
+     - Each level's final netlist equal to its RTL, the tiles compared at their pins.
+     - one gate changed in the tile's netlist
+
+``make ci`` runs the landing checks (``scripts/ci.sh``): sign-off's lock,
+design, bench and mutant checks at both levels, the model's tests, the flow
+at full size to the routed database, the flow gate, an early sign-off of
+each placed level, and the checks above. The flow gate
+(``scripts/flow_gate.sh``) reads each level's final setup and hold slack and
+the last router violation count, and fails on a negative slack or a
+violation that ``signoff/pending`` does not list.
+
+Sign-off then judges each level in one run: the testbench on the RTL and the
+netlists with coverage and mutants, equivalence, clock-domain crossings,
+setup and hold in both modes at SS and FF with extracted parasitics and 5%
+OCV, port budgets and skew at the port registers, slew, capacitance and
+fanout, placement, routing and antennas, the power grid and static drop,
+and DRC and LVS.
 
 Names
 -----
