@@ -244,6 +244,14 @@ package gce_tb_pkg;
       weight = other.weight;
     endfunction
 
+    function void copy_channels(Layer other);
+      relu = other.relu;
+      shuffle = other.shuffle;
+      bias = other.bias;
+      scale = other.scale;
+      shift = other.shift;
+    endfunction
+
     // Weight stream
     function logic [255:0] beat(int tap, int number);
       logic [255:0] word;

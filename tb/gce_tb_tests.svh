@@ -64,17 +64,26 @@ task automatic test_random();
 endtask
 
 // The review's layers: a single voxel, a cube, a 12-wide layer whose first and last taps are padding for most
-// voxels, and 13-wide layers, all with non-zero biases and bases that are no multiple of 12
+// voxels, and 13-wide layers, all with non-zero biases and bases that are no multiple of 12. Then a row, a column
+// and a stack of 1023 voxels, the most that the SHAPE fields hold, so that every bit of the walker's x, y and z
+// counts is set at some voxel. These keep the channel settings of the layer before, which saves their writes.
 task automatic test_review();
-  int shapes [5][3];
-  shapes = '{'{1, 1, 1}, '{4, 4, 4}, '{12, 4, 3}, '{13, 2, 2}, '{13, 3, 1}};
-  watchdog_cycles = 100000;
-  for (int n = 0; n < 5; n++) begin
+  int shapes [8][3];
+  Layer previous;
+  shapes = '{'{1, 1, 1}, '{4, 4, 4}, '{12, 4, 3}, '{13, 2, 2}, '{13, 3, 1}, '{1023, 1, 1}, '{1, 1023, 1},
+             '{1, 1, 1023}};
+  watchdog_cycles = 140000;
+  for (int n = 0; n < 8; n++) begin
+    previous = layer;
     layer = new();
     layer.draw(rng, shapes[n][0], shapes[n][1], shapes[n][2]);
-    for (int c = 0; c < CHANNELS; c++) begin
-      layer.bias[c] = 20'(rng.range(-300000, 300000));
-      if (layer.bias[c] == 0) layer.bias[c] = 20'd77;
+    if (n < 5) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        layer.bias[c] = 20'(rng.range(-300000, 300000));
+        if (layer.bias[c] == 0) layer.bias[c] = 20'd77;
+      end
+    end else begin
+      layer.copy_channels(previous);
     end
     while (layer.in_base % 12 == 0) layer.in_base = rng.next();
     while (layer.out_base % 12 == 0) layer.out_base = rng.next();
