@@ -1,10 +1,19 @@
 # Landing checks (scripts/ci.sh), and the slice and SLVT checks on the
 # routed databases that CI holds the layout to
 
-.PHONY: ci tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final
+.PHONY: ci signoff tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final
 
 ci:
 	scripts/ci.sh
+
+# Whole sign-off: every level rebuilt to GDS (the ECO round included where a
+# level's settings ask for it), the sign-off command on the tile and then on
+# the top with the tile's views, and the project's own checks. One whole
+# sign-off runs at a time, since the top's takes most of the machine's memory.
+signoff: tile-gds tile-views top-gds
+	signoff run signoff/gce_tile.toml -j 4
+	signoff run signoff/gce_top.toml -j 4
+	$(MAKE) checks
 
 define final_checks
 $(1)-slice-check-final:
