@@ -168,8 +168,10 @@ module gce_ctrl_regs
       REG_OUT_BASE: access_rdata = {12'b0, out_base};
       default: ;
     endcase
-    if (hit_shuffle) begin
-      access_rdata = {26'b0, shuffle_table[6*entry +: 6]};
+    for (int o = 0; o < CHANNELS; o++) begin
+      if (hit_shuffle && entry == 6'(o)) begin
+        access_rdata = {26'b0, shuffle_table[6*o +: 6]};
+      end
     end
   end
 
