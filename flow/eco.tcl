@@ -14,6 +14,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal $route_layers -clock $clock_route_layers
 global_route -start_incremental
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 
