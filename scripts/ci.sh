@@ -42,8 +42,8 @@ step() {
 # Sign-off on the sources
 step lock signoff lock
 step model python3 -m pytest -q model
-step bench-gce_tile signoff run signoff/gce_tile.toml --only lock,design,bench,mutants -j 4 --out "$BUILD/signoff/ci_gce_tile"
-step bench-gce_top signoff run signoff/gce_top.toml --only lock,design,bench,mutants -j 4 --out "$BUILD/signoff/ci_gce_top"
+step bench-gce_tile signoff run signoff/gce_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_tile"
+step bench-gce_top signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top"
 
 # The flow at full size, the tile first since the top places its views
 step flow-gce_tile make tile-gds tile-views
