@@ -53,6 +53,7 @@ EXTRA_2_floorplan = flow/$(1)_pins.tcl $(wildcard flow/$(1)_macros.tcl) $(VIEWS_
 EXTRA_3_pdn = flow/$(1)_grid.tcl
 EXTRA_5_slices = scripts/slices.tcl
 EXTRA_7_scan_stitch = rtl/gce_pkg.sv
+EXTRA_14_eco = tools/routed_repair.tcl
 
 .PHONY: all tile top FORCE
 all: tile
@@ -235,8 +236,14 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).lef: $(BUILD)/
 tile-views: $(foreach corner,$(CORNERS),$(BUILD)/gce_tile/views/gce_tile_$(corner).lib)
 top-views: $(foreach corner,$(CORNERS),$(BUILD)/gce_top/views/gce_top_$(corner).lib)
 
-# Hand-off: GDS, abstract, timing models, netlist, parasitics and the
-# constraints as the final timing read them
+# Hand-off: GDS, abstract, timing models, netlist, parasitics, the
+# constraints as the final timing read them, the pin order and the slice
+# script with the settings that it reads
+$(BUILD)/%/handoff/pins.txt: $(BUILD)/%/final.odb scripts/pin_order.tcl
+	@mkdir -p $(@D)
+	DB=$< OUTPUT=$@ $(PNR_RUN) scripts/pin_order.tcl > $(BUILD)/$*/logs/pin_order.log 2>&1 || \
+	  { tail -5 $(BUILD)/$*/logs/pin_order.log; exit 1; }
+
 define handoff_rules
 $(BUILD)/$(2)/handoff/$(2).gds: $(BUILD)/$(2)/final.gds
 $(BUILD)/$(2)/handoff/$(2).v: $(BUILD)/$(2)/final.v
@@ -245,13 +252,15 @@ $(BUILD)/$(2)/handoff/$(2).sdc: $(BUILD)/$(2)/final.sdc
 $(BUILD)/$(2)/handoff/$(2).lef: $(BUILD)/$(2)/views/$(2).lef
 $(foreach corner,$(CORNERS),$(BUILD)/$(2)/handoff/$(2)_$(corner).lib: $(BUILD)/$(2)/views/$(2)_$(corner).lib
 )
-HANDOFF_$(2) := $(foreach name,$(2).gds $(2).v $(2).spef $(2).sdc $(2).lef $(foreach corner,$(CORNERS),$(2)_$(corner).lib),$(BUILD)/$(2)/handoff/$(name))
+$(BUILD)/$(2)/handoff/slices.tcl: scripts/slices.tcl
+$(BUILD)/$(2)/handoff/$(2).settings.tcl: flow/$(2).settings.tcl
+HANDOFF_$(2) := $(foreach name,$(2).gds $(2).v $(2).spef $(2).sdc $(2).lef $(foreach corner,$(CORNERS),$(2)_$(corner).lib) slices.tcl $(2).settings.tcl,$(BUILD)/$(2)/handoff/$(name))
 $$(HANDOFF_$(2)):
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 .PHONY: $(1)-handoff
-$(1)-handoff: $$(HANDOFF_$(2))
+$(1)-handoff: $$(HANDOFF_$(2)) $(BUILD)/$(2)/handoff/pins.txt
 endef
 $(eval $(call handoff_rules,tile,gce_tile))
 $(eval $(call handoff_rules,top,gce_top))

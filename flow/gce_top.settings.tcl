@@ -34,6 +34,7 @@ set rail_strap_pitch 2.7
 set mesh_width 2.0
 set mesh_spacing 1.0
 set mesh_pitch 12.5
+set stack_cuts 8
 
 # Scan swap: the synchronizer stages stay plain flops
 set scan_exclude {
@@ -65,6 +66,11 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
 set repair_hold_margin 10
+# The ECO round mends misses with a smaller hold aim than the flow's: at
+# 10 ps it put 2,062 hold buffers on 35 endpoints between +6.3 and +10 ps
+# after detailed routing, and their wires cost 28 ps of setup (run top-8)
+set eco_hold_margin 3
+set eco_setup_margin 10
 
 # Clock tree
 # A BUFx12 tree with its wires estimated on M5, where its upper levels run.
