@@ -30,16 +30,6 @@ read_verilog $tile.v
 read_verilog $top.v
 link_design -hier gce_top
 
-# Constraints on the built clock tree, so that port budgets count from the
-# mean arrival at the registers as in the layout. CLOCKS=ideal times a
-# placed trial, which has no tree yet.
-set ideal [expr {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "ideal"}]
-set ::clock_tree_built [expr {!$ideal}]
-read_sdc $sdc
-if {!$ideal} {
-  set_propagated_clock [all_clocks]
-}
-
 # Parasitics: the top's, then each tile's under its instance (tile_N, the
 # plain name that the inputs give tile[N].u_tile)
 read_spef $top.spef
@@ -84,6 +74,36 @@ if {[llength $missing] + $partial > 0} {
   puts "  such as [lrange $missing 0 4]"
   puts "FLAT TIMING FAIL ($label): [expr {[llength $missing] + $partial}] loaded drivers without parasitics"
   exit 1
+}
+
+# Constraints on the built clock tree, read after the parasitics as in the
+# sign-off, so that port budgets count from the mean arrival at the top's
+# registers with their wires. The SDC gets one line after the port budget
+# procedures are sourced, which leaves the tiles' registers out of the mean
+# (scripts/flat_arrival.tcl). CLOCKS=ideal times a placed trial, which has
+# no tree yet.
+set ideal [expr {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "ideal"}]
+set ::clock_tree_built [expr {!$ideal}]
+set channel [open $sdc]
+set lines [split [read $channel] \n]
+close $channel
+set at [lsearch -regexp $lines {^\s*source\s+\S*/signoff/sdc\.tcl\s*$}]
+if {$at < 0} {
+  puts "FLAT TIMING FAIL ($label): $sdc sources no port budget procedures"
+  exit 1
+}
+set lines [linsert $lines [expr {$at + 1}] "source [file normalize scripts/flat_arrival.tcl]"]
+set flat_sdc [file join [file dirname $top] [file rootname [file tail $sdc]]_${corner}_flat.sdc]
+set channel [open $flat_sdc w]
+puts $channel [join $lines \n]
+close $channel
+read_sdc $flat_sdc
+if {!$ideal && $::flat_arrival_dropped == 0} {
+  puts "FLAT TIMING FAIL ($label): no tile register was left out of the mean clock arrival; the tile instances are not named tile_N"
+  exit 1
+}
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
 }
 
 # Slack
