@@ -50,3 +50,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# The tile on its own: drains checked bit-exact, and resets at the minimum
+# length in mid-traffic with res_valid checked from the first reset edge
+[[extra_bench]]
+top = "gce_tile_tb"
+files = ["tb/gce_tile_tb.sv"]
+plusargs = ["+seed=1 +verilator+rand+reset+2"]
