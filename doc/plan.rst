@@ -177,9 +177,10 @@ address and column mod 12, written by the address generator. Four cycles
 after that token passed the crossbar output register its drain entry is full.
 The collector then issues four drain reads to all tiles at once (channels 0 to
 3 of that lane and slot), but only when its output queue has room for the
-voxel. After ``REQUANT_LATENCY`` cycles each tile returns one byte per read,
-and after four reads the 48 bytes form one output voxel, rotated into bank
-order with the output voxel's column. A drain entry is free again once its
+voxel. Each tile returns one byte per read, ``REQUANT_LATENCY`` clock edges
+after the edge that takes the read (in the seventh cycle after the one in
+which ``drain_valid`` is driven). After four reads the 48 bytes form one
+output voxel, rotated into bank order with the output voxel's column. A drain entry is free again once its
 four reads are issued, which is always before the next tap 26 of that slot
 can write it.
 
@@ -281,7 +282,7 @@ pins, and the outputs come straight from registers.
    * - ``res_valid``
      - out
      - 1
-     - Result byte, ``REQUANT_LATENCY`` cycles after the drain read.
+     - Result byte, ``REQUANT_LATENCY`` edges after the edge that takes the drain read.
    * - ``res_data``
      - out
      - 8
@@ -892,6 +893,36 @@ setup and hold in both modes at SS and FF with extracted parasitics and 5%
 OCV, port budgets and skew at the port registers, slew, capacitance and
 fanout, placement, routing and antennas, the power grid and static drop,
 and DRC and LVS.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4dcab77, the last one to change ``rtl/``. Both
+levels reached GDS at full size from it, and every mode of both levels has a
+whole sign-off run on record (runs tile-11 and top-11, one ``make signoff``). A later change of the
+RTL needs a reason from a sign-off report, a review finding or a failing
+test, named in its commit.
+
+The outline joins the targets here. The tile was sized for 70% utilization
+of its core (section "Tile size"): 65.232 x 76.41 um, 4,984 um2, with a core
+of 4,849 um2. Two rows of six such tiles with their channels and the strip
+give the 2:1 outline of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Run
+   * - ``gce_tile``
+     - 65.232 x 76.41 um
+     - 4,984 um2
+     - tile-11 (sign-off ``die_area_um2``)
+   * - ``gce_top``
+     - 455.328 x 227.61 um (2.0005 : 1)
+     - 103,637 um2
+     - top-11 (sign-off ``die_area_um2``)
 
 Names
 -----
