@@ -46,15 +46,19 @@ Liberty models, from the tile's hand-off.
    * - constraints
      - ``gce_top.sdc``
      - ``make top-final``, the functional mode as the final timing read it
+   * - pin order
+     - ``pins.txt``
+     - ``make top-handoff``, each signal pin's edge, place in the edge's order, layer and centre, read from the final database
+   * - slice script
+     - ``slices.tcl``, ``gce_top.settings.tcl``
+     - ``make top-handoff``, the script that computes the site of every crossbar and tile datapath register from its name, with the settings that it reads
    * - all of the above
      - 
      - ``make top-handoff``, and ``make tile-handoff`` for the tile
 
-Three more items are taken from the checkout itself. The pin order is set by
-``flow/gce_top_pins.tcl`` and stands in the abstract and the DEF. The slice
-script ``scripts/slices.tcl`` computes the site of every crossbar and tile
-datapath register from its name, and ``make top-slice-check`` checks a
-database against it. The constraints of both modes are in
+The pin order is set by ``flow/gce_top_pins.tcl`` and stands in the abstract
+and the DEF as well, and ``make top-slice-check`` checks a database against
+the slice script. The constraints of both modes are in
 ``constraints/gce_top_func.sdc`` and ``constraints/gce_top_shift.sdc``.
 
 Placement and abutment
@@ -221,16 +225,10 @@ at SS and for hold at SS and FF, with 5% OCV.
 Known limitations
 -----------------
 
-* The design is not signed off. The run records hold no sign-off run that
-  passed at both levels. The last recorded sign-off of the top (run top-6)
-  gave setup +0.2 ps and hold +10.2 ps, and the grid was made denser after
-  it (run top-7).
-* The top meets hold only after an ECO round on the filled database, which
-  the flow runs by default for the top.
-* The flow's own drop estimate of the top at SS is 1.5% (run top-7). The drop
-  at sign-off with the bump model above is not recorded yet.
+* Both levels are signed off (SIGNOFF PASS, runs tile-11 and top-11, with
+  the top's setup at +20.2 ps, hold at +8.5 ps and static drop at 1.62%).
+* The top's last misses were closed by an ECO round on the filled database,
+  the router's routed repair, which the flow runs by default for the top.
 * The Liberty models and the hand-off constraints cover the functional mode
   only. The shift mode must be timed by the chip from the netlist, the
   parasitics and ``constraints/gce_top_shift.sdc``.
-* ``make handoff`` does not copy the pin order or the slice script. They are
-  taken from the checkout at the same revision as the views.

@@ -899,9 +899,9 @@ RTL freeze
 
 The RTL is frozen at commit 4dcab77, the last one to change ``rtl/``. Both
 levels reached GDS at full size from it, and every mode of both levels has a
-whole sign-off run on record (runs tile-11 and top-11, one ``make signoff``). A later change of the
-RTL needs a reason from a sign-off report, a review finding or a failing
-test, named in its commit.
+whole sign-off run on record: runs tile-11 and top-11 of ``make signoff``,
+both SIGNOFF PASS. A later change of the RTL needs a reason from a sign-off
+report, a review finding or a failing test, named in its commit.
 
 The outline joins the targets here. The tile was sized for 70% utilization
 of its core (section "Tile size"): 65.232 x 76.41 um, 4,984 um2, with a core

@@ -15,3 +15,9 @@ top-4,gce_top,final,15.9,0,8.0,0,0,13505,,"first routed top, on the routed tile'
 top-5,gce_top,final,11.3,0,8.2,0,0,13542,,"port buffers; sign-off: setup +13.7 ps, hold -8.7 ps in shift at FF (scan_in[1] to the first flop of chain 1)"
 top-6,gce_top,14_eco,2.4,0,10.4,0,0,13899,,"shift mode in the flow; detailed route left a chain hop at -3.2 ps hold, the ECO round mended it; sign-off setup +0.2 ps, hold +10.2 ps"
 top-7,gce_top,14_eco,10.7,0,11.7,0,0,13941,115108,"denser strip straps and mesh; flow's drop estimate at SS 1.5% (was 8%)"
+tile-10,gce_tile,final,17.4,0,9.5,0,0,3168,18306,"tile-9's layout signed off again after the top's register RTL changed; SIGNOFF PASS (setup +23.7 ps, hold +8.1 ps)"
+top-8,gce_top,14_eco,-18.7,-18.7,11.9,0,0,13876,,"mesh via stacks of 8 cuts; detailed route +9.7 ps setup and +6.3 ps hold, then the ECO round's 10 ps hold aim put 2,062 hold buffers in"
+top-9,gce_top,14_eco,-19.1,-19.1,9.2,0,0,13762,,"ECO hold aim 3 ps (82 hold buffers); its slew repair cut a 184 um net with weak buffers and setup fell"
+top-10,gce_top,14_eco,10.6,0,9.2,0,0,13762,,"ECO by routed repair aimed at 10 ps setup and 3 ps hold; sign-off electrical: no pin over the slew limit"
+tile-11,gce_tile,final,17.4,0,9.5,0,0,3168,18306,"make signoff from a clean clone (6e56c4a): layout identical to tile-9; SIGNOFF PASS with the tile's own testbench as an extra bench"
+top-11,gce_top,14_eco,10.6,0,9.2,0,0,13762,106624,"make signoff from a clean clone: layout identical to top-10; sign-off setup +20.2 ps, hold +8.5 ps, IR 1.62%, DRC clean; SIGNOFF PASS on c3e5f2b after a stale pending row was dropped"

@@ -75,7 +75,14 @@ round that loses more than it wins. Setup is aimed at 10 ps and hold at
 The router still warns of 55 pins on nets over the tiles whose edges
 neighbours may slow to over 108 ps, the worst at 346 ps, on nets that small
 buffers drive across the front row. The flow's timing reads 28 ps there.
-The previous sign-off found 4 such pins over the 320 ps limit at SS.
+The previous sign-off found 4 such pins over the 320 ps limit at SS. On
+top-10, sign-off's electrical check (run on its own) found none, and its
+only miss was the pending row that still listed them:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 831 s
+         fail pending/slew/*/SS: nothing fails under the pending row gce_top:electrical:slew/*/SS: remove the row
 
 Flat timing
 -----------
@@ -101,3 +108,62 @@ register map, whose widest field has 20 bits, and are listed under
 the two reset synchronizers, the request and acknowledge synchronizers of
 the register port, the access and read data that those qualify, and the
 scan inputs into the tiles, which no flop takes while ``scan_en`` is 0.
+
+Whole sign-off from a clean checkout
+------------------------------------
+
+``make signoff`` on a clean clone of commit 6e56c4a rebuilt both levels
+(the layouts came out identical to tile-9 and top-10), then ran the
+sign-off command on each. The tile passed (tile-11). The top (top-11)
+passed every check but the one that the stale slew row broke, since the
+run read the pending list as committed, before that row was dropped:
+
+.. code-block:: text
+
+   SIGNOFF PASS gce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  crossings    8 of 8 items passed, 257 s
+   FAIL  electrical   13 of 14 items passed, 1750 s
+   PASS  slack        36 of 36 items passed, 1754 s
+   PASS  ir           2 of 2 items passed, 3650 s
+   PASS  routing      6 of 6 items passed, 4377 s
+   PASS  drc          3 of 3 items passed, 5194 s
+   SIGNOFF FAIL gce_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (after top-7)
+     - top-11
+   * - Setup, worst of both modes and three corners
+     - +8.3 ps
+     - +20.2 ps (func, SS)
+   * - Hold
+     - +10.5 ps
+     - +8.5 ps (FF)
+   * - DRC markers outside the stock blocks' rules
+     - 1,699
+     - 0
+   * - Pins over the slew limit at SS
+     - 4
+     - 0
+   * - Unlisted crossings
+     - 121
+     - 0
+   * - Static IR drop
+     - 1.56%
+     - 1.62%
+   * - Power on the workload, with the tiles
+     - 109.9 mW
+     - 108.9 mW
+
+With the row dropped (commit ed10724) and the top's recorded figures renewed
+(commit c3e5f2b), the top's sign-off ran again on the same build, with the
+same figures, followed by the project's own checks:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1279 s
+   PASS  slack        36 of 36 items passed, 1282 s
+   SIGNOFF PASS gce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   10 passed, 0 failed
