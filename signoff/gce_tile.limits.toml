@@ -35,3 +35,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: the tile at 70% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4700

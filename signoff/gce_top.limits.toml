@@ -81,3 +81,9 @@ output_ns = [0.0, 2.75]
 [[goal]]
 figure = "bench_cycles_per_voxel"
 max = 27.0
+
+# Outline at RTL freeze: the 2:1 die that twelve tiles at 70% utilization,
+# 10 um channels and the top's strip give
+[[goal]]
+figure = "die_area_um2"
+max = 98500
