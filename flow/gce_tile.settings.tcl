@@ -1,11 +1,13 @@
 # Layout settings of the group tile, by stage
 
 # Floorplan
-# 151 x 0.432 um (sites and M5 tracks alike) by 283 rows. The core keeps two
-# rows free at the south and north edges and eight sites at the sides. Trial
-# placement gave 3,110 um2 of cells with scan, which with the clock tree and
-# hold buffers (about 10%) fills this core (4,849 um2) to 70%.
-set die_size {65.232 76.41}
+# 145 x 0.432 um (sites and M5 tracks alike) by 273 rows. The core keeps two
+# rows free at the south and north edges and eight sites at the sides, which
+# leaves 61.776 x 72.63 um (4,487 um2). The routed tile held 3,130 um2 of
+# cells and taps on a core of 62.208 x 72.63 um (run tile-12) and 3,155 um2
+# on one of 61.776 x 72.36 um (run tile-13), clock tree and hold buffers
+# included: 69.8% to 70.3% of this core.
+set die_size {62.64 73.71}
 set core_margin {0.54 0.54 0.432 0.432}
 set tap_distance 25
 set macro_halo 0
@@ -27,13 +29,14 @@ set strap_offset 1.0
 set scan_exclude {}
 
 # Slices: register bands from the pins northward, each with its registers
-# per slice, columns, row step and first row
+# per slice, columns, row step and first row. The core has 269 rows; the
+# drain band ends on row 267.
 set slice_bands {
   {operand 8 4 1 1}
   {product 104 4 2 6}
-  {sum 18 4 1 70}
-  {accumulator 192 4 2 78}
-  {drain 192 4 2 176}
+  {sum 18 4 1 68}
+  {accumulator 192 4 2 76}
+  {drain 192 4 2 173}
 }
 
 # Global placement

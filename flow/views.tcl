@@ -8,14 +8,18 @@ read_db $::env(INPUT)
 read_timing $corner
 set ::clock_tree_built [tree_built]
 
-# The top drives the clock pin itself: a driving cell here would be counted
-# into every arc of the view
+# One view serves both modes. It is written from the functional constraints
+# without the case analysis on scan_en, so that it carries the scan arcs
+# (scan_in and scan_en into the registers, the last chain register to
+# scan_out) beside the functional ones, and the top's own mode picks between
+# them. The top drives the clock pin itself: a driving cell here would be
+# counted into every arc of the view.
 set channel [open constraints/${level}_func.sdc]
 set lines [split [read $channel] \n]
 close $channel
-set sdc [file join $views ${level}_func_undriven.sdc]
+set sdc [file join $views ${level}_views.sdc]
 set channel [open $sdc w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_case_analysis)\M}] \n]
 close $channel
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -189,9 +189,12 @@ if {$level eq "gce_tile"} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  puts [format "utilization %.1f%% of a %.1f um2 core (limit 70%%)" $utilization [expr {$core_area / [$block getDbUnitsPerMicron] ** 2}]]
-  if {$utilization > 70.0} {
-    fail [format "utilization %.1f%%, over 70%%" $utilization]
+  # The specification's 70%, within half a point either way
+  lassign {69.5 70.5} low high
+  puts [format "utilization %.2f%% of a %.1f um2 core (band %.1f%% to %.1f%%)" $utilization \
+    [expr {$core_area / [$block getDbUnitsPerMicron] ** 2}] $low $high]
+  if {$utilization < $low || $utilization > $high} {
+    fail [format "utilization %.2f%%, outside %.1f%% to %.1f%%" $utilization $low $high]
   }
 } else {
   # South edge in the buffer's frozen order: the return bytes by bank from
