@@ -97,7 +97,7 @@ check-latency-fault:
 	! LEVEL=gce_top DB=$(CHECK_DIR)/latency/fault.odb TABLE=$(CHECK_DIR)/latency/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
 
 # Floorplan and scan targets of both levels and their settings; the faults
-# are a mirrored tile and a moved return pin
+# are a mirrored tile, a moved return pin and a tile at 65% utilization
 FLOORPLAN_TOP = LEVEL=gce_top TILE_CHAINS=$(CHECK_DIR)/floorplan/gce_tile/chains.rpt $(CHECK_PNR) scripts/check_floorplan.tcl
 
 check-floorplan:
@@ -111,6 +111,8 @@ check-floorplan-fault:
 	! DB=$(CHECK_DIR)/floorplan/rotate.odb $(FLOORPLAN_TOP)
 	DB=$(call CHECK_DB,gce_top) OUTPUT=$(CHECK_DIR)/floorplan/pin.odb FAULT=pin $(CHECK_PNR) scripts/floorplan_fault.tcl
 	! DB=$(CHECK_DIR)/floorplan/pin.odb $(FLOORPLAN_TOP)
+	DB=$(call CHECK_DB,gce_tile) OUTPUT=$(CHECK_DIR)/floorplan/sparse.odb FAULT=sparse $(CHECK_PNR) scripts/floorplan_fault.tcl
+	! LEVEL=gce_tile DB=$(CHECK_DIR)/floorplan/sparse.odb $(CHECK_PNR) scripts/check_floorplan.tcl
 
 # Every check, one line each. The slice and SLVT checks read the placed
 # databases as they stand, which make is told not to rebuild.

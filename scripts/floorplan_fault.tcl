@@ -1,10 +1,47 @@
 # Bad inputs for the floorplan check: the top's database with one tile
 # mirrored (FAULT=rotate) or with the return bus's first pin moved to the
-# east end of the south edge (FAULT=pin); DB, OUTPUT in the environment
+# east end of the south edge (FAULT=pin), and the tile's database with logic
+# cells removed until its utilization is 65% (FAULT=sparse); DB, OUTPUT in
+# the environment
 read_db $::env(DB)
 set block [ord::get_db_block]
 
+# Chains run through buffers and inverters only (scan_trace.tcl), so the
+# sparse tile keeps those and its flops
+source scripts/scan_trace.tcl
+proc on_chain {inst} {
+  expr {[repeater_kind $inst] >= 0}
+}
+
 switch $::env(FAULT) {
+  sparse {
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set cells {}
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+      }
+      set area [expr {double([$master getWidth]) * [$master getHeight]}]
+      set cell_area [expr {$cell_area + $area}]
+      if {[$master getType] eq "CORE" && ![regexp {^(TAPCELL|SDF|DFF)} [$master getName]] && ![on_chain $inst]} {
+        lappend cells [list $inst $area]
+      }
+    }
+    set removed 0
+    foreach cell $cells {
+      if {$cell_area <= 0.65 * $core_area} {
+        break
+      }
+      lassign $cell inst area
+      odb::dbInst_destroy $inst
+      set cell_area [expr {$cell_area - $area}]
+      incr removed
+    }
+    puts [format "%d cells removed, utilization %.1f%%" $removed [expr {100.0 * $cell_area / $core_area}]]
+  }
   rotate {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq "gce_tile" && [regexp {tile\\?\[3\\?\]} [$inst getName]]} {
