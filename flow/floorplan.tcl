@@ -7,6 +7,10 @@ read_verilog [file join $build 1_synth.v]
 link_design $level
 read_constraints
 
+# A level whose outline follows its macros reads their sizes here
+if {[llength [info procs top_outline]]} {
+  top_outline
+}
 lassign $die_size die_width die_height
 lassign $core_margin bottom top left right
 initialize_floorplan -site $site \

@@ -1,16 +1,50 @@
 # Layout settings of the engine top level, by stage
 
 # Floorplan
-# 1054 x 0.432 um by 843 rows, 2:1. Tiles sit on a 75.168 um pitch (tile
-# 65.232 um and a channel of 9.936 um, 23 x 0.432 um) from x = 6.912 um, the
-# front row at y = 63.72 um (236 rows of strip) and the back row 86.4 um
-# above it (tile 76.41 um and a channel of 9.99 um, 37 rows).
-set die_size {455.328 227.61}
+# The outline follows the routed tile, whose size the floorplan reads from
+# its abstract (top_outline below). Six tiles stand in a row with channels of
+# 23 x 0.432 = 9.936 um between them, 16 sites (6.912 um) at the west end and
+# 17 (7.344 um) at the east end; the back row stands 37 rows (9.99 um) above
+# the front row and 4 rows (1.08 um, the core margin) under the north edge.
+# The die is 2:1 with its height rounded down to whole rows, and the strip
+# takes the rest, south of the front row.
+set tile_channel {9.936 9.99}
+set tile_ends {6.912 7.344 1.08}
 set core_margin {1.08 1.08 1.08 1.08}
 set tap_distance 25
 set macro_halo 0.54
-set tile_origin {6.912 63.72}
-set tile_pitch {75.168 86.4}
+
+# Die size, tile origin and tile pitch from the tile's size in the loaded
+# views, on the kit's grid of 0.432 um across and 0.27 um rows
+proc top_outline {} {
+  global tile_channel tile_ends die_size tile_origin tile_pitch
+  set master [[ord::get_db] findMaster gce_tile]
+  if {$master eq "NULL"} {
+    error "no gce_tile view is loaded"
+  }
+  set tile_width [ord::dbu_to_microns [$master getWidth]]
+  set tile_height [ord::dbu_to_microns [$master getHeight]]
+  lassign $tile_channel channel_x channel_y
+  lassign $tile_ends west east north
+  set width [expr {$west + 6 * $tile_width + 5 * $channel_x + $east}]
+  set height [expr {0.27 * floor($width / 2.0 / 0.27 + 1e-6)}]
+  set back [expr {$height - $north - $tile_height}]
+  set front [expr {$back - $channel_y - $tile_height}]
+  foreach value [list $width $west $channel_x] {
+    if {abs($value / 0.432 - round($value / 0.432)) > 1e-6} {
+      error "$value um is off the 0.432 um grid"
+    }
+  }
+  foreach value [list $front $channel_y] {
+    if {abs($value / 0.27 - round($value / 0.27)) > 1e-6} {
+      error "$value um is off the 0.27 um rows"
+    }
+  }
+  set die_size [list [format %.3f $width] [format %.3f $height]]
+  set tile_origin [list $west [format %.3f $front]]
+  set tile_pitch [list [format %.3f [expr {$tile_width + $channel_x}]] [format %.3f [expr {$tile_height + $channel_y}]]]
+  puts "outline $die_size um, tiles from $tile_origin on a pitch of $tile_pitch um"
+}
 
 # Pins
 set pin_layer M5
@@ -45,10 +79,13 @@ set scan_exclude {
 }
 
 # Slices: input registers in rows north of their pins, output registers in a
-# band for the front row and one for the back, at the top of the strip
+# band for the front row and one for the back, at the top of the strip. Each
+# output band ends the given number of rows under the strip's north edge
+# (the front row's south edge).
 set input_band_row 4
-set output_band_rows {front 208 back 186}
+set output_band_clearance {front 4 back 26}
 set band_depth 20
+
 
 # Global placement
 set place_density 0.60
@@ -66,6 +103,10 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
 set repair_hold_margin 10
+# The hold buffers are kept for hold repair: as slew and length repeaters
+# they strung chains of HB1xp67 with slews of 150 to 180 ps on the way from
+# a front tile's res_valid to the collector (-155.6 ps at the tree, run top-13)
+set repair_dont_use {HB*}
 # The ECO round mends misses with a smaller hold aim than the flow's: at
 # 10 ps it put 2,062 hold buffers on 35 endpoints between +6.3 and +10 ps
 # after detailed routing, and their wires cost 28 ps of setup (run top-8)

@@ -165,13 +165,19 @@ proc gce_top_expected {} {
 }
 
 proc gce_top_sites {} {
-  global slice_layout input_band_row output_band_rows band_depth
+  global slice_layout input_band_row output_band_clearance band_depth
   set block [ord::get_db_block]
   set tiles {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "gce_tile" && [regexp {tile\\?\[(\d+)\\?\]} [$inst getName] -> t]} {
       dict set tiles $t $inst
     }
+  }
+  # The strip's rows end at the front row's south edge
+  set strip_top [[[dict get $tiles 0] getBBox] yMin]
+  set strip_rows [expr {($strip_top - [dict get $slice_layout bottom]) / [dict get $slice_layout row_height]}]
+  dict for {band clearance} $output_band_clearance {
+    dict set output_band_rows $band [expr {$strip_rows - $clearance - $band_depth}]
   }
 
   # Registers by band, with the centre of the pin that each serves
