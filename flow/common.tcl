@@ -33,6 +33,21 @@ proc read_timing {{corner SS}} {
     read_liberty $lib
   }
   set_dont_use $kit_no_scan_twin
+  design_cells
+}
+
+# A level's repair_dont_use names cells that the slew, length and setup
+# repairs may not use; hold repair takes them back (hold_cells)
+proc design_cells {} {
+  if {[info exists ::repair_dont_use]} {
+    set_dont_use $::repair_dont_use
+  }
+}
+
+proc hold_cells {} {
+  if {[info exists ::repair_dont_use]} {
+    unset_dont_use $::repair_dont_use
+  }
 }
 
 # Slow and fast corners in one session, for the clock tree and the repairs
@@ -47,6 +62,7 @@ proc read_corners {{corners {SS FF}}} {
     }
   }
   set_dont_use $kit_no_scan_twin
+  design_cells
 }
 
 # Once the database holds a clock tree, the SDC counts its port budgets from

@@ -18,7 +18,9 @@ report_clock_latency -include_internal_latency
 # scan_en is held by case analysis, so its net is buffered only on request
 repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
+hold_cells
 repair_timing -hold -hold_margin $repair_hold_margin
+design_cells
 detailed_placement
 check_placement -verbose
 

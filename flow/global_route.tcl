@@ -15,8 +15,15 @@ report_stage
 # Repair on the routes, which are then updated where cells changed
 global_route -start_incremental
 repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# A level's drivers of long nets over its macros, held to its plan
+if {[file exists flow/${level}_drivers.tcl]} {
+  source flow/${level}_drivers.tcl
+}
 repair_timing -setup -setup_margin $repair_setup_margin
+hold_cells
 repair_timing -hold -hold_margin $repair_hold_margin
+design_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $reports $stage.overflow.rpt]
