@@ -53,6 +53,7 @@ EXTRA_2_floorplan = flow/$(1)_pins.tcl $(wildcard flow/$(1)_macros.tcl) $(VIEWS_
 EXTRA_3_pdn = flow/$(1)_grid.tcl
 EXTRA_5_slices = scripts/slices.tcl
 EXTRA_7_scan_stitch = rtl/gce_pkg.sv
+EXTRA_11_global_route = $(wildcard flow/$(1)_drivers.tcl)
 EXTRA_14_eco = tools/routed_repair.tcl
 
 .PHONY: all tile top FORCE
@@ -131,7 +132,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha | $(BUILD)/$(1)/logs $(BUILD)/$
 	  { tail -30 $(BUILD)/$(1)/logs/final.log; exit 1; }
 	@test -f $$@
 
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.sdc: $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.sdc $(BUILD)/$(1)/final_shift.sdc: $(BUILD)/$(1)/final.odb
 
 # GDS: KLayout reads the DEF with the platform's layer map and puts the
 # cells' own GDS (and the tiles') in place of their LEF views. It runs in the
@@ -248,13 +249,14 @@ define handoff_rules
 $(BUILD)/$(2)/handoff/$(2).gds: $(BUILD)/$(2)/final.gds
 $(BUILD)/$(2)/handoff/$(2).v: $(BUILD)/$(2)/final.v
 $(BUILD)/$(2)/handoff/$(2).spef: $(BUILD)/$(2)/final.spef
-$(BUILD)/$(2)/handoff/$(2).sdc: $(BUILD)/$(2)/final.sdc
+$(BUILD)/$(2)/handoff/$(2)_func.sdc: $(BUILD)/$(2)/final.sdc
+$(BUILD)/$(2)/handoff/$(2)_shift.sdc: $(BUILD)/$(2)/final_shift.sdc
 $(BUILD)/$(2)/handoff/$(2).lef: $(BUILD)/$(2)/views/$(2).lef
 $(foreach corner,$(CORNERS),$(BUILD)/$(2)/handoff/$(2)_$(corner).lib: $(BUILD)/$(2)/views/$(2)_$(corner).lib
 )
 $(BUILD)/$(2)/handoff/slices.tcl: scripts/slices.tcl
 $(BUILD)/$(2)/handoff/$(2).settings.tcl: flow/$(2).settings.tcl
-HANDOFF_$(2) := $(foreach name,$(2).gds $(2).v $(2).spef $(2).sdc $(2).lef $(foreach corner,$(CORNERS),$(2)_$(corner).lib) slices.tcl $(2).settings.tcl,$(BUILD)/$(2)/handoff/$(name))
+HANDOFF_$(2) := $(foreach name,$(2).gds $(2).v $(2).spef $(2)_func.sdc $(2)_shift.sdc $(2).lef $(foreach corner,$(CORNERS),$(2)_$(corner).lib) slices.tcl $(2).settings.tcl,$(BUILD)/$(2)/handoff/$(name))
 $$(HANDOFF_$(2)):
 	@mkdir -p $$(@D)
 	cp $$< $$@

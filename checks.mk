@@ -14,6 +14,7 @@ CELL_MODELS := $(CHECK_DIR)/models/asap7.v
 .PHONY: checks check-faults
 .PHONY: check-scan check-scan-fault check-reset check-reset-fault check-flat check-flat-fault
 .PHONY: check-latency check-latency-fault check-floorplan check-floorplan-fault
+.PHONY: check-handoff check-handoff-fault
 
 $(CELL_MODELS): scripts/cell_models.sh
 	scripts/cell_models.sh $@
@@ -114,9 +115,36 @@ check-floorplan-fault:
 	DB=$(call CHECK_DB,gce_tile) OUTPUT=$(CHECK_DIR)/floorplan/sparse.odb FAULT=sparse $(CHECK_PNR) scripts/floorplan_fault.tcl
 	! LEVEL=gce_tile DB=$(CHECK_DIR)/floorplan/sparse.odb $(CHECK_PNR) scripts/check_floorplan.tcl
 
+# Hand-off views of the top read back in a fresh session against its routed
+# database. Each fault is a copy of the views with one changed and the others
+# linked: an abstract without the pin act_ret_data[5], and an FF model
+# without that bit's pin group.
+HANDOFF_DIR := $(BUILD)/gce_top/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gce_top,.v _func.sdc _shift.sdc .lef _SS.lib _FF.lib)
+HANDOFF_FAULT := $(CHECK_DIR)/handoff
+HANDOFF_CHECK = DB=$(call CHECK_DB,gce_top) MACRO_LEFS="$(MACRO_LEFS_gce_top)" MACRO_LIBS="$(MACRO_LIBS_gce_top)" \
+  $(CHECK_PNR) scripts/check_handoff.tcl
+handoff_links = rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath $(filter-out %/$(2),$(HANDOFF_VIEWS))) $(1)/
+
+check-handoff:
+	HANDOFF=$(HANDOFF_DIR) $(HANDOFF_CHECK)
+
+check-handoff-fault:
+	$(call handoff_links,$(HANDOFF_FAULT)/lef,gce_top.lef)
+	sed '/^  PIN act_ret_data\[5\]$$/,/^  END act_ret_data\[5\]$$/d' $(HANDOFF_DIR)/gce_top.lef > $(HANDOFF_FAULT)/lef/gce_top.lef
+	! cmp -s $(HANDOFF_DIR)/gce_top.lef $(HANDOFF_FAULT)/lef/gce_top.lef
+	! HANDOFF=$(HANDOFF_FAULT)/lef $(HANDOFF_CHECK) > $(HANDOFF_FAULT)/lef.log 2>&1
+	@grep 'HANDOFF FAIL: LEF lacks port act_ret_data\[5\] ' $(HANDOFF_FAULT)/lef.log
+	$(call handoff_links,$(HANDOFF_FAULT)/liberty,gce_top_FF.lib)
+	awk '/^    pin\("act_ret_data\[5\]"\) \{$$/ {skip = 1} skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) skip = 0; next} 1' \
+	  $(HANDOFF_DIR)/gce_top_FF.lib > $(HANDOFF_FAULT)/liberty/gce_top_FF.lib
+	! cmp -s $(HANDOFF_DIR)/gce_top_FF.lib $(HANDOFF_FAULT)/liberty/gce_top_FF.lib
+	! HANDOFF=$(HANDOFF_FAULT)/liberty $(HANDOFF_CHECK) > $(HANDOFF_FAULT)/liberty.log 2>&1
+	@grep 'HANDOFF FAIL: FF Liberty lacks port act_ret_data\[5\] ' $(HANDOFF_FAULT)/liberty.log
+
 # Every check, one line each. The slice and SLVT checks read the placed
 # databases as they stand, which make is told not to rebuild.
-CHECK_LIST := check-scan check-reset check-flat check-latency check-floorplan \
+CHECK_LIST := check-scan check-reset check-flat check-latency check-floorplan check-handoff \
   tile-slice-check top-slice-check tile-vt-check top-vt-check check-eq
 FAULT_LIST := $(addsuffix -fault,$(CHECK_LIST))
 KEEP_PLACED := $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/$(PLACED).odb)

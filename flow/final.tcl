@@ -11,6 +11,9 @@ extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
 write_spef [file join $build final.spef]
 read_spef [file join $build final.spef]
 write_sdc [file join $build final.sdc]
+set_mode shift
+write_sdc [file join $build final_shift.sdc]
+set_mode func
 
 report_stage
 report_clock_skew
