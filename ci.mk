@@ -10,9 +10,12 @@ ci:
 # level's settings ask for it), the sign-off command on the tile and then on
 # the top with the tile's views, and the project's own checks. One whole
 # sign-off runs at a time, since the top's takes most of the machine's memory.
-signoff: tile-gds tile-views top-gds
-	signoff run signoff/gce_tile.toml -j 4
-	signoff run signoff/gce_top.toml -j 4
+# SIGNOFF_FLAGS = --release applies the release bars.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+signoff: tile-gds tile-views top-gds handoff signoff/gce_top.power.toml
+	signoff run signoff/gce_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/gce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 define final_checks

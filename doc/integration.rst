@@ -1,7 +1,8 @@
 Manduria-GCE integration notes
 ==============================
 
-Manduria-GCE (``gce_top``) is a hard block of 455.328 x 227.61 um on ASAP7.
+Manduria-GCE (``gce_top``) is a hard block of 439.776 x 219.78 um
+(96,654 um2, run top-15) on ASAP7.
 Each NPU die carries eight of them, and each abuts its own tensor buffer
 partition with its long south edge. Inside, twelve instances of the hardened
 group tile (``gce_tile``) sit in two rows of six over a strip of top logic.
@@ -20,7 +21,10 @@ both levels to GDS with their views and copies them into
 ``build/gce_tile/handoff/`` and ``build/gce_top/handoff/``. The top's GDS
 contains the tile's. Its netlist and parasitics stop at the tile's pins, so
 timing into the tiles needs the tile's netlist and parasitics, or its
-Liberty models, from the tile's hand-off.
+Liberty models, from the tile's hand-off. ``make check-handoff`` reads the
+top's netlist, both SDCs, abstract and SS and FF models back in a fresh
+session and fails where a port is missing from a view or differs in
+direction, or where the abstract's size differs from the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -44,11 +48,11 @@ Liberty models, from the tile's hand-off.
      - ``gce_top.spef``
      - ``make top-final``
    * - constraints
-     - ``gce_top.sdc``
-     - ``make top-final``, the functional mode as the final timing read it
+     - ``gce_top_func.sdc``, ``gce_top_shift.sdc``
+     - ``make top-final``, each mode as the final timing read it
    * - pin order
      - ``pins.txt``
-     - ``make top-handoff``, each signal pin's edge, place in the edge's order, layer and centre, read from the final database
+     - ``make top-handoff``, read from the final database
    * - slice script
      - ``slices.tcl``, ``gce_top.settings.tcl``
      - ``make top-handoff``, the script that computes the site of every crossbar and tile datapath register from its name, with the settings that it reads
@@ -58,14 +62,15 @@ Liberty models, from the tile's hand-off.
 
 The pin order is set by ``flow/gce_top_pins.tcl`` and stands in the abstract
 and the DEF as well, and ``make top-slice-check`` checks a database against
-the slice script. The constraints of both modes are in
-``constraints/gce_top_func.sdc`` and ``constraints/gce_top_shift.sdc``.
+the slice script. The constraints as written, before the final timing read
+them, are ``constraints/gce_top_func.sdc`` and
+``constraints/gce_top_shift.sdc``.
 
 Placement and abutment
 ----------------------
 
 The block is placed R0 with its south edge against the buffer partition
-over the whole 455.328 um. Its signal pins on that edge are on M5 at the
+over the whole 439.776 um. Its signal pins on that edge are on M5 at the
 die boundary, 0.024 um wide and 0.4 um deep, and the buffer's pins must
 face them in the same order:
 
@@ -90,8 +95,18 @@ pins 0.4 um deep and 0.024 um high. From the south they are the register
 port (``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
 ``reg_rdata``, each bus from bit 0), then ``cfg_clk``, ``cfg_rst_n``,
 ``scan_en``, and ``scan_in[k]`` with ``scan_out[k]`` in pairs for k = 0 to
-59. The pin coordinates are derived in the plan, section "Floorplan". The
-north and east edges have no pins.
+59. The north and east edges have no pins.
+
+``pins.txt`` gives every signal pin on one line, with its edge (S or W),
+its place in that edge's order from the west or south corner, its name, its
+layer and the centre of its shape in um from the block's lower left corner.
+For example, ``S 0 act_ret_data[0] M5 2.028 0.200`` is the first pin of the
+south edge. In run top-15 the return bus spans x = 2.028 to 186.348 um on a
+0.24 um pitch, ``clk`` and ``rst_n`` stand at 219.42 and 220.38 um, and the
+weight, request and result buses follow on a 0.288 um pitch up to
+425.532 um. The west edge's pins stand 1.008 um apart from y = 2.028 um
+(``reg_req``) to 208.668 um (``scan_out[59]``). The buffer partition's pins
+must face these in the same order and on the same tracks.
 
 The block routes signals up to M7 and uses M8 and M9 for its supply mesh.
 The abstract blocks every layer that the block uses over its whole area,
@@ -166,9 +181,51 @@ the block's netlist and parasitics.
      - BUFx4 (the tester's pins)
      - 3 fF
 
-The port budgets, the share of each period that the block leaves to the
-outside, are given in the plan, section "Clocks and timing budget". Every
-port has its register at the pin.
+Port budgets
+------------
+
+Each budget is the share of the period that the block leaves to the outside
+of a port, as the input or output delay of its SDC, counted from the mean
+clock arrival at the block's registers (``at_mean_arrival`` of the sign-off
+command's SDC helpers). The minimum delay is 0 at every port. Every port
+has its register at the pin. The derivation is in the plan, section
+"Clocks and timing budget".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside share, func
+     - Outside share, shift
+   * - ``act_ret_*``
+     - ``clk``
+     - 280 ps of 709
+     - 280 ps of 5 ns
+   * - ``act_req_*``, ``res_*``
+     - ``clk``
+     - 320 ps of 709
+     - 320 ps of 5 ns
+   * - ``wgt_*``
+     - ``clk``
+     - 300 ps of 709
+     - 300 ps of 5 ns
+   * - ``reg_*``
+     - ``cfg_clk``
+     - 2,750 ps of 5 ns
+     - 2,750 ps of 5 ns
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``cfg_clk``
+     - not timed (``scan_en`` = 0)
+     - 1,500 ps of 5 ns
+   * - other ``scan_in``, ``scan_out``
+     - ``clk``
+     - not timed (``scan_en`` = 0)
+     - 1,500 ps of 5 ns
+
+The block's own side of every budget is met at SS with the 21 ps setup
+uncertainty and at SS and FF for hold, in both modes (sign-off of run top-14:
+setup +20.7 ps, hold +4.7 ps at the worst port or register).
 
 Scan
 ----
@@ -197,7 +254,13 @@ stitched by location. The chip's scan controller connects them as follows:
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]``. The tester's side
 of every scan port has 1.5 ns of the 5 ns shift cycle, on the chain's own
-clock.
+clock. In run top-15 chain 0 holds 75 flip-flops, chains 1 to 10 hold 1,364
+each and chain 11 holds 1,360, and each tile chain holds 1,227 or 1,228
+(run tile-14). A shift therefore takes 1,364 cycles, 6.8 us at 200 MHz.
+The chains invert at some hops, since the kit's scan flip-flop has only an
+inverted output; ``make check-scan`` traces every chain in the routed
+databases and shifts a pattern through each in the netlist, and its table
+(``build/checks/scan/``) gives each chain's inversion.
 
 Power
 -----
@@ -206,29 +269,54 @@ The block's supply pins are the VDD and VSS straps of its M9 mesh. The mesh
 has pairs of 2 um straps on M8 and M9 every 12.5 um, and is joined to the
 strip's M5 straps and, by stacked vias, to the tiles' M5 straps. The chip's
 bumps must land on the M9 straps. The block's drop was analyzed with bumps
-on a 50 um grid, 9 by 5, with VDD and VSS alternating and 16 um pads, as
-written by ``make top-power-sources``. The static drop limit of 3% per rail
-is shared inside the block, 2.5% in the top and 0.5% in the tile, and holds
-from the bumps inward.
+on a 50 um grid, 9 by 5, with VDD and VSS alternating and 16 um pads, each
+pad feeding the straps under it at points 2 um apart, as written from the
+routed database by ``make top-power-sources``.
+
+The static drop limit of 3% of the supply per rail is shared between the
+levels: 2.5% from the bumps to the top's cells and to the tiles' supply
+straps, and 0.5% inside a tile from its straps to its cells. The top's drop
+was 1.70% (sign-off, top-14), the tile's 0.17% (sign-off, tile-14), so
+the worst cell of a tile sees about 1.9% below the bump. On the workload at
+TT the top's own cells drew 46.5 mW (sign-off, top-14) and each tile
+5.2 mW (sign-off, tile-14), about 109 mW in all.
 
 Timing views
 ------------
 
 The Liberty models are written from the routed database and its extracted
-parasitics, one corner in each session: SS (0.63 V, 100 C), TT and FF. Each
-session reads the functional mode's constraints with the driving cells
-removed, because the chip drives the clock pin itself and a driving cell
-would be counted into every arc, and times the clocks as propagated. The
-abstract is written in the SS session. The block itself is timed for setup
-at SS and for hold at SS and FF, with 5% OCV.
+parasitics, one corner in each session (SS, TT and FF), because with
+several corners loaded the fast model took the slow clock-to-output and
+would hide hold misses. Each session reads the functional mode's
+constraints with the driving cells and the case analysis on ``scan_en``
+removed. A driving cell on the clock would be counted into every arc, and
+the chip drives the clock pin itself. Without the case analysis the models
+carry the scan arcs (``scan_in`` and ``scan_en`` into the registers, the
+last register of each chain to ``scan_out``) beside the functional ones,
+so one model of a corner serves both modes: the chip's own mode settles
+which arcs apply. Where both modes reach a register, the model's setup and
+hold are the worse of the two. The abstract is written in the SS session.
+
+The models leave out what a boundary model cannot hold: the internal paths
+between registers (signed off inside the block), the asynchronous crossings
+between ``clk`` and ``cfg_clk`` and their exceptions, and the block's
+internal clock skew beyond the latency of each clock pin. The tile's models
+serve the top the same way, and the top's sign-off times every chain hop
+into and out of each tile from them in the shift mode at SS and FF (record
+"Outline at 70% utilization").
 
 Known limitations
 -----------------
 
-* Both levels are signed off (SIGNOFF PASS, runs tile-11 and top-11, with
-  the top's setup at +20.2 ps, hold at +8.5 ps and static drop at 1.62%).
-* The top's last misses were closed by an ECO round on the filled database,
-  the router's routed repair, which the flow runs by default for the top.
-* The Liberty models and the hand-off constraints cover the functional mode
-  only. The shift mode must be timed by the chip from the netlist, the
-  parasitics and ``constraints/gce_top_shift.sdc``.
+* The top's whole sign-off of run top-14 passed every check but the one
+  that asks for the tile's own run on the same GDS, which had been
+  written again after that run. The release run is recorded in ``runs/``.
+* The router still estimates that switching neighbours may slow the edges
+  of 48 pins in the strip past 108 ps, worst about 337 ps against the
+  320 ps limit (run top-15). The sign-off's worst slew was 299.6 ps at SS on
+  such a pin (top-14). The back row's inputs, whose wires cross the front tiles,
+  are all driven by at least a BUFx4f.
+* The top's coverage misses a start with more than 2^20 voxels and the
+  default branch of the register port's state machine.
+* A lost reset of the requantizer's ``res_valid`` in the tile shows only in
+  the tile's own testbench, not at the top.

@@ -407,11 +407,11 @@ kit's grid: 0.432 um across (eight placement sites, nine M5 tracks) and
      - Tile
      - Top
    * - outline (um)
-     - 65.232 x 76.41
-     - 455.328 x 227.61
+     - 62.64 x 73.71
+     - 439.776 x 219.78
    * - in grid units
-     - 151 x 283 rows
-     - 1,054 x 843 rows
+     - 145 x 273 rows
+     - 1,018 x 814 rows
    * - core margin (um)
      - 0.54 south and north, 0.432 east and west
      - 1.08 on every side
@@ -425,26 +425,58 @@ kit's grid: 0.432 um across (eight placement sites, nine M5 tracks) and
 Tile size
 ^^^^^^^^^
 
-The tile's area follows from synthesis. The plan's first tile of
-72.144 x 84.24 um placed at only 52% utilization with the datapath in its
-south half (run tile-3). With scan flip-flops the tile's cells take
-3,107 um2. We allow about 10% for the clock tree and the hold buffers, and
-at 70% utilization that needs a core of about 4,850 um2. The tile outline
-above gives a core of 64.368 x 75.33 um, 4,849 um2. The record "Tile: first
-placement and its size" shows how detailed placement at this size first lost
-73 ps and how the flow recovered it. The routed tile stands at 65%
-utilization (run tile-9).
+The tile is sized from its routed cell area, so that the routed tile fills
+70% of its core, cells and taps counted as the sign-off figure counts them.
+The plan's first tile of 72.144 x 84.24 um placed at only 52% utilization
+(run tile-3). The second, 65.232 x 76.41 um, was sized from the placed cells
+with 10% allowed for the clock tree and hold buffers; it routed at 65.3%
+(run tile-11), with 3,166 um2 of cells and taps. A core of 3,166 / 0.70 =
+4,523 um2 at the same aspect and margins gives about 63.07 x 73.84 um, and
+the cell area moves a little with the outline, so the last step was taken
+on the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline (um)
+     - Core (um2)
+     - Cells and taps (um2)
+     - Utilization
+   * - tile-11
+     - 65.232 x 76.41
+     - 4,849
+     - 3,166
+     - 65.3%
+   * - tile-12
+     - 63.072 x 73.71
+     - 4,518
+     - 3,130
+     - 69.3%
+   * - tile-13
+     - 62.64 x 73.44
+     - 4,470
+     - 3,155
+     - 70.6%
+   * - tile-14
+     - 62.64 x 73.71
+     - 4,487
+     - 3,138
+     - 69.9%
+
+The outline of tile-14, 145 sites by 273 rows, is the tile's. Its core is
+61.776 x 72.63 um. The floorplan check holds the routed tile to 70% within
+half a point. The record "Outline at 70% utilization" has the runs.
 
 The tile's aspect was chosen so that the two rows and their channels leave
-the strip tall enough for the crossbar's horizontal wires, about 60 um for
-the 768 return bits and the weight and result buses.
+the strip tall enough for the crossbar's horizontal wires (section "Rows,
+channels and strip").
 
 Rows, channels and strip
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The tiles sit on a pitch of 75.168 um across and 86.4 um up, from the lower
-left corner of tile 0 at (6.912, 63.72) um. The channels are what the grid
-allows just under 10 um:
+The floorplan script reads the tile's size from its abstract and derives
+the rest. The channels are what the grid allows just under 10 um:
 
 .. list-table::
    :header-rows: 1
@@ -454,15 +486,49 @@ allows just under 10 um:
      - Derivation
    * - between tiles of a row
      - 9.936 um
-     - 23 x 0.432 um, pitch 75.168 less 65.232
+     - 23 x 0.432 um
    * - between the rows
      - 9.99 um
-     - 37 rows, pitch 86.4 less 76.41
+     - 37 rows
 
-Six tiles and five channels span 441.072 um, which leaves 6.912 um at the
-west end and 7.344 um at the east end. The back row ends at y = 226.53 um,
-on the north core margin. The strip runs from the south core margin to the
-front row, 62.64 um or 232 rows.
+Six tiles and five channels span 425.52 um. With 6.912 um at the west end
+and 7.344 um at the east end the die is 439.776 um wide, and at 2:1,
+rounded down to whole rows, 219.78 um tall (96,654 um2). The tiles sit on a
+pitch of 72.576 um across and 83.7 um up, from the lower left corner of
+tile 0 at (6.912, 61.29) um. The back row ends on the north core margin,
+and the strip takes the rest, 61.29 um or 227 rows from the die's south
+edge.
+
+The strip's height has to carry the crossbar's horizontal wires. The worst
+cut is the die's vertical middle, between tile columns 2 and 3, which these
+buses cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires across the middle
+   * - operands and tokens to columns 3 to 5, selected west of the middle near the return pins, 72 a tile
+     - 432
+   * - weights from the prefetch east of the middle to columns 0 to 2, 130 a column
+     - 390
+   * - parameters from the control registers west of the middle to the six east tiles, 26 a tile
+     - 156
+   * - results and drain reads between the collector and the six west tiles, 16 a tile
+     - 96
+   * - total
+     - about 1,100
+
+The horizontal layers above the cells are M4 (0.048 um pitch) and M6
+(0.064 um), 36.5 tracks per um together, of which the router keeps 25% in
+hand. The wires across the middle then need 1,100 / (0.75 x 36.5) = 40 um
+of strip. The bands at the strip's north edge take another 12 um, and M2
+stays with the cells. The strip's core of 60.21 um leaves about 8 um, and
+global routing of run top-15 overflowed by at most three tracks anywhere
+(0.7% of the die over capacity), which detailed routing cleared. Placing each column's copy of the return bus under its own
+column, as first planned, would put 6 x 768 wires across the die instead
+of the operands: run top-13b tried it, and global routing overflowed 11,610
+times.
 
 Pins of the top
 ^^^^^^^^^^^^^^^
@@ -470,7 +536,7 @@ Pins of the top
 All wide buses and the core clock are on the south edge, on M5, in the
 buffer's frozen order. The pins are 0.024 x 0.4 um and are spread by the
 pin script (``flow/gce_top_pins.tcl``) over the edge's tracks from the west
-corner:
+corner, as placed in run top-15:
 
 .. list-table::
    :header-rows: 1
@@ -481,29 +547,30 @@ corner:
      - Pitch
    * - activation return
      - ``act_ret_data[0]`` to ``[767]``, then ``act_ret_valid``; bank b, lane l in bits ``[32(2b + l) +: 32]``
-     - 2.028 to 223.212
-     - 0.288 um
+     - 2.028 to 186.348
+     - 0.24 um
    * - core clock and reset
      - ``clk``, ``rst_n``
-     - 227.196, 228.156
+     - 219.42, 220.38
      - 
    * - weight stream
      - ``wgt_valid``, ``wgt_ready``, ``wgt_data[0]`` to ``[255]``
-     - 229.692 to 303.708
+     - 221.916 to 295.932
      - 0.288 um
    * - read request
      - ``act_req_valid``, ``act_req_ready``, ``act_req_addr[0]`` to ``[39]``, ``act_req_lane[0]``, ``[1]``
-     - 303.996 to 316.38
+     - 296.22 to 308.604
      - 0.288 um
    * - result write
      - ``res_valid``, ``res_ready``, ``res_data[0]`` to ``[383]``, ``res_addr[0]`` to ``[19]``
-     - 316.668 to 433.308
+     - 308.892 to 425.532
      - 0.288 um
 
-Each bank's 64 return pins take 18.432 um, so the return bus covers only
+Each bank's 64 return pins take 15.36 um, so the return bus covers only
 the west half of the edge while the tiles cover all of it. The register
 port, the configuration clock and reset, and scan are on the west edge, on
-M4, with pins of 0.4 x 0.024 um on a pitch of 1.056 um from the south:
+M4, with pins of 0.4 x 0.024 um on a pitch of 1.008 um from the south, as listed in the pin order of run
+top-15:
 
 .. list-table::
    :header-rows: 1
@@ -511,13 +578,13 @@ M4, with pins of 0.4 x 0.024 um on a pitch of 1.056 um from the south:
    * - Order from the south
      - y (um)
    * - ``reg_req``, ``reg_ack``, ``reg_write``
-     - 2.028 to 4.14
+     - 2.028 to 4.044
    * - ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_rdata[0]`` to ``[31]``
-     - 5.196 to 88.62
+     - 5.052 to 84.684
    * - ``cfg_clk``, ``cfg_rst_n``, ``scan_en``
-     - 89.676 to 91.788
+     - 85.692 to 87.708
    * - ``scan_in[k]``, ``scan_out[k]`` in pairs, k = 0 to 59
-     - 92.844 to 218.508
+     - 88.716 to 208.668
 
 Pins of the tile
 ^^^^^^^^^^^^^^^^
@@ -525,7 +592,7 @@ Pins of the tile
 Every signal pin of the tile is on its south edge on M5, on every other
 track (0.096 um), so the front row faces the strip and the back row faces
 the front row across the channel. The core is cut into 4 x ``LANES`` = 8
-slices of 8.046 um, and each pin group is centred on the logic that it
+slices of 7.722 um, and each pin group is centred on the logic that it
 feeds. Slice 4l + i takes operand byte i of lane l. The 32 weight bits of
 output channel j sit at slice j + 2, between the two slices of channel j
 that use them. The token, bank load, parameter, drain and result pins sit
@@ -558,15 +625,15 @@ one row in four columns across the slice:
      - 2
    * - sum
      - 18
-     - 70
+     - 68
      - 1
    * - accumulator
      - 192
-     - 78
+     - 76
      - 2
    * - drain
      - 192
-     - 176
+     - 173
      - 2
 
 The accumulator and drain bands take every other row, so the datapath fills
@@ -574,7 +641,8 @@ the tile's height and the logic between their registers has room beside
 them (run tile-6).
 
 In the strip, the crossbar's registers stand in three bands, each 20 rows
-deep:
+deep. The output bands are counted down from the strip's north edge, 4 and
+26 rows under it:
 
 .. list-table::
    :header-rows: 1
@@ -588,12 +656,12 @@ deep:
      - 2.16 to 7.56
      - over their return pin
    * - output registers of the back row (edge 3)
-     - 186 to 205
-     - 51.3 to 56.7
+     - 177 to 196
+     - 48.87 to 54.27
      - under the tile pin that each drives
    * - output registers of the front row (edge 3)
-     - 208 to 227
-     - 57.24 to 62.64
+     - 199 to 218
+     - 54.81 to 60.21
      - under the tile pin that each drives
 
 Where two registers would overlap, the later one takes the next row of its
@@ -608,12 +676,38 @@ The back row's buses
 The tile routes only up to M5, so M6 and M7 over the front row are free. The
 top's supply reaches the tiles by stacked vias from M8 straight down to the
 tiles' M5 straps, without straps of its own on M6 or M7. The back row's
-operand, weight, parameter and drain buses leave the back band of output
-registers, run north over the front tile on M7 with M6 for jogs, and drop to
-the back tile's pins in the channel between the rows, about 100 um in all.
-The front row's buses need only the few microns from their band to the
-front tile's edge. The top routes signals on M2 to M7 and its clock on M4
-to M7.
+operand, weight, parameter and drain buses leave the strip, run north over
+the front tile on M7 with M6 for jogs, and drop to the back tile's pins in
+the channel between the rows. The front row's buses need only the few
+microns from their band to the front tile's edge. The top routes signals on
+M2 to M7 and its clock on M4 to M7.
+
+No cell can stand on the 84 um over the front tile and the channel, so each
+of the 1,446 back-row inputs has one driver in the strip for the whole
+wire, and its slew is planned by that driver's strength. From the back band
+to a back-row pin the wire is up to 100 um of M6 and M7, about 12.5 ohm and
+0.15 to 0.18 fF per um, so 1.25 kohm and 17 fF with the pin. We take
+BUFx4f as the weakest driver. At SS it gives an edge of about 54 ps into
+17 fF, and the wire adds 2.2 x (RC / 2 + R x C_pin), about 23 ps, so the far
+end sees about 60 ps against the limit of 320 ps. That leaves room for
+neighbours switching on the bus, which can double the coupling part of the
+load. After the repairs at global route, the flow makes every weaker buffer
+on such a net a BUFx4f and every weaker inverter an INVx4 (its equal at this
+load), puts a BUFx4f behind any other driver, and marks driver and net
+dont_touch, so that no later repair weakens the driver or cuts the wire. In
+run top-15 it strengthened 1,240 drivers and kept 206 that were stronger.
+The back row's outputs are driven by the tile's own port buffers (BUFx2 or
+larger), about 100 ps into the same wire.
+
+Two other plans were tried and dropped. A repeater for each input on a
+fixed site in the strip's top rows, under its pin, crowded those rows: with
+four rows (run top-13) global routing overflowed 4,902 times against 1,343
+without them (run top-12)
+and setup fell to -377 ps at global route, with 165 ps of clock skew from
+detoured tree wires, and with eight rows (run top-13c) setup still fell to
+-180 ps. The hold buffers (HB1xp67) are barred from the slew, length and
+setup repairs of the top, which had strung them as repeaters with edges of
+150 to 180 ps (run top-13), and serve hold repair only.
 
 Clocks and timing budget
 ------------------------
@@ -738,8 +832,9 @@ on either side, counted like the top's own from the mean clock arrival.
 
 Into the tile, the worst hop is from a crossbar output register to a back
 row tile. The register's clock to output takes about 60 ps at SS. Its wire
-runs about 100 um, over the front tile and the channel on M6 and M7 with two
-repeaters, about 200 ps. With the 5% derate and up to 30 ps of skew between
+runs about 100 um, over the front tile and the channel on M6 and M7, behind
+the buffers of the strip and the planned driver of at least BUFx4f (section
+"The back row's buses"), about 200 ps. With the 5% derate and up to 30 ps of skew between
 the port registers this comes to about 300 ps, which we round up to 350 ps.
 The weight, parameter, drain and reset inputs come from the same strip over
 the same distance and get the same budget. Out of the tile, the result
@@ -903,10 +998,11 @@ whole sign-off run on record: runs tile-11 and top-11 of ``make signoff``,
 both SIGNOFF PASS. A later change of the RTL needs a reason from a sign-off
 report, a review finding or a failing test, named in its commit.
 
-The outline joins the targets here. The tile was sized for 70% utilization
-of its core (section "Tile size"): 65.232 x 76.41 um, 4,984 um2, with a core
-of 4,849 um2. Two rows of six such tiles with their channels and the strip
-give the 2:1 outline of the top:
+The outline joins the targets here, as goals of the sign-off figure
+``die_area_um2``: at most 4,700 um2 for the tile and 98,500 um2 for the top.
+The tile is sized for 70% utilization of its core (section "Tile size"),
+and two rows of six tiles with their channels and the strip give the 2:1
+outline of the top (section "Rows, channels and strip"):
 
 .. list-table::
    :header-rows: 1
@@ -916,13 +1012,17 @@ give the 2:1 outline of the top:
      - Area
      - Run
    * - ``gce_tile``
-     - 65.232 x 76.41 um
-     - 4,984 um2
-     - tile-11 (sign-off ``die_area_um2``)
+     - 62.64 x 73.71 um
+     - 4,617 um2
+     - tile-14 (sign-off ``die_area_um2``)
    * - ``gce_top``
-     - 455.328 x 227.61 um (2.0005 : 1)
-     - 103,637 um2
-     - top-11 (sign-off ``die_area_um2``)
+     - 439.776 x 219.78 um (2.001 : 1)
+     - 96,654 um2
+     - top-14 (sign-off ``die_area_um2``)
+
+The outline was changed after the freeze, from 455.328 x 227.61 um with a
+tile at 65.3% utilization (runs tile-11 and top-11), without a change of the
+RTL.
 
 Names
 -----

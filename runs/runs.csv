@@ -21,3 +21,12 @@ top-9,gce_top,14_eco,-19.1,-19.1,9.2,0,0,13762,,"ECO hold aim 3 ps (82 hold buff
 top-10,gce_top,14_eco,10.6,0,9.2,0,0,13762,,"ECO by routed repair aimed at 10 ps setup and 3 ps hold; sign-off electrical: no pin over the slew limit"
 tile-11,gce_tile,final,17.4,0,9.5,0,0,3168,18306,"make signoff from a clean clone (6e56c4a): layout identical to tile-9; SIGNOFF PASS with the tile's own testbench as an extra bench"
 top-11,gce_top,14_eco,10.6,0,9.2,0,0,13762,106624,"make signoff from a clean clone: layout identical to top-10; sign-off setup +20.2 ps, hold +8.5 ps, IR 1.62%, DRC clean; SIGNOFF PASS on c3e5f2b after a stale pending row was dropped"
+tile-12,gce_tile,final,16.7,0,9.6,0,0,3130,,"63.072 x 73.71 um: 69.27% utilization, under the 69.5% floor; global route overflow 104 at the south pins, cleared by detailed route"
+tile-13,gce_tile,final,12.4,0,9.7,0,0,3155,,"62.64 x 73.44 um: 70.59% utilization, over the 70.5% ceiling"
+tile-14,gce_tile,final,14.5,0,8.7,0,0,3138,,"62.64 x 73.71 um (4,617 um2): 69.93% utilization; SIGNOFF PASS (setup +22.0 ps, hold +8.7 ps)"
+top-12,gce_top,11_global_route,-38.6,-1453.2,9.8,1343,,13699,,"439.776 x 219.78 um from tile-14: crossbar selects placed up to 270 um from their operand registers, act_ret_valid's enables"
+top-13,gce_top,11_global_route,-377.0,-228091,2.6,4902,,14310,,"a BUFx4f repeater for each back-row input in four rows under the tiles' halo: crowded strip top, 165 ps of clock skew at global route; HB1xp67 chains at the tree"
+top-13b,gce_top,11_global_route,-295.7,-70345,2.7,11610,,15384,,"column bus registers under their tile column (plus repeaters, hold buffers barred): 6 x 768 wires across the strip"
+top-13c,gce_top,11_global_route,-180.4,-64356,8.9,5541,,14093,,"repeaters in eight rows, hold buffers barred from design and setup repair: skew 86 to 170 ps"
+top-14,gce_top,14_eco,10.7,0,9.7,0,0,13748,,"no repeaters; hold buffers barred from design and setup repair: global route -20.1 ps with 1,835 overflows, detailed route +10.7 ps"
+top-15,gce_top,14_eco,10.6,0,8.5,0,0,13689,,"back-row drivers held to BUFx4f or INVx4 after global-route repair (1,240 strengthened); routed repair with more rounds; detailed route +10.1 ps"

@@ -56,8 +56,11 @@ step gate-fault bash -c '! BUILD=tests/cases/flow_gate scripts/flow_gate.sh gce_
 step early-gce_tile signoff run signoff/gce_tile.toml --early "$BUILD/gce_tile/9_detail_place.def"
 step early-gce_top signoff run signoff/gce_top.toml --early "$BUILD/gce_top/9_detail_place.def"
 
+# Hand-off views of both levels
+step handoff make handoff
+
 # The project's own checks on the routed databases
-for check in check-floorplan tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final check-latency check-scan check-reset check-flat check-eq; do
+for check in check-handoff check-floorplan tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final check-latency check-scan check-reset check-flat check-eq; do
   step "$check" make "$check" CHECK_STAGE=final
 done
 

@@ -1,0 +1,119 @@
+Outline at 70% utilization
+==========================
+
+The outline that RTL freeze declared (455.328 x 227.61 um) came from a tile
+sized for 70% with 10% allowed for the clock tree and hold buffers. It
+routed at 65.3% (run tile-11), and the die came out about 6% larger than
+the specification's utilization gives. The locked goals now bound
+``die_area_um2`` at 4,700 um2 for the tile and 98,500 um2 for the top. This
+record covers the runs that sized the tile again, derived the top from it
+and closed both.
+
+Tile
+----
+
+The tile was sized from its routed cells and taps, 3,166 um2 in tile-11. A
+core of 4,523 um2 gives 70%. The cell area moves with the outline, so the
+last step was made on the grid, judged by the floorplan check, which now
+holds the routed tile to 69.5..70.5%:
+
+.. code-block:: text
+
+   tile-12  utilization 69.27% of a 4518.2 um2 core (band 69.5% to 70.5%)
+   tile-13  utilization 70.59% of a 4470.1 um2 core (band 69.5% to 70.5%)
+   tile-14  utilization 69.93% of a 4486.8 um2 core (band 69.5% to 70.5%)
+
+The slice bands moved down with the core's 269 rows (drain band from row
+176 to 173). Global routing of tile-14 overflowed 95 times, all next to the
+south pins, and detailed routing ended clean. Its whole sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS gce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: die_area_um2=4617.2 core_area_um2=4486.8 cell_area_um2=3113.9 setup_slack_ns=0.021981 hold_slack_ns=0.008678
+
+The views are now written without the case analysis on ``scan_en``, so
+they carry the scan arcs. In the SS view ``scan_in[0]`` has ``setup_rising``
+and ``hold_rising`` arcs to ``clk`` and every ``scan_out`` a
+``rising_edge`` arc from it, and the top's shift mode reads the same
+views as its functional mode.
+
+Top
+---
+
+The top's floorplan now reads the tile's size from its abstract: six tiles
+of 62.64 um with 9.936 um channels and the old end margins give 439.776 um,
+2:1 rounded down to rows gives 219.78 um (96,654 um2), and the strip takes
+61.29 um. Output bands are counted from the strip's north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup at global route
+     - Overflow
+     - Diagnosis
+   * - top-12
+     - new outline
+     - -38.6 ps
+     - 1,343
+     - crossbar selects placed up to 270 um from their operand registers; the enable of ``act_ret_valid`` across the return registers
+   * - top-13
+     - a BUFx4f repeater for each of the 1,446 back-row inputs, in four rows under the tiles' halo
+     - -377.0 ps
+     - 4,902
+     - the strip's top rows crowded; tree wires detoured, 165 ps of skew; the tree stage strung HB1xp67 cells as repeaters (-155.6 ps from a front tile's ``res_valid``)
+   * - top-13b
+     - column bus registers under their tile column, repeaters, hold buffers barred
+     - -295.7 ps
+     - 11,610
+     - 6 x 768 wires across the strip instead of the selected operands
+   * - top-13c
+     - repeaters in eight rows, hold buffers barred
+     - -180.4 ps
+     - 5,541
+     - skew 86 to 170 ps on the crossbar paths
+   * - top-14
+     - no repeaters, hold buffers barred from slew, length and setup repair
+     - -20.1 ps
+     - 1,835
+     - detailed route +10.7 ps; ECO +10.7 ps setup, +9.7 ps hold
+   * - top-15
+     - back-row drivers held to BUFx4f or INVx4 after global-route repair; routed repair with more rounds
+     - -14.8 ps
+     - 1,835
+     - detailed route +10.1 ps; ECO +10.6 ps setup, +8.5 ps hold, no router violation
+
+Three plans for the back row's slew were tried. Fixed repeaters under the
+pins (top-13, top-13c) cost the strip's routing and the clock tree, and
+were dropped. Barring the hold buffers from the design repairs (top-14)
+removed their chains. Holding the drivers to the plan's strength (top-15)
+makes the slew of those wires independent of the repair's choice: every
+one of the 1,446 nets is driven by BUFx4f, INVx4 or stronger, against 51
+HB1xp67 and 230 INVxp67 and INVxp33 drivers in top-14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (tile-11, top-11)
+     - After (tile-14, top-15)
+   * - tile utilization
+     - 65.3%
+     - 69.93%
+   * - tile die area
+     - 4,984 um2
+     - 4,617 um2
+   * - top die area
+     - 103,637 um2
+     - 96,654 um2
+   * - top setup, flow after ECO
+     - +10.6 ps
+     - +10.6 ps
+   * - top hold, flow after ECO
+     - +9.2 ps
+     - +8.5 ps
+   * - router violations after ECO
+     - 0
+     - 0
