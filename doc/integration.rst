@@ -2,7 +2,7 @@ Manduria-GCE integration notes
 ==============================
 
 Manduria-GCE (``gce_top``) is a hard block of 439.776 x 219.78 um
-(96,654 um2, run top-15) on ASAP7.
+(96,654 um2, runs top-15 and rel-1) on ASAP7.
 Each NPU die carries eight of them, and each abuts its own tensor buffer
 partition with its long south edge. Inside, twelve instances of the hardened
 group tile (``gce_tile``) sit in two rows of six over a strip of top logic.
@@ -224,8 +224,8 @@ has its register at the pin. The derivation is in the plan, section
      - 1,500 ps of 5 ns
 
 The block's own side of every budget is met at SS with the 21 ps setup
-uncertainty and at SS and FF for hold, in both modes (sign-off of run top-14:
-setup +20.7 ps, hold +4.7 ps at the worst port or register).
+uncertainty and at SS and FF for hold, in both modes (sign-off of run rel-1:
+setup +22.7 ps, hold +7.8 ps at the worst port or register).
 
 Scan
 ----
@@ -254,9 +254,9 @@ stitched by location. The chip's scan controller connects them as follows:
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]``. The tester's side
 of every scan port has 1.5 ns of the 5 ns shift cycle, on the chain's own
-clock. In run top-15 chain 0 holds 75 flip-flops, chains 1 to 10 hold 1,364
+clock. In run rel-1 chain 0 holds 75 flip-flops, chains 1 to 10 hold 1,364
 each and chain 11 holds 1,360, and each tile chain holds 1,227 or 1,228
-(run tile-14). A shift therefore takes 1,364 cycles, 6.8 us at 200 MHz.
+(run rel-1). A shift therefore takes 1,364 cycles, 6.8 us at 200 MHz.
 The chains invert at some hops, since the kit's scan flip-flop has only an
 inverted output; ``make check-scan`` traces every chain in the routed
 databases and shifts a pattern through each in the netlist, and its table
@@ -276,10 +276,10 @@ routed database by ``make top-power-sources``.
 The static drop limit of 3% of the supply per rail is shared between the
 levels: 2.5% from the bumps to the top's cells and to the tiles' supply
 straps, and 0.5% inside a tile from its straps to its cells. The top's drop
-was 1.70% (sign-off, top-14), the tile's 0.17% (sign-off, tile-14), so
-the worst cell of a tile sees about 1.9% below the bump. On the workload at
-TT the top's own cells drew 46.5 mW (sign-off, top-14) and each tile
-5.2 mW (sign-off, tile-14), about 109 mW in all.
+was 1.80% (sign-off, rel-1), the tile's 0.17% (sign-off, rel-1), so the
+worst cell of a tile sees about 2.0% below the bump. On the workload at TT
+the block drew 109.1 mW, of which the twelve tiles drew 62.9 mW (sign-off,
+rel-1).
 
 Timing views
 ------------
@@ -308,13 +308,13 @@ into and out of each tile from them in the shift mode at SS and FF (record
 Known limitations
 -----------------
 
-* The top's whole sign-off of run top-14 passed every check but the one
-  that asks for the tile's own run on the same GDS, which had been
-  written again after that run. The release run is recorded in ``runs/``.
+* Both levels are signed off with the release bars in run rel-1 (record
+  "Release 1.0"). Hold margins are thin: +7.8 ps at FF for the top, and a
+  scan hop into a tile stood at +4.7 ps in top-14.
 * The router still estimates that switching neighbours may slow the edges
   of 48 pins in the strip past 108 ps, worst about 337 ps against the
-  320 ps limit (run top-15). The sign-off's worst slew was 299.6 ps at SS on
-  such a pin (top-14). The back row's inputs, whose wires cross the front tiles,
+  320 ps limit (run top-15). The sign-off's worst slew was 309.1 ps at SS on
+  such a pin (rel-1). The back row's inputs, whose wires cross the front tiles,
   are all driven by at least a BUFx4f.
 * The top's coverage misses a start with more than 2^20 voxels and the
   default branch of the register port's state machine.

@@ -995,7 +995,8 @@ RTL freeze
 The RTL is frozen at commit 4dcab77, the last one to change ``rtl/``. Both
 levels reached GDS at full size from it, and every mode of both levels has a
 whole sign-off run on record: runs tile-11 and top-11 of ``make signoff``,
-both SIGNOFF PASS. A later change of the RTL needs a reason from a sign-off
+both SIGNOFF PASS, and at the present outline run rel-1, SIGNOFF PASS at
+both levels with the release bars. A later change of the RTL needs a reason from a sign-off
 report, a review finding or a failing test, named in its commit.
 
 The outline joins the targets here, as goals of the sign-off figure
@@ -1014,11 +1015,11 @@ outline of the top (section "Rows, channels and strip"):
    * - ``gce_tile``
      - 62.64 x 73.71 um
      - 4,617 um2
-     - tile-14 (sign-off ``die_area_um2``)
+     - tile-14 and rel-1 (sign-off ``die_area_um2``)
    * - ``gce_top``
      - 439.776 x 219.78 um (2.001 : 1)
      - 96,654 um2
-     - top-14 (sign-off ``die_area_um2``)
+     - top-14 and rel-1 (sign-off ``die_area_um2``)
 
 The outline was changed after the freeze, from 455.328 x 227.61 um with a
 tile at 65.3% utilization (runs tile-11 and top-11), without a change of the

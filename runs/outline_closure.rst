@@ -117,3 +117,66 @@ HB1xp67 and 230 INVxp67 and INVxp33 drivers in top-14.
    * - router violations after ECO
      - 0
      - 0
+
+Scan hops of the tiles at the top
+---------------------------------
+
+The tile's views were first written from the functional constraints with
+``scan_en`` held at 0. They are now written without that case analysis,
+so one view of each corner serves both modes, and the top's shift mode
+reads the same files as its functional mode. In the SS view of tile-14:
+
+.. code-block:: text
+
+   pin("scan_in[0]") { direction : input; ...
+     timing() { related_pin : "clk"; timing_type : hold_rising; ...
+     timing() { related_pin : "clk"; timing_type : setup_rising; ...
+   pin("scan_out[0]") { direction : output; ...
+     timing() { related_pin : "clk"; timing_type : rising_edge; ...
+
+The top's own sign-off times these hops. Its shift-mode audit at SS (run
+rel-1, ``timing/shift/SS/audit.tsv``) lists all 48 tile chain inputs as
+timed endpoints and all 60 ``scan_out`` ports, 48 of which a tile drives:
+
+.. code-block:: text
+
+   timed   tile[10].u_tile/scan_in[2]
+   timed   tile[10].u_tile/scan_in[1]
+   ...     (48 tile scan_in pins, 60 scan_out ports)
+
+and its FF hold report of the shift mode has hops out of the tiles among
+its worst paths:
+
+.. code-block:: text
+
+   Startpoint: tile[10].u_tile (rising edge-triggered flip-flop clocked by clk)
+        1    1.2066    0.0293    0.3352    0.5427 ^ tile[10].u_tile/scan_out[1] (gce_tile)
+
+In top-14's sign-off the worst hold of the shift mode at FF was a hop into
+a tile, ``scan_in[17]`` to ``tile[1].u_tile/scan_in[1]``, at +4.7 ps. For
+every hop, ``scripts/scan_hops.tcl`` reads the top's hand-off netlist,
+parasitics and shift SDC with the tiles' views of one corner and reports
+each of the 48 chains' hop in and out (``build/checks/hops/``). On the
+layout of top-15 and rel-1 no hop is untimed, and the worst are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Into a tile, setup
+     - Into a tile, hold
+     - Out of a tile, setup
+     - Out of a tile, hold
+   * - SS
+     - 2,620.0 ps
+     - 63.3 ps
+     - 2,317.5 ps
+     - 127.7 ps
+   * - FF
+     - 2,985.0 ps
+     - 20.3 ps
+     - 2,863.9 ps
+     - 63.3 ps
+
+These come from the flow's own extraction, not the sign-off command's, so
+they stand beside its figures as a cross-check only.

@@ -30,3 +30,5 @@ top-13b,gce_top,11_global_route,-295.7,-70345,2.7,11610,,15384,,"column bus regi
 top-13c,gce_top,11_global_route,-180.4,-64356,8.9,5541,,14093,,"repeaters in eight rows, hold buffers barred from design and setup repair: skew 86 to 170 ps"
 top-14,gce_top,14_eco,10.7,0,9.7,0,0,13748,,"no repeaters; hold buffers barred from design and setup repair: global route -20.1 ps with 1,835 overflows, detailed route +10.7 ps"
 top-15,gce_top,14_eco,10.6,0,8.5,0,0,13689,,"back-row drivers held to BUFx4f or INVx4 after global-route repair (1,240 strengthened); routed repair with more rounds; detailed route +10.1 ps"
+rel-1,gce_tile,final,14.5,0,8.7,0,0,3114,18240,"make signoff with the release bars on a clean clone of d9e6673: layout identical to tile-14; SIGNOFF PASS (setup +22.0 ps, hold +8.7 ps, IR 0.17%, 69.93%)"
+rel-1,gce_top,14_eco,10.6,0,8.5,0,0,13384,104524,"same run: layout identical to top-15; SIGNOFF PASS (setup +22.7 ps, hold +7.8 ps, IR 1.80%, slew 309.1 ps, 96,654 um2); own checks 11 of 11"
