@@ -17,6 +17,8 @@ if {$tile eq ""} {
 set pin [$tile findITerm op_data\[0\]]
 set clock [[$tile findITerm clk] getNet]
 set net [$pin getNet]
+# The back row's input nets are dont_touch in the routed database
+$net setDoNotTouch 0
 $pin disconnect
 
 foreach stage {1 2} {
