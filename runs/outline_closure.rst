@@ -93,6 +93,14 @@ makes the slew of those wires independent of the repair's choice: every
 one of the 1,446 nets is driven by BUFx4f, INVx4 or stronger, against 51
 HB1xp67 and 230 INVxp67 and INVxp33 drivers in top-14.
 
+Sign-off's worst slew then lay on a strip net (``rebuffer798/A``, 309.1 ps
+of 320 in rel-1), driven by a BUFx12f that the tree stage's hold repair had
+sized down to an HB1xp67 for its seven loads over 43 um. Run top-16 kept
+hold repair from sizing down: the tree stage ended at +20.0 ps and global
+routing at -17.9 ps, but detailed routing left three M2 end-of-line
+violations at a collector register, and the run was not taken further in
+this release.
+
 .. list-table::
    :header-rows: 1
 

@@ -113,6 +113,26 @@ On the routed databases the SLVT share is 11.2% in the tile and 16.0% in
 the top (``make tile-vt-check-final top-vt-check-final``); the check in the
 list reads the placed databases.
 
+Faults
+------
+
+``make check-faults`` on the same build fed each own check its bad input.
+Ten checks failed on theirs as they must. The latency check's fault did
+not get that far: its script stopped at ODB-0372, since the back row's
+input nets are dont_touch since the driver step, and it disconnects a pin
+of tile 11. The script now clears dont_touch on that net first, and on
+rel-1's build the check then fails on the fault:
+
+.. code-block:: text
+
+   PASS check-scan-fault, check-reset-fault, check-flat-fault, check-floorplan-fault,
+        check-handoff-fault, tile-slice-check-fault, top-slice-check-fault,
+        tile-vt-check-fault, top-vt-check-fault, check-eq-fault
+   FAIL check-latency-fault   [ERROR ODB-0372] Attempt to disconnect iterm tile\[11\].u_tile/op_data[0] of dont_touch net _020444_
+   after the fix:
+        tile[11].u_tile operand 0.0.0: 6 stages
+        LATENCY FAIL: 1 operand register bits over 5 stages or not reached
+
 CI
 --
 
