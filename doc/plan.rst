@@ -330,19 +330,20 @@ top's own logic (run top-1).
    * - ``gce_tile``, each
      - 16,236 (tile-1)
      - 17,080 (tile-6)
-     - 18,306 (tile-9)
+     - 18,306 (tile-9), 18,240 (rel-1)
    * - ``gce_top``, own cells
      - 65,317 (top-1)
      - 85,636 (top-2)
-     - 115,096 (top-7)
+     - 115,096 (top-7), 104,524 (rel-1)
    * - engine
      - 260,149
      - 290,596
-     - 334,768
+     - 334,768 (top-7), 323,404 (rel-1)
 
 The routed counts add each level's clock tree and its hold and port
-buffers. Against the target we use the placed count, about 291,000 at
-``LANES`` = 2.
+buffers; rel-1's counts are the sign-off command's placed cells of the
+routed databases at the present outline, without fill. Against the target
+we use the placed count, about 291,000 at ``LANES`` = 2.
 
 To see what one or three lanes would give, we split each level into a part
 that grows with the lanes and a part that doesn't, in the ratio of its
