@@ -320,3 +320,8 @@ Known limitations
   default branch of the register port's state machine.
 * A lost reset of the requantizer's ``res_valid`` in the tile shows only in
   the tile's own testbench, not at the top.
+* The hand-off SDCs were written in the final timing's SS session, so their
+  ``set_driving_cell`` lines name the SS libraries (for example
+  ``asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``). Read at TT or FF, those names
+  must be changed to the corner's libraries first, as
+  ``scripts/scan_hops.tcl`` does.
