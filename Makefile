@@ -239,36 +239,47 @@ top-views: $(foreach corner,$(CORNERS),$(BUILD)/gce_top/views/gce_top_$(corner).
 
 # Hand-off: GDS, abstract, timing models, netlist, parasitics, the
 # constraints as the final timing read them, the pin order and the slice
-# script with the settings that it reads
-$(BUILD)/%/handoff/pins.txt: $(BUILD)/%/final.odb scripts/pin_order.tcl
+# script with the settings that it reads. The constraints leave out the
+# slow library that the final timing names in their driving cells, so that
+# they read at every corner.
+$(BUILD)/%/handoff/pins.txt: $(BUILD)/%/final.odb scripts/pin_order.tcl | $(BUILD)/%/logs
 	@mkdir -p $(@D)
 	DB=$< OUTPUT=$@ $(PNR_RUN) scripts/pin_order.tcl > $(BUILD)/$*/logs/pin_order.log 2>&1 || \
 	  { tail -5 $(BUILD)/$*/logs/pin_order.log; exit 1; }
 
+# $(1) short name, $(2) level, $(3) its build folder
 define handoff_rules
-$(BUILD)/$(2)/handoff/$(2).gds: $(BUILD)/$(2)/final.gds
-$(BUILD)/$(2)/handoff/$(2).v: $(BUILD)/$(2)/final.v
-$(BUILD)/$(2)/handoff/$(2).spef: $(BUILD)/$(2)/final.spef
-$(BUILD)/$(2)/handoff/$(2)_func.sdc: $(BUILD)/$(2)/final.sdc
-$(BUILD)/$(2)/handoff/$(2)_shift.sdc: $(BUILD)/$(2)/final_shift.sdc
-$(BUILD)/$(2)/handoff/$(2).lef: $(BUILD)/$(2)/views/$(2).lef
-$(foreach corner,$(CORNERS),$(BUILD)/$(2)/handoff/$(2)_$(corner).lib: $(BUILD)/$(2)/views/$(2)_$(corner).lib
+$(3)/handoff/$(2).gds: $(3)/final.gds
+$(3)/handoff/$(2).v: $(3)/final.v
+$(3)/handoff/$(2).spef: $(3)/final.spef
+$(3)/handoff/$(2).lef: $(3)/views/$(2).lef
+$(foreach corner,$(CORNERS),$(3)/handoff/$(2)_$(corner).lib: $(3)/views/$(2)_$(corner).lib
 )
-$(BUILD)/$(2)/handoff/slices.tcl: scripts/slices.tcl
-$(BUILD)/$(2)/handoff/$(2).settings.tcl: flow/$(2).settings.tcl
-HANDOFF_$(2) := $(foreach name,$(2).gds $(2).v $(2).spef $(2)_func.sdc $(2)_shift.sdc $(2).lef $(foreach corner,$(CORNERS),$(2)_$(corner).lib) slices.tcl $(2).settings.tcl,$(BUILD)/$(2)/handoff/$(name))
-$$(HANDOFF_$(2)):
+$(3)/handoff/slices.tcl: scripts/slices.tcl
+$(3)/handoff/$(2).settings.tcl: flow/$(2).settings.tcl
+HANDOFF_$(1) := $(foreach name,$(2).gds $(2).v $(2).spef $(2).lef $(foreach corner,$(CORNERS),$(2)_$(corner).lib) slices.tcl $(2).settings.tcl,$(3)/handoff/$(name))
+$$(HANDOFF_$(1)):
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+$(3)/handoff/$(2)_func.sdc: $(3)/final.sdc scripts/corner_neutral_sdc.sh
+	scripts/corner_neutral_sdc.sh $$< $$@
+
+$(3)/handoff/$(2)_shift.sdc: $(3)/final_shift.sdc scripts/corner_neutral_sdc.sh
+	scripts/corner_neutral_sdc.sh $$< $$@
+
 .PHONY: $(1)-handoff
-$(1)-handoff: $$(HANDOFF_$(2)) $(BUILD)/$(2)/handoff/pins.txt
+$(1)-handoff: $$(HANDOFF_$(1)) $(3)/handoff/$(2)_func.sdc $(3)/handoff/$(2)_shift.sdc $(3)/handoff/pins.txt
 endef
-$(eval $(call handoff_rules,tile,gce_tile))
-$(eval $(call handoff_rules,top,gce_top))
+$(eval $(call handoff_rules,tile,gce_tile,$(BUILD)/gce_tile))
+$(eval $(call handoff_rules,top,gce_top,$(BUILD)/gce_top))
+
+# Release 1.1's top, from the ECO on release 1.0's routed top, under the
+# same module name
+$(eval $(call handoff_rules,top-eco,gce_top,$(BUILD)/gce_top_eco))
 
 .PHONY: handoff
-handoff: tile-handoff top-handoff
+handoff: tile-handoff top-handoff top-eco-handoff
 
 # Bump feed points of the top for the drop analysis at sign-off, written
 # from its routed database into a file that the top's configuration includes
@@ -280,3 +291,4 @@ top-power-sources: signoff/gce_top.power.toml
 
 include checks.mk
 include ci.mk
+include eco.mk

@@ -275,6 +275,12 @@ does not name reads as 0 and ignores writes.
      - RW
      - 0
      - [19:0] address of output voxel (0, 0, 0).
+   * - 0x0024
+     - ``REMAINING``
+     - RO
+     - 0
+     - [20:0] result writes still to come in the running layer (release 1.1;
+       release 1.0 reads 0 here). See "Remaining writes".
    * - 0x0100 + 4o
      - ``SHUFFLE[o]``
      - RW
@@ -325,6 +331,42 @@ Layer start and finish
 ``wgt_ready`` and begins to read. When the last result of the layer has been
 written (its transfer on ``res_`` has happened), ``BUSY`` falls and ``DONE``
 rises together.
+
+Remaining writes
+^^^^^^^^^^^^^^^^
+
+``REMAINING`` (release 1.1) tells a layer that is still running apart from a
+result buffer that has stopped taking writes: it counts the transfers on
+``res_`` that the running layer still has to make. It is the collector's own
+count for the end of the layer, read through the register port.
+
+* The layer's start loads it with the voxel count W x H x D. The start comes
+  after the shape arithmetic, at the 39th ``clk`` edge after the edge at which
+  the ``START`` write is performed. A read performed in the 39 cycles before
+  that edge returns 0 while ``BUSY`` reads 1. At the specified clocks (``clk`` 709 ps,
+  ``cfg_clk`` 5 ns) the next access of the register port is performed at
+  least 30 ns (42 ``clk`` cycles) after the ``START`` write, so a read issued
+  after ``START`` has been acknowledged always returns the loaded count.
+* It falls by one at every ``clk`` edge with a transfer on ``res_``
+  (``res_valid`` and ``res_ready`` high), and reaches 0 at the edge of the
+  layer's last transfer. ``BUSY`` falls and ``DONE`` rises one edge later, so
+  a read in that one cycle returns 0 with ``BUSY`` still 1.
+* A read returns the count as it stands in the ``clk`` cycle in which the
+  core domain performs the read. A transfer on ``res_`` at the edge that ends
+  that cycle is not yet counted; every transfer at an earlier edge is. While
+  ``res_ready`` is held low the count holds, so such a read is exact: the
+  voxel count less the writes seen.
+* It reads 0 while no layer runs: after ``rst_n`` (from the edge where the
+  core domain enters reset, and in the first cycle after it leaves reset),
+  once a layer has finished, and after a start with W, H or D equal to 0 or a
+  volume over 2^20 voxels, which start no layer.
+* ``rst_n`` in mid-layer abandons the layer, so the count is 0 afterwards.
+  ``cfg_rst_n`` alone does not reach the core domain: in mid-layer the layer
+  runs on, and the first read after the configuration domain leaves reset
+  returns the count of that moment.
+* A write to ``REMAINING`` is acknowledged and has no effect, also while
+  ``BUSY`` is set. A ``START`` while ``BUSY`` is set has no effect, so it
+  neither reloads nor stops the count.
 
 Resets
 ------

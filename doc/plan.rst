@@ -1026,6 +1026,43 @@ The outline was changed after the freeze, from 455.328 x 227.61 um with a
 tile at 65.3% utilization (runs tile-11 and top-11), without a change of the
 RTL.
 
+Release 1.1: the REMAINING register
+-----------------------------------
+
+Release 1.1 adds one read-only register, ``REMAINING`` at 0x0024, which
+gives the result writes that the running layer still has to make (interface
+specification, section "Remaining writes"). The collector already counts
+them down to find the layer's end (``writes_left_q``, 21 bits, loaded at the
+layer's start and reset by ``rst_n``), so the change adds no flip-flop: the
+count leaves the collector as an output and joins the control registers'
+read mux at its own address. The read data register of the register port,
+``u_reg_port_core.xfer_rdata``, takes the count when the access is
+performed, and holds it while the acknowledge crosses to the configuration
+domain, as for every other register. The crossing is the existing one
+(qualified by the synchronized acknowledge), with 21 more bits that can be
+non-zero.
+
+Only the next state of ``xfer_rdata[20:0]`` changes. Its fan-in cone is the
+read mux, so the new logic is a decode of 0x0024 and one more input on each
+of the 21 bits' OR trees. The new path runs from the count's registers in
+the collector (about x = 229 um in release 1.0's top) to the read data
+registers, which are spread along the strip from x = 2 um to 216 um, so it
+spans up to about 230 um in the core clock domain. The read mux's existing
+inputs from ``OUT_BASE`` (about x = 215 um) span as far and meet 709 ps, so
+the new inputs should too once the long nets are buffered.
+
+The change is made as an ECO on the routed top of release 1.0, which stays
+as it is. The RTL patch is applied to a copy of the sources, which is
+synthesized with the script of the base. A script compares the two
+synthesized netlists register by register, and copies into the routed
+database the new fan-in cone of each register whose next state changed.
+Where a gate of the new cone computes a net that the base netlist already
+has and the routed database still holds, the cone reuses that net instead of
+a copy. Gates that no longer drive anything are removed. The new cells are
+placed beside their pins with every other cell held, the changed nets are
+routed incrementally, and the routed repair of the base mends timing. The
+tile does not change: the ECO's top places release 1.0's tile views.
+
 Names
 -----
 
