@@ -78,12 +78,12 @@ $(ECO_BUILD)/2_patch.odb: $(ECO_BUILD)/2_patch.sha | $(ECO_RUN)/build/gce_top $(
 	  $(PNR_RUN) flow/eco_patch.tcl > $(ECO_LOGS)/2_patch.log 2>&1 || { tail -30 $(ECO_LOGS)/2_patch.log; exit 1; }
 	@test -f $@
 
-$(ECO_BUILD)/14_eco.sha: $(ECO_BUILD)/2_patch.odb flow/eco.tcl tools/routed_repair.tcl flow/gce_top.settings.tcl \
+$(ECO_BUILD)/14_eco.sha: $(ECO_BUILD)/2_patch.odb flow/eco_repair.tcl tools/routed_repair.tcl flow/gce_top.settings.tcl \
     $(SDC_gce_top) $(FLOW_COMMON) FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(ECO_BUILD)/14_eco.odb: $(ECO_BUILD)/14_eco.sha | $(ECO_RUN)/build/gce_top
-	$(ECO_ENV) STAGE=14_eco INPUT=build/gce_top/2_patch.odb $(PNR_RUN) flow/eco.tcl > $(ECO_LOGS)/14_eco.log 2>&1 || \
+	$(ECO_ENV) STAGE=14_eco INPUT=build/gce_top/2_patch.odb $(PNR_RUN) flow/eco_repair.tcl > $(ECO_LOGS)/14_eco.log 2>&1 || \
 	  { tail -30 $(ECO_LOGS)/14_eco.log; exit 1; }
 	@test -f $@
 

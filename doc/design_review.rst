@@ -3,10 +3,13 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. A second reading of the
-plan added four cases on resets and handshakes (the last four rows). Each row
+plan added four cases on resets and handshakes (rows 11 to 14). Each row
 gives the failing case as it was shown, how serious it is, what the design now
 does, and the test or run that shows it. Bench runs are named by their
-``+test=`` argument.
+``+test=`` argument. Rows 15 to 19 come from a review of release 1.1's
+``REMAINING`` register, before its RTL patch was taken, by a reviewer who
+had no part in the change and was given the interface specification, the
+plan and the patch.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +144,96 @@ does, and the test or run that shows it. Bench runs are named by their
        ``reg_ack`` does not depend on ``rst_n``.
      - Timing of every output from its clock edge (sign-off timing);
        ``reset_core`` and ``reset_cfg`` with the reset monitor.
+   * - 15
+     - The plan says the ECO compares the two synthesized netlists register by
+       register and copies the new cone of each changed register. Run that
+       way on this build (the cone report left in the ECO's build folder), it
+       marks 9,154 of 33,612 endpoints and copies 32,184 gates, 3,404
+       endpoints of the weight prefetch and 2,237 of the crossbar among them,
+       because two syntheses of the flat top differ in structure everywhere.
+       The committed flow does something else. It updates the routed database
+       to a prepared netlist (the patched synthesis with the routed registers
+       and scan chains) and adds 71 cells, removes 8 and moves none. The plan
+       describes neither that method nor its check.
+     - minor
+     - The plan describes the netlist update from the prepared netlist, its
+       result (71 cells added, 8 removed, none moved) and the checks that
+       bound it: the frozen start with its eight named removals, the cell and
+       net goals, and equivalence with the patched RTL. The earlier method's
+       script and its cone report are not part of the flow.
+     - The ECO's cell report; sign-off of the ECO top, whose frozen-start,
+       goal and RTL-equivalence checks must pass.
+   * - 16
+     - The plan argues the new path from the count's wire, and bit 20 does not
+       fit that argument. ``xfer_rdata[20]`` sits at x = 3.6 um beside the
+       constant bits 21 to 31 and had no read mux, 241 um from
+       ``writes_left_q[20]`` against 173 um for the farthest ``OUT_BASE``
+       input. The count legs are not where the margin goes. In the ECO top
+       at SS they have +178 ps or more (+281 ps at bit 20). The address legs
+       into ``xfer_rdata[0]`` to ``[5]`` fell from +31 to +69 ps in release
+       1.0 to +12.3 to +32.2 ps, and bits 2 to 5 are now the top's four worst
+       setup endpoints (+12.3 ps at bit 3). A trial on release 1.0's top
+       predicts this. An OR2 at the register's D with a decode that loads
+       ``access_addr`` directly gives -29 ps at bit 2, and +3 ps with the
+       decode behind buffers.
+     - minor
+     - The plan names the address legs as the paths at risk, and the ECO's
+       run record gives their slack. The routed repair of the ECO buffers the
+       decode, and the ECO's top meets setup at SS (run record of the ECO).
+       The RTL keeps the plain case item: where the term joins each bit's
+       tree is synthesis's choice, and joining it where the ``OUT_BASE``
+       term enters stays the remedy should margin be needed.
+     - Sign-off timing of the ECO top at SS, reporting ``access_addr`` to
+       ``xfer_rdata[5:0]`` and ``writes_left_q`` to ``xfer_rdata[20:0]``.
+   * - 17
+     - ``cfg_rst_n`` for four cycles in mid-layer while a read of
+       ``REMAINING`` is requested, the request high as the domain leaves
+       reset. The read is acknowledged without effect and returns 30, the
+       previous read's data, while the count is 14. A read in flight across
+       ``rst_n`` returns the abandoned layer's 30, not 0. The interface
+       specification says the first read after the release returns the
+       count, and that the count is 0 after ``rst_n``. For this register a
+       stale value looks valid, so software may wait on a layer that is gone.
+     - minor
+     - The specification says that the first read whose request rises after
+       the release returns the count, and that a read acknowledged without
+       effect returns the previous read data, which for ``REMAINING`` can be
+       a stale non-zero count. Software reads ``REMAINING`` and ``STATUS``
+       again after either reset.
+     - ``remaining``: ``cfg_rst_n`` with the request high at the release,
+       then a read that rises after it, and ``rst_n`` while a read is in
+       flight, each against the stated outcome.
+   * - 18
+     - The count is loaded at the 39th edge after the ``START`` write, and the
+       next access is performed 49 or 50 edges after it (34.4 ns or more)
+       with a processor that raises its request in the first cycle after
+       ``reg_ack`` falls, so the 30-ns bound holds at 709 ps. The guarantee
+       rests on the clock ratio, since 39 ``clk`` periods must stay under
+       about 34.4 ns (a period of 0.88 ns at most). At a 1-ns ``clk`` the
+       first read after ``START`` is performed 35 edges after it and returns
+       0 with ``BUSY`` set, at every ``cfg_clk`` phase tried. The layer's
+       start pulses at the 38th edge, and the count is loaded at the 39th.
+     - minor
+     - The specification names the condition (39 ``clk`` periods shorter than
+       34 ns), says that software which reads 0 with ``BUSY`` set reads
+       again, and says that the count, rather than the layer's start, is
+       loaded at the 39th edge.
+     - ``remaining`` at 709 ps with the fastest processor over several
+       ``cfg_clk`` phases, checking that the first read after ``START``
+       returns W x H x D and that the count follows the specification's
+       rules in every cycle.
+   * - 19
+     - The ECO copies release 1.0's testbench unchanged, so no run reads
+       ``REMAINING``, and ``registers`` still lists 0x0024 among the unmapped
+       addresses. It passes only because no layer runs there.
+     - minor
+     - A ``remaining`` run with a cycle model of the count that is compared
+       with the collector's count every cycle: reads with results held, while
+       running with backpressure, after ``START`` and a write while ``BUSY``,
+       after starts with a zero dimension and over 2^20 voxels, and after
+       each reset alone and both, in mid-layer and during the shape
+       arithmetic. A monitor fails if ``xfer_rdata`` changes between the
+       acknowledge and the configuration side's sample. 0x0024 leaves the
+       unmapped list.
+     - ``remaining``, seen to fail with the load edge moved to 38 or 40 and
+       with the read data register loaded every cycle.

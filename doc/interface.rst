@@ -340,13 +340,16 @@ result buffer that has stopped taking writes: it counts the transfers on
 ``res_`` that the running layer still has to make. It is the collector's own
 count for the end of the layer, read through the register port.
 
-* The layer's start loads it with the voxel count W x H x D. The start comes
-  after the shape arithmetic, at the 39th ``clk`` edge after the edge at which
-  the ``START`` write is performed. A read performed in the 39 cycles before
-  that edge returns 0 while ``BUSY`` reads 1. At the specified clocks (``clk`` 709 ps,
-  ``cfg_clk`` 5 ns) the next access of the register port is performed at
-  least 30 ns (42 ``clk`` cycles) after the ``START`` write, so a read issued
-  after ``START`` has been acknowledged always returns the loaded count.
+* The layer's start loads it with the voxel count W x H x D. The count is
+  loaded at the 39th ``clk`` edge after the edge at which the ``START`` write
+  is performed, once the shape arithmetic is done. A read performed before
+  that edge returns 0 while ``BUSY`` reads 1, and software that sees this
+  pair reads again. The next access after ``START`` can be performed no
+  sooner than 30 ns after it (two synchronizer crossings each way and the
+  processor's handshake at ``cfg_clk`` 5 ns), which is 42 cycles at the
+  specified ``clk`` period of 709 ps. A read issued after ``START`` has been
+  acknowledged therefore returns the loaded count as long as the ``clk``
+  period is at most 0.88 ns.
 * It falls by one at every ``clk`` edge with a transfer on ``res_``
   (``res_valid`` and ``res_ready`` high), and reaches 0 at the edge of the
   layer's last transfer. ``BUSY`` falls and ``DONE`` rises one edge later, so
@@ -362,8 +365,12 @@ count for the end of the layer, read through the register port.
   volume over 2^20 voxels, which start no layer.
 * ``rst_n`` in mid-layer abandons the layer, so the count is 0 afterwards.
   ``cfg_rst_n`` alone does not reach the core domain: in mid-layer the layer
-  runs on, and the first read after the configuration domain leaves reset
-  returns the count of that moment.
+  runs on, and a read whose request rises after the configuration domain
+  has left reset returns the count of that moment.
+* A read that a reset cuts short and that is acknowledged without effect
+  (section "Resets") returns undefined data, in practice the previous read's.
+  For ``REMAINING`` that can be a non-zero count of a layer that ``rst_n``
+  has abandoned, so software reads again after either reset.
 * A write to ``REMAINING`` is acknowledged and has no effect, also while
   ``BUSY`` is set. A ``START`` while ``BUSY`` is set has no effect, so it
   neither reloads nor stops the count.

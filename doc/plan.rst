@@ -1044,24 +1044,36 @@ non-zero.
 
 Only the next state of ``xfer_rdata[20:0]`` changes. Its fan-in cone is the
 read mux, so the new logic is a decode of 0x0024 and one more input on each
-of the 21 bits' OR trees. The new path runs from the count's registers in
-the collector (about x = 229 um in release 1.0's top) to the read data
-registers, which are spread along the strip from x = 2 um to 216 um, so it
-spans up to about 230 um in the core clock domain. The read mux's existing
-inputs from ``OUT_BASE`` (about x = 215 um) span as far and meet 709 ps, so
-the new inputs should too once the long nets are buffered.
+of the 21 bits' OR trees. In the patched synthesis the cones of these 21
+registers hold 422 gates and 842 nets, against 392 gates in release 1.0's.
+A copy of the whole cone is the most that the change can need, and bounds
+the ECO's cell and net goals.
+
+The count's registers stand in the collector (about x = 229 um in release
+1.0's top) and the read data registers along the strip from x = 2 um to
+216 um, so the count's legs are up to 241 um long. They are not the tight
+ones: the count reaches the read mux late in its tree and keeps more than
+170 ps of slack at SS. The tight legs are the address's, from
+``access_addr`` through the new decode into ``xfer_rdata[5:0]``, whose
+slack falls from +31 to +69 ps in release 1.0 to about +12 to +32 ps. These
+are the paths to watch in the ECO's timing reports.
 
 The change is made as an ECO on the routed top of release 1.0, which stays
 as it is. The RTL patch is applied to a copy of the sources, which is
-synthesized with the script of the base. A script compares the two
-synthesized netlists register by register, and copies into the routed
-database the new fan-in cone of each register whose next state changed.
-Where a gate of the new cone computes a net that the base netlist already
-has and the routed database still holds, the cone reuses that net instead of
-a copy. Gates that no longer drive anything are removed. The new cells are
-placed beside their pins with every other cell held, the changed nets are
-routed incrementally, and the routed repair of the base mends timing. The
-tile does not change: the ECO's top places release 1.0's tile views.
+synthesized with the script of the base. Synthesis numbers its gates anew
+on every run, so the patched netlist's gates and nets are renamed, its
+registers take the routed database's cells, and the scan chains that the
+layout stitched are written into it. The router's netlist update then
+compares it with the routed database at every register, block and output
+port, proves which nets the database already has, brings in only the gates
+of the new cones and removes those that no longer drive anything. The new
+cells are placed beside their pins with every other cell held, the changed
+nets are routed incrementally, and the routed repair of the base mends the
+slew and timing that the new loads cost. Sign-off then holds the result to
+release 1.0's ports, pins, outline, clock tree and placement, proves it
+equal to the patched synthesis, and bounds the cells added and removed and
+the nets rerouted by the cone sizes above. The tile does not change: the
+ECO's top places release 1.0's tile views.
 
 Names
 -----

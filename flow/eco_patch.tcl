@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name]} {
     lappend added "$name [[$inst getMaster] getName]"
+    odb::dbBoolProperty_create $inst eco_added 1
     continue
   }
   lassign [dict get $start $name] master location
