@@ -7,12 +7,12 @@ SIM_CHECK = $(SIM) sim --threads $(CHECK_THREADS) --seed 1 -nospecify --top
 
 # Equivalence of each level's last netlist to its RTL, the top with its
 # tiles compared at their pins; every level is tried, and the check fails
-# if one does
+# if one does. $(4) replaces the level's RTL files.
 EQUIV_DIR := $(BUILD)/checks/equiv
-equiv_level = RTL_FILES="$(RTL_$(1))" MACROS="$(MACROS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+equiv_level = RTL_FILES="$(or $(4),$(RTL_$(1)))" MACROS="$(MACROS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   THREADS=$(CHECK_THREADS) tools/equiv.sh $(1) $(2) $(EQUIV_DIR)/$(3)
 
-.PHONY: check-eq check-eq-fault
+.PHONY: check-eq check-eq-fault check-eq-eco check-eq-eco-fault
 check-eq:
 	@rm -f $(EQUIV_DIR)/failed; mkdir -p $(EQUIV_DIR)
 	$(call equiv_level,gce_tile,$(BUILD)/gce_tile/final.v,gce_tile) || touch $(EQUIV_DIR)/failed
@@ -25,3 +25,15 @@ check-eq-fault:
 	sed '0,/^ NAND2xp33_ASAP7_75t_L /s//  AND2x2_ASAP7_75t_L /' $(BUILD)/gce_tile/final.v > $(EQUIV_DIR)/fault.v
 	grep -q '^  AND2x2_ASAP7_75t_L ' $(EQUIV_DIR)/fault.v
 	! $(call equiv_level,gce_tile,$(EQUIV_DIR)/fault.v,fault)
+
+# The ECO's top against the patched RTL; its fault turns one NAND gate of
+# the ECO's netlist into an AND gate
+check-eq-eco:
+	mkdir -p $(EQUIV_DIR)
+	$(call equiv_level,gce_top,$(ECO_BUILD)/final.v,gce_top_eco,$(ECO_RTL))
+
+check-eq-eco-fault:
+	mkdir -p $(EQUIV_DIR)
+	sed '0,/^ NAND2xp33_ASAP7_75t_L /s//  AND2x2_ASAP7_75t_L /' $(ECO_BUILD)/final.v > $(EQUIV_DIR)/eco_fault.v
+	grep -q '^  AND2x2_ASAP7_75t_L ' $(EQUIV_DIR)/eco_fault.v
+	! $(call equiv_level,gce_top,$(EQUIV_DIR)/eco_fault.v,eco_fault,$(ECO_RTL))
