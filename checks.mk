@@ -2,6 +2,8 @@
 # target that feeds it a bad input and succeeds only when the check fails.
 # They read what the flow has built and never build it: a missing input
 # fails the check. `make checks` runs them all and counts the results.
+# Release 1.1's top, built by the ECO on release 1.0's routed top, takes
+# the top's checks again, all but the floorplan's, under names with -eco.
 
 include tools/checks.mk
 
@@ -11,10 +13,15 @@ CHECK_DB = $(BUILD)/$(1)/$(CHECK_STAGE).odb
 CHECK_PNR = $(PNR) -threads $(CHECK_THREADS) -no_splash -no_init -exit
 CELL_MODELS := $(CHECK_DIR)/models/asap7.v
 
+# The ECO's top is checked on its final database whatever CHECK_STAGE says
+ECO_DB = $(ECO_BUILD)/final.odb
+
 .PHONY: checks check-faults
 .PHONY: check-scan check-scan-fault check-reset check-reset-fault check-flat check-flat-fault
 .PHONY: check-latency check-latency-fault check-floorplan check-floorplan-fault
 .PHONY: check-handoff check-handoff-fault
+.PHONY: check-scan-eco check-scan-eco-fault check-reset-eco check-reset-eco-fault check-flat-eco check-flat-eco-fault
+.PHONY: check-latency-eco check-latency-eco-fault check-handoff-eco check-handoff-eco-fault
 
 $(CELL_MODELS): scripts/cell_models.sh
 	scripts/cell_models.sh $@
@@ -43,6 +50,27 @@ check-scan-fault: $(CELL_MODELS)
 	$(call scan_netlist,$(CHECK_DIR)/scan/fault/tile.odb,$(CHECK_DIR)/scan/fault)
 	! $(call scan_shift,$(CHECK_DIR)/scan/fault)
 
+# The ECO's top with the tile's chains and netlist; its fault ties low the
+# scan enable of one flop in the top's own chain 1
+ECO_SCAN := $(CHECK_DIR)/scan/eco
+eco_scan_tile = $(call scan_table,gce_tile,$(call CHECK_DB,gce_tile),$(ECO_SCAN)/gce_tile) && \
+  $(call scan_netlist,$(call CHECK_DB,gce_tile),$(ECO_SCAN)/gce_tile)
+
+check-scan-eco: $(CELL_MODELS)
+	$(eco_scan_tile)
+	$(call scan_table,gce_top,$(ECO_DB),$(ECO_SCAN)/gce_top,$(ECO_SCAN)/gce_tile/chains.rpt)
+	$(call scan_netlist,$(ECO_DB),$(ECO_SCAN)/gce_top)
+	$(call scan_shift,$(ECO_SCAN)/gce_top,$(ECO_SCAN)/gce_tile/netlist.v)
+
+check-scan-eco-fault: $(CELL_MODELS)
+	$(eco_scan_tile)
+	mkdir -p $(ECO_SCAN)/fault
+	DB=$(ECO_DB) TILE_CHAINS=$(ECO_SCAN)/gce_tile/chains.rpt OUTPUT=$(ECO_SCAN)/fault/top.odb \
+	  $(CHECK_PNR) scripts/break_top_scan_chain.tcl
+	$(call scan_table,gce_top,$(ECO_SCAN)/fault/top.odb,$(ECO_SCAN)/fault,$(ECO_SCAN)/gce_tile/chains.rpt)
+	$(call scan_netlist,$(ECO_SCAN)/fault/top.odb,$(ECO_SCAN)/fault)
+	! $(call scan_shift,$(ECO_SCAN)/fault,$(ECO_SCAN)/gce_tile/netlist.v)
+
 # Four-state reset of gce_top from power-up, on the RTL and on the
 # synthesized netlists; the fault is an RTL copy whose res_valid register
 # has lost its reset
@@ -60,30 +88,62 @@ check-reset-fault: $(CELL_MODELS)
 	patch -s -p1 -d $(RESET_FAULT) < tests/cases/res_valid_reset_lost.patch
 	! $(SIM_CHECK) gce_reset_tb $(CELL_MODELS) $(addprefix $(RESET_FAULT)/,$(RTL_ALL)) tb/gce_reset_tb.sv
 
+# The ECO's top: the patched RTL, then its synthesized netlist with the
+# tile's, both on the bench of the patched copy. The fault takes the same
+# patch on a copy of the patched RTL.
+ECO_RESET_FAULT := $(CHECK_DIR)/reset/eco_fault
+ECO_RESET_TB = $(ECO_SRC)/tb/gce_reset_tb.sv
+
+check-reset-eco: $(CELL_MODELS)
+	$(SIM_CHECK) gce_reset_tb $(CELL_MODELS) $(addprefix $(ECO_SRC)/,$(RTL_ALL)) $(ECO_RESET_TB)
+	$(SIM_CHECK) gce_reset_tb $(CELL_MODELS) $(ECO_SRC)/rtl/gce_pkg.sv $(BUILD)/gce_tile/1_synth.v $(ECO_BUILD)/1_synth.v \
+	  $(ECO_RESET_TB)
+
+check-reset-eco-fault: $(CELL_MODELS)
+	rm -rf $(ECO_RESET_FAULT) && mkdir -p $(ECO_RESET_FAULT)
+	cp -rL $(ECO_SRC)/rtl $(ECO_RESET_FAULT)/
+	patch -s -p1 -d $(ECO_RESET_FAULT) < tests/cases/res_valid_reset_lost.patch
+	! $(SIM_CHECK) gce_reset_tb $(CELL_MODELS) $(addprefix $(ECO_RESET_FAULT)/,$(RTL_ALL)) $(ECO_RESET_TB)
+
 # Timing across the hierarchy from the final netlists and parasitics:
 # setup at SS, hold at SS and FF, in both modes. Every run goes ahead, and
-# the check fails if one does.
+# the check fails if one does. $(1) is the folder of the runs, $(2) the
+# top's build folder.
 FLAT := $(CHECK_DIR)/flat
-FLAT_RUN = TILE=$(BUILD)/gce_tile/final TOP=$(FLAT)/gce_top $(CHECK_PNR) scripts/flat_timing.tcl
+flat_run = TILE=$(BUILD)/gce_tile/final TOP=$(1)/gce_top $(CHECK_PNR) scripts/flat_timing.tcl
 FLAT_LINES := '^(func|shift) |^parasitics|^  such as|FLAT TIMING'
 
-check-flat:
-	scripts/flat_names.sh $(BUILD)/gce_top/final.v $(BUILD)/gce_top/final.spef $(FLAT)/gce_top
-	@rm -f $(FLAT)/failed
-	MODE=func CORNER=SS CHECKS="setup hold" SDC=constraints/gce_top_func.sdc $(FLAT_RUN) > $(FLAT)/func_SS.log 2>&1 || touch $(FLAT)/failed
-	MODE=func CORNER=FF CHECKS=hold SDC=constraints/gce_top_func.sdc $(FLAT_RUN) > $(FLAT)/func_FF.log 2>&1 || touch $(FLAT)/failed
-	MODE=shift CORNER=SS CHECKS="setup hold" SDC=constraints/gce_top_shift.sdc $(FLAT_RUN) > $(FLAT)/shift_SS.log 2>&1 || touch $(FLAT)/failed
-	MODE=shift CORNER=FF CHECKS=hold SDC=constraints/gce_top_shift.sdc $(FLAT_RUN) > $(FLAT)/shift_FF.log 2>&1 || touch $(FLAT)/failed
-	@grep -h -E $(FLAT_LINES) $(FLAT)/func_SS.log $(FLAT)/func_FF.log $(FLAT)/shift_SS.log $(FLAT)/shift_FF.log
-	@test ! -f $(FLAT)/failed
+define flat_check
+scripts/flat_names.sh $(2)/final.v $(2)/final.spef $(1)/gce_top
+@rm -f $(1)/failed
+MODE=func CORNER=SS CHECKS="setup hold" SDC=constraints/gce_top_func.sdc $(call flat_run,$(1)) > $(1)/func_SS.log 2>&1 || touch $(1)/failed
+MODE=func CORNER=FF CHECKS=hold SDC=constraints/gce_top_func.sdc $(call flat_run,$(1)) > $(1)/func_FF.log 2>&1 || touch $(1)/failed
+MODE=shift CORNER=SS CHECKS="setup hold" SDC=constraints/gce_top_shift.sdc $(call flat_run,$(1)) > $(1)/shift_SS.log 2>&1 || touch $(1)/failed
+MODE=shift CORNER=FF CHECKS=hold SDC=constraints/gce_top_shift.sdc $(call flat_run,$(1)) > $(1)/shift_FF.log 2>&1 || touch $(1)/failed
+@grep -h -E $(FLAT_LINES) $(1)/func_SS.log $(1)/func_FF.log $(1)/shift_SS.log $(1)/shift_FF.log
+@test ! -f $(1)/failed
+endef
 
 # The fault shortens the core clock from 709 to 600 ps
+define flat_fault
+scripts/flat_names.sh $(2)/final.v $(2)/final.spef $(1)/gce_top
+sed 's/-period 709 /-period 600 /' constraints/gce_top_func.sdc > $(1)/fault.sdc
+grep -q -- '-period 600 ' $(1)/fault.sdc
+! MODE=func CORNER=SS CHECKS=setup SDC=$(1)/fault.sdc $(call flat_run,$(1)) > $(1)/fault.log 2>&1
+@grep -h -E $(FLAT_LINES) $(1)/fault.log
+endef
+
+check-flat:
+	$(call flat_check,$(FLAT),$(BUILD)/gce_top)
+
 check-flat-fault:
-	scripts/flat_names.sh $(BUILD)/gce_top/final.v $(BUILD)/gce_top/final.spef $(FLAT)/gce_top
-	sed 's/-period 709 /-period 600 /' constraints/gce_top_func.sdc > $(FLAT)/fault.sdc
-	grep -q -- '-period 600 ' $(FLAT)/fault.sdc
-	! MODE=func CORNER=SS CHECKS=setup SDC=$(FLAT)/fault.sdc $(FLAT_RUN) > $(FLAT)/fault.log 2>&1
-	@grep -h -E $(FLAT_LINES) $(FLAT)/fault.log
+	$(call flat_fault,$(FLAT),$(BUILD)/gce_top)
+
+check-flat-eco:
+	$(call flat_check,$(FLAT)/eco,$(ECO_BUILD))
+
+check-flat-eco-fault:
+	$(call flat_fault,$(FLAT)/eco,$(ECO_BUILD))
 
 # Register stages from the return pins to every tile's operand registers
 check-latency:
@@ -96,6 +156,19 @@ check-latency-fault:
 	LEVEL=gce_tile DB=$(call CHECK_DB,gce_tile) TABLE=$(CHECK_DIR)/latency/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
 	DB=$(call CHECK_DB,gce_top) OUTPUT=$(CHECK_DIR)/latency/fault.odb $(CHECK_PNR) scripts/delay_tile_operand.tcl
 	! LEVEL=gce_top DB=$(CHECK_DIR)/latency/fault.odb TABLE=$(CHECK_DIR)/latency/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
+
+ECO_LATENCY := $(CHECK_DIR)/latency/eco
+
+check-latency-eco:
+	mkdir -p $(ECO_LATENCY)
+	LEVEL=gce_tile DB=$(call CHECK_DB,gce_tile) TABLE=$(ECO_LATENCY)/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
+	LEVEL=gce_top DB=$(ECO_DB) TABLE=$(ECO_LATENCY)/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
+
+check-latency-eco-fault:
+	mkdir -p $(ECO_LATENCY)
+	LEVEL=gce_tile DB=$(call CHECK_DB,gce_tile) TABLE=$(ECO_LATENCY)/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
+	DB=$(ECO_DB) OUTPUT=$(ECO_LATENCY)/fault.odb $(CHECK_PNR) scripts/delay_tile_operand.tcl
+	! LEVEL=gce_top DB=$(ECO_LATENCY)/fault.odb TABLE=$(ECO_LATENCY)/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
 
 # Floorplan and scan targets of both levels and their settings; the faults
 # are a mirrored tile, a moved return pin and a tile at 65% utilization
@@ -115,37 +188,65 @@ check-floorplan-fault:
 	DB=$(call CHECK_DB,gce_tile) OUTPUT=$(CHECK_DIR)/floorplan/sparse.odb FAULT=sparse $(CHECK_PNR) scripts/floorplan_fault.tcl
 	! LEVEL=gce_tile DB=$(CHECK_DIR)/floorplan/sparse.odb $(CHECK_PNR) scripts/check_floorplan.tcl
 
-# Hand-off views of the top read back in a fresh session against its routed
-# database. Each fault is a copy of the views with one changed and the others
-# linked: an abstract without the pin act_ret_data[5], and an FF model
-# without that bit's pin group.
+# Hand-off views of each level read back in a fresh session against its
+# routed database, the constraints with each corner's libraries alone.
+# Each fault is a copy of a top's views with one changed and the others
+# linked: an abstract without the pin act_ret_data[5], an FF model without
+# that bit's pin group, and constraints as the final timing wrote them,
+# whose driving cells name the slow library, so that they read at SS and
+# fail at FF.
 HANDOFF_DIR := $(BUILD)/gce_top/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gce_top,.v _func.sdc _shift.sdc .lef _SS.lib _FF.lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gce_top,.v _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib)
 HANDOFF_FAULT := $(CHECK_DIR)/handoff
-HANDOFF_CHECK = DB=$(call CHECK_DB,gce_top) MACRO_LEFS="$(MACRO_LEFS_gce_top)" MACRO_LIBS="$(MACRO_LIBS_gce_top)" \
+handoff_check = DESIGN=$(1) HANDOFF=$(2) DB=$(3) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   $(CHECK_PNR) scripts/check_handoff.tcl
-handoff_links = rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath $(filter-out %/$(2),$(HANDOFF_VIEWS))) $(1)/
+HANDOFF_CHECK = $(call handoff_check,gce_top,$(1),$(call CHECK_DB,gce_top))
+handoff_links = rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath $(filter-out %/$(2),$(3))) $(1)/
+slow_sdc = cp $(1) $(2) && grep -q -E -e '^set_driving_cell .*-library ' $(2)
 
 check-handoff:
-	HANDOFF=$(HANDOFF_DIR) $(HANDOFF_CHECK)
+	$(call handoff_check,gce_tile,$(BUILD)/gce_tile/handoff,$(call CHECK_DB,gce_tile))
+	$(call HANDOFF_CHECK,$(HANDOFF_DIR))
 
 check-handoff-fault:
-	$(call handoff_links,$(HANDOFF_FAULT)/lef,gce_top.lef)
+	$(call handoff_links,$(HANDOFF_FAULT)/lef,gce_top.lef,$(HANDOFF_VIEWS))
 	sed '/^  PIN act_ret_data\[5\]$$/,/^  END act_ret_data\[5\]$$/d' $(HANDOFF_DIR)/gce_top.lef > $(HANDOFF_FAULT)/lef/gce_top.lef
 	! cmp -s $(HANDOFF_DIR)/gce_top.lef $(HANDOFF_FAULT)/lef/gce_top.lef
-	! HANDOFF=$(HANDOFF_FAULT)/lef $(HANDOFF_CHECK) > $(HANDOFF_FAULT)/lef.log 2>&1
+	! $(call HANDOFF_CHECK,$(HANDOFF_FAULT)/lef) > $(HANDOFF_FAULT)/lef.log 2>&1
 	@grep 'HANDOFF FAIL: LEF lacks port act_ret_data\[5\] ' $(HANDOFF_FAULT)/lef.log
-	$(call handoff_links,$(HANDOFF_FAULT)/liberty,gce_top_FF.lib)
+	$(call handoff_links,$(HANDOFF_FAULT)/liberty,gce_top_FF.lib,$(HANDOFF_VIEWS))
 	awk '/^    pin\("act_ret_data\[5\]"\) \{$$/ {skip = 1} skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) skip = 0; next} 1' \
 	  $(HANDOFF_DIR)/gce_top_FF.lib > $(HANDOFF_FAULT)/liberty/gce_top_FF.lib
 	! cmp -s $(HANDOFF_DIR)/gce_top_FF.lib $(HANDOFF_FAULT)/liberty/gce_top_FF.lib
-	! HANDOFF=$(HANDOFF_FAULT)/liberty $(HANDOFF_CHECK) > $(HANDOFF_FAULT)/liberty.log 2>&1
+	! $(call HANDOFF_CHECK,$(HANDOFF_FAULT)/liberty) > $(HANDOFF_FAULT)/liberty.log 2>&1
 	@grep 'HANDOFF FAIL: FF Liberty lacks port act_ret_data\[5\] ' $(HANDOFF_FAULT)/liberty.log
+	$(call handoff_links,$(HANDOFF_FAULT)/sdc,gce_top_func.sdc,$(HANDOFF_VIEWS))
+	$(call slow_sdc,$(BUILD)/gce_top/final.sdc,$(HANDOFF_FAULT)/sdc/gce_top_func.sdc)
+	! $(call HANDOFF_CHECK,$(HANDOFF_FAULT)/sdc) > $(HANDOFF_FAULT)/sdc.log 2>&1
+	@grep 'HANDOFF FAIL: SDC of func at FF: ' $(HANDOFF_FAULT)/sdc.log
+	! grep 'HANDOFF FAIL: SDC of func at SS: ' $(HANDOFF_FAULT)/sdc.log
 
-# Every check, one line each. The slice and SLVT checks read the placed
-# databases as they stand, which make is told not to rebuild.
+# The ECO's top, with the shift constraints as its fault
+ECO_HANDOFF = $(ECO_BUILD)/handoff
+ECO_HANDOFF_VIEWS = $(addprefix $(ECO_HANDOFF)/gce_top,.v _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib)
+
+check-handoff-eco:
+	$(call handoff_check,gce_top,$(ECO_HANDOFF),$(ECO_DB))
+
+check-handoff-eco-fault:
+	$(call handoff_links,$(HANDOFF_FAULT)/eco,gce_top_shift.sdc,$(ECO_HANDOFF_VIEWS))
+	$(call slow_sdc,$(ECO_BUILD)/final_shift.sdc,$(HANDOFF_FAULT)/eco/gce_top_shift.sdc)
+	! $(call handoff_check,gce_top,$(HANDOFF_FAULT)/eco,$(ECO_DB)) > $(HANDOFF_FAULT)/eco.log 2>&1
+	@grep 'HANDOFF FAIL: SDC of shift at FF: ' $(HANDOFF_FAULT)/eco.log
+	! grep 'HANDOFF FAIL: SDC of shift at SS: ' $(HANDOFF_FAULT)/eco.log
+
+# Every check, one line each. The slice checks of both levels read the
+# placed databases as they stand, which make is told not to rebuild; the
+# SLVT checks and the ECO's slice check read the routed ones (ci.mk).
 CHECK_LIST := check-scan check-reset check-flat check-latency check-floorplan check-handoff \
-  tile-slice-check top-slice-check tile-vt-check top-vt-check check-eq
+  tile-slice-check top-slice-check tile-vt-check-final top-vt-check-final check-eq \
+  check-scan-eco check-reset-eco check-flat-eco check-latency-eco check-handoff-eco \
+  top-eco-slice-check-final top-eco-vt-check-final check-eq-eco
 FAULT_LIST := $(addsuffix -fault,$(CHECK_LIST))
 KEEP_PLACED := $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/$(PLACED).odb)
 

@@ -1,29 +1,47 @@
 # Landing checks (scripts/ci.sh), and the slice and SLVT checks on the
-# routed databases that CI holds the layout to
+# routed databases, which CI and `make checks` hold the layout to
 
-.PHONY: ci signoff tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final
+.PHONY: ci signoff
 
 ci:
 	scripts/ci.sh
 
 # Whole sign-off: every level rebuilt to GDS (the ECO round included where a
-# level's settings ask for it), the sign-off command on the tile and then on
-# the top with the tile's views, and the project's own checks. One whole
+# level's settings ask for it) and release 1.1's top patched from release
+# 1.0's, the sign-off command on the tile, on release 1.0's top and on
+# release 1.1's, both with the tile's views, and the project's own checks. One whole
 # sign-off runs at a time, since the top's takes most of the machine's memory.
 # SIGNOFF_FLAGS = --release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: tile-gds tile-views top-gds handoff signoff/gce_top.power.toml
+signoff: tile-gds tile-views top-gds eco-gds eco-design handoff signoff/gce_top.power.toml
 	signoff run signoff/gce_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/gce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/gce_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
+# $(1) short name, $(2) level, $(3) its routed database. The faults are a
+# copy with one listed register moved and one with every cell made SLVT,
+# the dont_touch drivers of the top's back row included.
 define final_checks
+.PHONY: $(1)-slice-check-final $(1)-slice-check-final-fault $(1)-vt-check-final $(1)-vt-check-final-fault
 $(1)-slice-check-final:
-	LEVEL=$(2) DB=$(BUILD)/$(2)/final.odb $(PNR_RUN) scripts/check_slices.tcl
+	LEVEL=$(2) DB=$(3) $$(PNR_RUN) scripts/check_slices.tcl
+
+$(1)-slice-check-final-fault:
+	mkdir -p $$(CHECK_DIR)/final
+	LEVEL=$(2) DB=$(3) OUTPUT=$$(CHECK_DIR)/final/$(1)_slice_fault.odb $$(PNR_RUN) scripts/move_slice_register.tcl
+	! LEVEL=$(2) DB=$$(CHECK_DIR)/final/$(1)_slice_fault.odb $$(PNR_RUN) scripts/check_slices.tcl
 
 $(1)-vt-check-final:
-	DB=$(BUILD)/$(2)/final.odb $(PNR_RUN) scripts/vt_share.tcl
+	DB=$(3) $$(PNR_RUN) scripts/vt_share.tcl
+
+$(1)-vt-check-final-fault:
+	mkdir -p $$(CHECK_DIR)/final
+	DB=$(3) OUTPUT=$$(CHECK_DIR)/final/$(1)_vt_fault.odb $$(PNR_RUN) scripts/clear_dont_touch.tcl
+	DB=$$(CHECK_DIR)/final/$(1)_vt_fault.odb OUTPUT=$$(CHECK_DIR)/final/$(1)_vt_fault.odb $$(PNR_RUN) scripts/all_slvt.tcl
+	! DB=$$(CHECK_DIR)/final/$(1)_vt_fault.odb $$(PNR_RUN) scripts/vt_share.tcl
 endef
-$(eval $(call final_checks,tile,gce_tile))
-$(eval $(call final_checks,top,gce_top))
+$(eval $(call final_checks,tile,gce_tile,$(BUILD)/gce_tile/final.odb))
+$(eval $(call final_checks,top,gce_top,$(BUILD)/gce_top/final.odb))
+$(eval $(call final_checks,top-eco,gce_top,$(BUILD)/gce_top_eco/final.odb))

@@ -1,12 +1,21 @@
-# Hand-off views of the top read back against its routed database (HANDOFF,
-# DB, MACRO_LEFS and MACRO_LIBS in the environment)
+# Hand-off views of a level read back against its routed database (DESIGN,
+# HANDOFF, DB, MACRO_LEFS and MACRO_LIBS in the environment)
 source flow/kit.tcl
-set design gce_top
+set design $::env(DESIGN)
 set folder $::env(HANDOFF)
+set corners {SS TT FF}
 set netlist [file join $folder $design.v]
 set sdcs [list func [file join $folder ${design}_func.sdc] shift [file join $folder ${design}_shift.sdc]]
 set lef [file join $folder $design.lef]
-set libs [list SS [file join $folder ${design}_SS.lib] FF [file join $folder ${design}_FF.lib]]
+set libs {}
+foreach corner $corners {
+  dict set libs $corner [file join $folder ${design}_$corner.lib]
+}
+
+# A macro's views differ from its slow one by the corner's name
+proc macro_libs {corner} {
+  lmap lib $::env(MACRO_LIBS) { string map [list _SS.lib _$corner.lib] $lib }
+}
 
 set failures {}
 proc fail {text} {
@@ -24,7 +33,8 @@ proc finish {} {
 }
 
 # Inputs
-foreach file [concat $netlist [dict values $sdcs] $lef [dict values $libs] $::env(DB) $::env(MACRO_LEFS) $::env(MACRO_LIBS)] {
+set macro_views [concat $::env(MACRO_LEFS) {*}[lmap corner $corners { macro_libs $corner }]]
+foreach file [concat $netlist [dict values $sdcs] $lef [dict values $libs] $::env(DB) $macro_views] {
   if {![file isfile $file] || ![file readable $file]} {
     fail "cannot read $file"
   }
@@ -208,23 +218,37 @@ proc compare {label ports reference reference_label} {
   }
 }
 
-# Netlist linked with the cell and tile views, then its constraints
-read_lef $tech_lef
-foreach file [concat $cell_lefs $::env(MACRO_LEFS)] {
-  read_lef $file
-}
-foreach file [concat [kit_libs SS] $::env(MACRO_LIBS)] {
-  read_liberty $file
-}
+# Netlist linked with the cell and macro views of one corner at a time, then
+# the constraints of both modes. With no other corner's libraries loaded, a
+# driving cell that names one of them is an error.
 set ports {}
 set linked 0
-if {[quietly netlist [list read_verilog $netlist]] && [quietly netlist [list link_design $design]]} {
-  set linked 1
-  set ports [terminals [[ord::get_db_block] getBTerms]]
-  puts "netlist: [dict size $ports] ports, [llength [[ord::get_db_block] getInsts]] instances"
+foreach corner $corners {
+  ord::clear
+  read_lef $tech_lef
+  foreach file [concat $cell_lefs $::env(MACRO_LEFS)] {
+    read_lef $file
+  }
+  foreach file [concat [kit_libs $corner] [macro_libs $corner]] {
+    read_liberty $file
+  }
+  foreach library [get_libs *] {
+    if {![regexp "_${corner}(_|\$)" [get_name $library]]} {
+      fail "$corner session holds the library [get_name $library]"
+    }
+  }
+  if {![quietly "netlist at $corner" [list read_verilog $netlist]] ||
+      ![quietly "netlist at $corner" [list link_design $design]]} {
+    continue
+  }
+  if {$corner eq [lindex $corners 0]} {
+    set linked 1
+    set ports [terminals [[ord::get_db_block] getBTerms]]
+    puts "netlist: [dict size $ports] ports, [llength [[ord::get_db_block] getInsts]] instances"
+  }
   dict for {mode sdc} $sdcs {
-    if {[quietly "SDC of $mode" [list read_sdc -mode $mode $sdc]]} {
-      puts "SDC of $mode: read against the netlist, clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"
+    if {[quietly "SDC of $mode at $corner" [list read_sdc -mode $mode $sdc]]} {
+      puts "SDC of $mode at $corner: read against the netlist, clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"
     }
   }
 }
@@ -281,4 +305,4 @@ dict for {corner file} $libs {
 if {[llength $failures]} {
   finish
 }
-puts "HANDOFF PASS: $design, [dict size $ports] ports"
+puts "HANDOFF PASS: $design, [dict size $ports] ports, constraints read at [join $corners {, }]"
