@@ -137,7 +137,7 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/
 # GDS: KLayout reads the DEF with the platform's layer map and puts the
 # cells' own GDS (and the tiles') in place of their LEF views. It runs in the
 # DEF's folder, which the platform's technology file counts LEF paths from.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(MACRO_GDS_$(1))
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def flow/gds.py $(MACRO_GDS_$(1))
 	cd $(BUILD)/$(1) && klayout -zz -rd design=$(1) -rd def_file=final.def -rd output=final.gds.part \
 	  -rd kit=$(FLOW_HOME)/platforms/asap7 -rd lefs="$(abspath $(MACRO_LEFS_$(1)))" \
 	  -rd gds="$(abspath $(MACRO_GDS_$(1)))" -r $(abspath flow/gds.py) > logs/gds.log 2>&1 || \

@@ -97,7 +97,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sha | $(ECO_RUN)/build/gce_top
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/final.sdc $(ECO_BUILD)/final_shift.sdc: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py $(MACRO_GDS_gce_top)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def flow/gds.py $(MACRO_GDS_gce_top)
 	cd $(ECO_BUILD) && klayout -zz -rd design=gce_top -rd def_file=final.def -rd output=final.gds.part \
 	  -rd kit=$(FLOW_HOME)/platforms/asap7 -rd lefs="$(abspath $(MACRO_LEFS_gce_top))" \
 	  -rd gds="$(abspath $(MACRO_GDS_gce_top))" -r $(abspath flow/gds.py) > logs/gds.log 2>&1 || \
