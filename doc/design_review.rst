@@ -218,22 +218,25 @@ plan and the patch.
        34 ns), says that software which reads 0 with ``BUSY`` set reads
        again, and says that the count, rather than the layer's start, is
        loaded at the 39th edge.
-     - ``remaining`` at 709 ps with the fastest processor over several
-       ``cfg_clk`` phases, checking that the first read after ``START``
-       returns W x H x D and that the count follows the specification's
-       rules in every cycle.
+     - ``remaining``: the first access after ``START`` reads W x H x D at
+       709 ps. The bench sees the port only, so the load edge itself and the
+       pair of 0 with ``BUSY`` set are not observable there; the review's own
+       cycle model of the patched RTL checked both.
    * - 19
      - The ECO copies release 1.0's testbench unchanged, so no run reads
        ``REMAINING``, and ``registers`` still lists 0x0024 among the unmapped
        addresses. It passes only because no layer runs there.
      - minor
-     - A ``remaining`` run with a cycle model of the count that is compared
-       with the collector's count every cycle: reads with results held, while
-       running with backpressure, after ``START`` and a write while ``BUSY``,
-       after starts with a zero dimension and over 2^20 voxels, and after
-       each reset alone and both, in mid-layer and during the shape
-       arithmetic. A monitor fails if ``xfer_rdata`` changes between the
-       acknowledge and the configuration side's sample. 0x0024 leaves the
-       unmapped list.
-     - ``remaining``, seen to fail with the load edge moved to 38 or 40 and
-       with the read data register loaded every cycle.
+     - A ``remaining`` run that reads the count through the register port:
+       before the first start, exactly with results held at 0, 19 and all
+       but 2 writes, within the counts before and after each read while
+       results flow, after ``START`` and writes to ``REMAINING`` while
+       ``BUSY``, after ``DONE``, after starts with a zero dimension and over
+       2^20 voxels, after ``rst_n`` alone in mid-layer (0) and after
+       ``cfg_rst_n`` alone in mid-layer (the count runs on), and at the 16
+       addresses one bit away from 0x0024 while the count is not 0.
+       ``registers`` takes 0x0024 out of the unmapped list.
+     - ``remaining`` and ``registers``; ``make check-remaining-mutants``
+       catches all 92 mutants of the new read path with the patched copy's
+       own bench, and fails with the ``remaining`` run left out (20
+       survivors).

@@ -361,8 +361,10 @@ count for the end of the layer, read through the register port.
   voxel count less the writes seen.
 * It reads 0 while no layer runs: after ``rst_n`` (from the edge where the
   core domain enters reset, and in the first cycle after it leaves reset),
-  once a layer has finished, and after a start with W, H or D equal to 0 or a
-  volume over 2^20 voxels, which start no layer.
+  once a layer has finished, and after a start with W, H or D equal to 0. A
+  volume over 2^20 voxels is outside the specification, but the engine
+  finishes such a start at once without a layer, so ``REMAINING`` reads 0
+  then too.
 * ``rst_n`` in mid-layer abandons the layer, so the count is 0 afterwards.
   ``cfg_rst_n`` alone does not reach the core domain: in mid-layer the layer
   runs on, and a read whose request rises after the configuration domain
