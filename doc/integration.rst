@@ -2,7 +2,10 @@ Manduria-GCE integration notes
 ==============================
 
 Manduria-GCE (``gce_top``) is a hard block of 439.776 x 219.78 um
-(96,654 um2, runs top-15 and rel-1) on ASAP7.
+(96,654 um2, runs top-15 and rel-1) on ASAP7. Release 1.1 is release 1.0
+with one more read-only register, ``REMAINING``, added by a functional ECO on
+release 1.0's routed top (section "Release 1.1"). Both releases have the same
+outline, pins, tile and constraints.
 Each NPU die carries eight of them, and each abuts its own tensor buffer
 partition with its long south edge. Inside, twelve instances of the hardened
 group tile (``gce_tile``) sit in two rows of six over a strip of top logic.
@@ -17,14 +20,19 @@ Hand-off
 --------
 
 Every view is built from a clean checkout by make. ``make handoff`` builds
-both levels to GDS with their views and copies them into
-``build/gce_tile/handoff/`` and ``build/gce_top/handoff/``. The top's GDS
+the tile, release 1.0's top and release 1.1's top to GDS with their views and
+copies them into ``build/gce_tile/handoff/``, ``build/gce_top/handoff/``
+(release 1.0) and ``build/gce_top_eco/handoff/`` (release 1.1). Both tops are
+named ``gce_top`` and their files have the same names. The top's GDS
 contains the tile's. Its netlist and parasitics stop at the tile's pins, so
 timing into the tiles needs the tile's netlist and parasitics, or its
-Liberty models, from the tile's hand-off. ``make check-handoff`` reads the
-top's netlist, both SDCs, abstract and SS and FF models back in a fresh
-session and fails where a port is missing from a view or differs in
-direction, or where the abstract's size differs from the routed database.
+Liberty models, from the tile's hand-off. The hand-off SDCs name the driving
+cells without a library, so they read at every corner. ``make
+check-handoff`` and ``make check-handoff-eco`` read each level's netlist,
+abstract, models and both SDCs back in a fresh session for each corner (SS,
+TT and FF, with only that corner's libraries loaded), and fail on any
+warning, on a port that is missing from a view or differs in direction, or
+on an abstract whose size differs from the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +57,7 @@ direction, or where the abstract's size differs from the routed database.
      - ``make top-final``
    * - constraints
      - ``gce_top_func.sdc``, ``gce_top_shift.sdc``
-     - ``make top-final``, each mode as the final timing read it
+     - ``make top-final``, each mode as the final timing read it, with the library names taken off ``set_driving_cell``
    * - pin order
      - ``pins.txt``
      - ``make top-handoff``, read from the final database
@@ -58,13 +66,51 @@ direction, or where the abstract's size differs from the routed database.
      - ``make top-handoff``, the script that computes the site of every crossbar and tile datapath register from its name, with the settings that it reads
    * - all of the above
      - 
-     - ``make top-handoff``, and ``make tile-handoff`` for the tile
+     - ``make top-handoff``, ``make top-eco-handoff`` for release 1.1 and ``make tile-handoff`` for the tile
 
 The pin order is set by ``flow/gce_top_pins.tcl`` and stands in the abstract
 and the DEF as well, and ``make top-slice-check`` checks a database against
 the slice script. The constraints as written, before the final timing read
 them, are ``constraints/gce_top_func.sdc`` and
 ``constraints/gce_top_shift.sdc``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``REMAINING`` at 0x0024, the count
+of result writes that the running layer still has to make (interface
+specification, section "Remaining writes"). Release 1.0 reads 0 at that
+address. Nothing else changes at the ports: the pins, their order, the
+outline, the clocks, the constraints and the port budgets are release
+1.0's, and so is the tile.
+
+The change was made as an ECO on release 1.0's routed top, which was held
+cell for cell. The ECO added 196 cells (71 for the new logic and 125
+buffers of its repair), removed 8 gates of the old read mux, and resized
+and moved no cell of release 1.0; 1,378 nets were routed again (sign-off
+of run eco-2). The worst setup path is now the register port's address
+into the read data register, +17.6 ps at SS against +22.7 ps in release
+1.0, and hold is unchanged at +7.8 ps at FF.
+
+.. list-table:: Views of the two releases
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - tile, all views
+     - the same files, ``build/gce_tile/handoff/``
+   * - abstract ``gce_top.lef``, constraints ``gce_top_func.sdc`` and ``gce_top_shift.sdc``, ``pins.txt``, slice script and settings
+     - byte for byte the same
+   * - layout ``gce_top.gds``, netlist ``gce_top.v``, parasitics ``gce_top.spef``
+     - new, from the ECO's database
+   * - timing models ``gce_top_SS.lib``, ``gce_top_TT.lib``, ``gce_top_FF.lib``
+     - written anew from the ECO's database and parasitics; the same pins
+
+A chip that takes release 1.1 takes the top's layout, netlist, parasitics
+and timing models from ``build/gce_top_eco/handoff/``. A floorplan and
+constraints made for release 1.0 serve release 1.1 unchanged. Release 1.0's
+views stay in ``build/gce_top/handoff/`` and are rebuilt by the same
+``make handoff``.
 
 Placement and abutment
 ----------------------
@@ -320,8 +366,6 @@ Known limitations
   default branch of the register port's state machine.
 * A lost reset of the requantizer's ``res_valid`` in the tile shows only in
   the tile's own testbench, not at the top.
-* The hand-off SDCs were written in the final timing's SS session, so their
-  ``set_driving_cell`` lines name the SS libraries (for example
-  ``asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``). Read at TT or FF, those names
-  must be changed to the corner's libraries first, as
-  ``scripts/scan_hops.tcl`` does.
+* Release 1.1's worst setup path, the register port's address through
+  the ``REMAINING`` decode into ``xfer_rdata[5:3]``, has +17.6 ps at SS
+  (run eco-2).

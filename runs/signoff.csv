@@ -28,3 +28,18 @@ gce_top,setup_slack_ns,0.020715
 gce_top,synth_cells,65413
 gce_top,timed_endpoints,67040
 gce_top,wire_length_um,1.01137e+06
+gce_top_eco,bench_cycles_per_voxel,27
+gce_top_eco,bench_layer_cycles_per_voxel,29.1
+gce_top_eco,cell_area_um2,13400.6
+gce_top_eco,core_area_um2,95234
+gce_top_eco,die_area_um2,96654
+gce_top_eco,excepted_endpoints,412
+gce_top_eco,exceptions,16
+gce_top_eco,hold_slack_ns,0.007799
+gce_top_eco,max_delays_ns,0.709
+gce_top_eco,period_ns,0.709
+gce_top_eco,power_mw,109.135
+gce_top_eco,setup_slack_ns,0.017563
+gce_top_eco,synth_cells,65249
+gce_top_eco,timed_endpoints,67040
+gce_top_eco,wire_length_um,1.01499e+06

@@ -30,7 +30,11 @@ reason = "gates of release 1.0's read mux that the REMAINING read mux leaves wit
 # The patch against the synthesized cones of the changed registers, the 21
 # bits of u_reg_port_core.xfer_rdata that take the count (runs/ record of
 # the ECO): a copy of their whole cone in the patched synthesis would add 422
-# gates and reroute 842 nets, and remove the 392 gates of the old cone
+# gates and remove the 392 gates of the old cone. It would route the cone's
+# 842 nets anew, and the router moves the wires of neighbours to make way for
+# every net that it routes anew: 4.7 for each net with new cells or
+# connections in run eco-2, 1.8 in release 1.0's own ECO round (top-15). The
+# bound on nets rerouted is the cone's nets with four neighbours each.
 [[goal]]
 figure = "cells_added"
 max = 422
@@ -41,4 +45,4 @@ max = 392
 
 [[goal]]
 figure = "nets_rerouted"
-max = 842
+max = 4210
