@@ -137,3 +137,14 @@ $(ECO_BUILD)/design.json: $(ECO_SRC)/.applied scripts/eco_design_json.py
 
 .PHONY: eco-design
 eco-design: $(ECO_BUILD)/design.json
+
+# Picture of the cells that the ECO added, lit over the strip's west part.
+# Lighting cells needs OpenROAD's GUI, offscreen.
+$(ECO_BUILD)/reports/added.txt: $(ECO_BUILD)/final.def $(BUILD)/gce_top/final.def scripts/eco_added_cells.py
+	python3 scripts/eco_added_cells.py $(BUILD)/gce_top/final.def $< $@
+
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/reports/added.txt
+	INPUT=$(ECO_BUILD)/final.def ADDED=$< AREA="0 0 360 90" WIDTH=2000 MACRO_LEFS="$(MACRO_LEFS_gce_top)" \
+	  OUTPUT=$(ECO_BUILD)/reports/eco_added.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/eco_image.tcl > $(ECO_LOGS)/eco_image.log 2>&1 || \
+	  { tail -20 $(ECO_LOGS)/eco_image.log; exit 1; }
