@@ -88,7 +88,7 @@ The change was made as an ECO on release 1.0's routed top, which was held
 cell for cell. The ECO added 196 cells (71 for the new logic and 125
 buffers of its repair), removed 8 gates of the old read mux, and resized
 and moved no cell of release 1.0; 1,378 nets were routed again (sign-off
-of run eco-2). The worst setup path is now the register port's address
+of runs eco-2 and rel-1.1). The worst setup path is now the register port's address
 into the read data register, +17.6 ps at SS against +22.7 ps in release
 1.0, and hold is unchanged at +7.8 ps at FF.
 
@@ -354,9 +354,9 @@ into and out of each tile from them in the shift mode at SS and FF (record
 Known limitations
 -----------------
 
-* Both levels are signed off with the release bars in run rel-1 (record
-  "Release 1.0"). Hold margins are thin: +7.8 ps at FF for the top, and a
-  scan hop into a tile stood at +4.7 ps in top-14.
+* The tile and both tops are signed off with the release bars in one run,
+  rel-1.1 (record "Release 1.1"). Hold margins are thin: +7.8 ps at FF for
+  both tops, and a scan hop into a tile stood at +4.7 ps in top-14.
 * The router still estimates that switching neighbours may slow the edges
   of 48 pins in the strip past 108 ps, worst about 337 ps against the
   320 ps limit (run top-15). The sign-off's worst slew was 309.1 ps at SS on
@@ -368,4 +368,4 @@ Known limitations
   the tile's own testbench, not at the top.
 * Release 1.1's worst setup path, the register port's address through
   the ``REMAINING`` decode into ``xfer_rdata[5:3]``, has +17.6 ps at SS
-  (run eco-2).
+  (run eco-2, and rel-1.1).

@@ -35,3 +35,6 @@ rel-1,gce_top,14_eco,10.6,0,8.5,0,0,13384,104524,"same run: layout identical to 
 top-16,gce_top,12_detail_route,10.1,0,7.5,0,3,13681,,"hold repair without sizing down, so that no buffer becomes an HB1xp67 (rel-1's worst slew pin): tree stage +20.0 ps, global route -17.9 ps, then 3 M2 end-of-line violations at a collector register left by detailed routing; not taken"
 eco-1,gce_top_eco,14_eco,12.3,0,8.3,0,0,,,"REMAINING patch by the router's netlist update from the prepared netlist (71 cells in, 8 out), then the base's routed repair: it sized and moved 82 cells of the start, which frozen placement failed; not taken"
 eco-2,gce_top_eco,14_eco,10.6,0,8.5,0,0,13401,104712,"repair with every start cell locked and dont_touch: 196 cells added, 8 removed, 0 resized or moved, 1,378 nets rerouted; sign-off setup +17.6 ps (xfer_rdata[5]), hold +7.8 ps, 109.1 mW, drop 1.80%; frozen, equiv and rtl pass"
+rel-1.1,gce_tile,final,14.5,0,8.7,0,0,3114,18240,"make signoff with the release bars on a clean clone of 78a50f9 (1 h 40 min): layout identical to rel-1; SIGNOFF PASS (28 passed)"
+rel-1.1,gce_top,14_eco,10.6,0,8.5,0,0,13384,104524,"same run, release 1.0's top: DEF identical to rel-1; SIGNOFF PASS (30 passed; setup +22.7 ps, hold +7.8 ps)"
+rel-1.1,gce_top_eco,14_eco,10.6,0,8.5,0,0,13401,104712,"same run, release 1.1's top: DEF identical to eco-2; SIGNOFF PASS (31 passed; setup +17.6 ps, hold +7.8 ps, 109.1 mW, drop 1.80%, 196 cells added, 8 removed, 1,378 nets rerouted); make checks 20 of 20"
