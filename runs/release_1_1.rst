@@ -150,12 +150,17 @@ its synthesis, flat timing (setup +13.2 ps at SS, hold +8.5 ps at FF),
 latency (4 stages), hand-off read-back at SS, TT and FF, slice (1,632
 registers on site), SLVT on the routed database (16.0%), equivalence with
 the patched RTL, and the 92 mutants of the new read path (all caught).
-Every new check's fault was run once on the ECO's build in the working
-checkout (``check-faults`` targets of the ECO checks, 10 of 10 failing as
-they must), not in this run.
+``make check-faults THREADS=4 CHECK_THREADS=4`` on the same build after
+the run fed every check its bad input, and each failed as it must: 20 of
+20, among them an SDC that names the SS library (fails at FF), a broken
+scan chain in the ECO's top, a NAND turned AND in the ECO's netlist, and
+the patched bench without its ``remaining`` run (mutants of the count
+survive).
 
 Not in this run
 ---------------
 
-``make check-faults`` was not run on the clean build. The later commits
-change documents and the ECO's picture only.
+The later commits change documents, the run records and the ECO's picture
+(``make eco-image``), which no check reads. ``.ci/run`` on a clean clone of
+the final commit, with an empty HOME and 8 threads, passed 36 steps and
+failed none in about 37 minutes.
