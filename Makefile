@@ -274,12 +274,12 @@ endef
 $(eval $(call handoff_rules,tile,gce_tile,$(BUILD)/gce_tile))
 $(eval $(call handoff_rules,top,gce_top,$(BUILD)/gce_top))
 
-# Release 1.1's top, from the ECO on release 1.0's routed top, under the
-# same module name
+# The ECO's top, from a patch in eco/ on the routed top, under the same
+# module name
 $(eval $(call handoff_rules,top-eco,gce_top,$(BUILD)/gce_top_eco))
 
 .PHONY: handoff
-handoff: tile-handoff top-handoff top-eco-handoff
+handoff: tile-handoff top-handoff $(if $(ECO_PATCHES),top-eco-handoff)
 
 # Bump feed points of the top for the drop analysis at sign-off, written
 # from its routed database into a file that the top's configuration includes
@@ -292,3 +292,4 @@ top-power-sources: signoff/gce_top.power.toml
 include checks.mk
 include ci.mk
 include eco.mk
+include release.mk

@@ -244,9 +244,9 @@ check-handoff-eco-fault:
 # placed databases as they stand, which make is told not to rebuild; the
 # SLVT checks and the ECO's slice check read the routed ones (ci.mk).
 CHECK_LIST := check-scan check-reset check-flat check-latency check-floorplan check-handoff \
-  tile-slice-check top-slice-check tile-vt-check-final top-vt-check-final check-eq \
-  check-scan-eco check-reset-eco check-flat-eco check-latency-eco check-handoff-eco \
-  top-eco-slice-check-final top-eco-vt-check-final check-eq-eco check-remaining-mutants
+  tile-slice-check top-slice-check tile-vt-check-final top-vt-check-final check-eq check-remaining-mutants \
+  $(if $(ECO_PATCHES),check-scan-eco check-reset-eco check-flat-eco check-latency-eco check-handoff-eco \
+  top-eco-slice-check-final top-eco-vt-check-final check-eq-eco)
 FAULT_LIST := $(addsuffix -fault,$(CHECK_LIST))
 KEEP_PLACED := $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/$(PLACED).odb)
 
@@ -256,17 +256,17 @@ checks:
 check-faults:
 	@scripts/run_checks.sh "$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) $(KEEP_PLACED)" $(CHECK_DIR)/logs $(FAULT_LIST)
 
-# Mutants of release 1.1's new read path, each of which the patched copy's
-# own bench must catch; the fault is a copy whose bench leaves out the
-# remaining run, so that mutants of the count survive
+# Mutants of the REMAINING read path, each of which the bench must catch;
+# the fault is a copy whose bench leaves out the remaining run, so that
+# mutants of the count survive
 REMAINING_FAULT := $(CHECK_DIR)/remaining_fault
 .PHONY: check-remaining-mutants check-remaining-mutants-fault
 check-remaining-mutants:
-	scripts/remaining_mutants.sh $(ECO_SRC) $(CHECK_DIR)/remaining_mutants
+	scripts/remaining_mutants.sh . $(CHECK_DIR)/remaining_mutants
 
 check-remaining-mutants-fault:
 	rm -rf $(REMAINING_FAULT) && mkdir -p $(REMAINING_FAULT)
-	cp -r $(ECO_SRC) $(REMAINING_FAULT)/src
+	mkdir -p $(REMAINING_FAULT)/src && cp -r rtl tb design.json $(REMAINING_FAULT)/src/
 	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
 	  design["bench"]["plusargs"].remove("+test=remaining"); json.dump(design, open(path, "w"), indent=2)' \
 	  $(REMAINING_FAULT)/src/design.json

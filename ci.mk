@@ -7,17 +7,17 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off: every level rebuilt to GDS (the ECO round included where a
-# level's settings ask for it) and release 1.1's top patched from release
-# 1.0's, the sign-off command on the tile, on release 1.0's top and on
-# release 1.1's, both with the tile's views, and the project's own checks. One whole
+# level's settings ask for it) with the hand-off, the sign-off command on the
+# tile and on the top with the tile's views, on the ECO's top too when eco/
+# holds a patch, and the project's own checks. One whole
 # sign-off runs at a time, since the top's takes most of the machine's memory.
 # SIGNOFF_FLAGS = --release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: tile-gds tile-views top-gds eco-gds eco-design handoff signoff/gce_top.power.toml
+signoff: tile-gds tile-views top-gds $(if $(ECO_PATCHES),eco-gds eco-design) handoff signoff/gce_top.power.toml
 	signoff run signoff/gce_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/gce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/gce_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(if $(ECO_PATCHES),signoff run signoff/gce_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(MAKE) checks
 
 # $(1) short name, $(2) level, $(3) its routed database. The faults are a

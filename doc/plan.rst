@@ -999,8 +999,10 @@ whole sign-off run on record: runs tile-11 and top-11 of ``make signoff``,
 both SIGNOFF PASS, and at the present outline run rel-1, SIGNOFF PASS at
 both levels with the release bars. A later change of the RTL needs a reason from a sign-off
 report, a review finding or a failing test, named in its commit. Release
-1.1's register leaves ``rtl/`` as frozen and comes as a patch applied by
-ECO (section "Release 1.1: the REMAINING register").
+1.1's register left ``rtl/`` as frozen and came as a patch applied by ECO
+(section "Release 1.1: the REMAINING register"). Release 1.2 folds that
+patch into ``rtl/``, the bench, the model and ``design.json``, and builds
+both levels anew from them (section "Release 1.2: power recovery").
 
 The outline joins the targets here, as goals of the sign-off figure
 ``die_area_um2``: at most 4,700 um2 for the tile and 98,500 um2 for the top.

@@ -14,6 +14,9 @@ ADDRESS_BITS = 20
 ADDRESS_MASK = (1 << ADDRESS_BITS) - 1
 BIAS_BITS = 20
 ACC_BITS = 24
+MAX_VOXELS = 1 << 20
+REMAINING_ADDRESS = 0x0024
+REMAINING_BITS = 21
 
 
 def signed(value, bits):
@@ -113,6 +116,19 @@ class Layer:
 
     def batch_of(self, index):
         return index // (SLOTS * self.lanes)
+
+    # Result writes still to come
+    @property
+    def starts(self):
+        """Whether START runs the layer: a zero dimension or a volume over 2^20 voxels finishes at once."""
+        return 0 < self.voxels <= MAX_VOXELS
+
+    def remaining(self, writes):
+        """REMAINING after this many result writes of the layer, 0 where the start runs no layer."""
+        limit = self.voxels if self.starts else 0
+        if not 0 <= writes <= limit:
+            raise ValueError(f"{writes} writes in a layer that makes {limit}")
+        return limit - writes
 
     # Buffer contents
     def input_words(self):

@@ -4,8 +4,8 @@ import random
 
 import pytest
 
-from gce_model import (CHANNELS, Layer, TAPS, TILES, pack_voxel, requantize, source_byte, tap_offset,
-                       unpack_voxel)
+from gce_model import (CHANNELS, MAX_VOXELS, REMAINING_BITS, Layer, TAPS, TILES, pack_voxel, requantize,
+                       source_byte, tap_offset, unpack_voxel)
 
 
 def zero_weights():
@@ -162,3 +162,46 @@ def test_extreme_accumulator():
     centre = layer.index(1, 1, 1)
     assert layer.accumulators(centre, layer.input_words())[0] == 2293759
     assert layer.result_channels(centre)[0] == 70
+
+
+# Result writes still to come
+@pytest.mark.parametrize("shape, writes, expected", [
+    ((7, 4, 3), 0, 84),
+    ((7, 4, 3), 19, 65),
+    ((7, 4, 3), 82, 2),
+    ((7, 4, 3), 84, 0),
+    ((4, 3, 2), 0, 24),
+    ((6, 3, 2), 10, 26),
+    ((1, 1, 1), 0, 1),
+    ((615, 155, 11), 0, 0xFFFFF),
+    ((512, 512, 4), 0, 1 << 20),    # the largest volume
+    ((0, 9, 9), 0, 0),
+    ((9, 0, 9), 0, 0),
+    ((9, 9, 0), 0, 0),
+    ((1023, 1023, 2), 0, 0),         # over 2^20 voxels, so no layer runs
+])
+def test_remaining(shape, writes, expected):
+    assert Layer(*shape).remaining(writes) == expected
+
+
+def test_remaining_starts():
+    assert Layer(512, 512, 4).starts
+    assert not Layer(1023, 1023, 1023).starts
+    assert not Layer(1023, 0, 1).starts
+    assert Layer(512, 512, 4).voxels == MAX_VOXELS
+
+
+def test_remaining_rejects_impossible_writes():
+    with pytest.raises(ValueError):
+        Layer(2, 2, 2).remaining(9)
+    with pytest.raises(ValueError):
+        Layer(2, 2, 2).remaining(-1)
+    with pytest.raises(ValueError):
+        Layer(0, 2, 2).remaining(1)
+
+
+def test_remaining_bench_counts_cover_every_bit():
+    # The two largest layers of the bench's run set every count bit between them, and a read of 0 clears them all
+    counts = [Layer(615, 155, 11).remaining(0), Layer(512, 512, 4).remaining(0)]
+    assert counts[0] | counts[1] == (1 << REMAINING_BITS) - 1
+    assert all(count < 1 << REMAINING_BITS for count in counts)

@@ -31,6 +31,7 @@ package gce_pkg;
   localparam logic [15:0] REG_SHAPE_Z = 16'h0018;
   localparam logic [15:0] REG_IN_BASE = 16'h001C;
   localparam logic [15:0] REG_OUT_BASE = 16'h0020;
+  localparam logic [15:0] REG_REMAINING = 16'h0024;
   localparam logic [15:0] REG_SHUFFLE = 16'h0100;
   localparam logic [15:0] REG_BIAS = 16'h0200;
   localparam logic [15:0] REG_SCALE = 16'h0300;

@@ -115,6 +115,7 @@ module gce_top
   logic                  layer_start;
   logic                  layer_running;
   logic                  layer_done;
+  logic [20:0]           writes_left;
   logic                  relu_en;
   logic [9:0]            width;
   logic [9:0]            height;
@@ -139,6 +140,7 @@ module gce_top
     .access_wdata (access_wdata),
     .access_rdata (access_rdata),
     .layer_done   (layer_done),
+    .writes_left  (writes_left),
     .layer_start  (layer_start),
     .layer_running(layer_running),
     .relu_en      (relu_en),
@@ -355,6 +357,7 @@ module gce_top
     .out_base         (out_base),
     .voxel_count      (voxel_count),
     .layer_done       (layer_done),
+    .writes_left      (writes_left),
     .tok3_valid       (tok3_valid),
     .tok3_lane_valid  (tok3_lane_valid),
     .tok3_column      (tok3_column),

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's lock, design, bench and mutants at both levels
-# and on release 1.1's patched copy, the flow at full size through detailed
-# routing with its gate and release 1.1's ECO, sign-off's early run on each
-# placed level, and the project's own checks. A failing
+# Landing checks: sign-off's lock, design, bench and mutants at both levels,
+# the flow at full size through detailed routing with its gate, sign-off's
+# early run on each placed level, and the project's own checks. With a patch
+# in eco/, also the patched copy's bench and model and the ECO on the routed
+# top. A failing
 # step whose name stands as a row of signoff/pending is a listed miss; any
 # other failure fails the run.
 set -u
@@ -46,17 +47,23 @@ step model python3 -m pytest -q model
 step bench-gce_tile signoff run signoff/gce_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_tile"
 step bench-gce_top signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top"
 
-# Release 1.1's patched copy: its model, bench and the mutants of the new
-# read path
-step eco-src make eco-src eco-design
-step model-eco python3 -m pytest -q "$BUILD/eco/src/model"
-step bench-gce_top_eco signoff run signoff/gce_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top_eco"
-step remaining-mutants scripts/remaining_mutants.sh "$BUILD/eco/src"
+# Mutants of the REMAINING read path against the bench
+step remaining-mutants scripts/remaining_mutants.sh .
+
+# A functional ECO in eco/: the patched copy's model and bench
+eco_patches=$(ls eco/*.patch 2>/dev/null)
+if [ -n "$eco_patches" ]; then
+  step eco-src make eco-src eco-design
+  step model-eco python3 -m pytest -q "$BUILD/eco/src/model"
+  step bench-gce_top_eco signoff run signoff/gce_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top_eco"
+fi
 
 # The flow at full size, the tile first since the top places its views
 step flow-gce_tile make tile-gds tile-views
 step flow-gce_top make top-gds
-step flow-gce_top_eco make eco-gds
+if [ -n "$eco_patches" ]; then
+  step flow-gce_top_eco make eco-gds
+fi
 step gate-gce_tile scripts/flow_gate.sh gce_tile
 step gate-gce_top scripts/flow_gate.sh gce_top
 step gate-fault bash -c '! BUILD=tests/cases/flow_gate scripts/flow_gate.sh gce_bad'
@@ -69,9 +76,13 @@ step early-gce_top signoff run signoff/gce_top.toml --early "$BUILD/gce_top/9_de
 step handoff make handoff
 
 # The project's own checks on the routed databases
-for check in check-handoff check-floorplan tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final \
-    check-latency check-scan check-reset check-flat check-eq check-handoff-eco top-eco-slice-check-final top-eco-vt-check-final \
-    check-latency-eco check-scan-eco check-reset-eco check-flat-eco check-eq-eco; do
+own_checks="check-handoff check-floorplan tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final
+  check-latency check-scan check-reset check-flat check-eq"
+if [ -n "$eco_patches" ]; then
+  own_checks="$own_checks check-handoff-eco top-eco-slice-check-final top-eco-vt-check-final
+    check-latency-eco check-scan-eco check-reset-eco check-flat-eco check-eq-eco"
+fi
+for check in $own_checks; do
   step "$check" make "$check" CHECK_STAGE=final
 done
 

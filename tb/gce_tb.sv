@@ -584,8 +584,9 @@ module gce_tb;
     clk_fall();
   endtask
 
-  // Configure, then open the layer's window and write START. The weights are queued unless they already are.
-  task automatic start_layer(bit weights_queued);
+  // Configure, then open the layer's window and write START. The weights are queued unless they already are. With
+  // read_count, a read of REMAINING follows START as closely as the processor allows.
+  task automatic start_layer(bit weights_queued, bit read_count = 1'b0);
     port.configure(layer);
     sync_processor();
     layer.prepare();
@@ -596,7 +597,11 @@ module gce_tb;
     clk_fall();
     layer_abandoned = 1'b0;
     layer_active = 1'b1;
-    reg_write32(REG_CTRL, 1);
+    port.post_write(REG_CTRL, 1);
+    if (read_count)
+      port.post_expect(REMAINING_ADDRESS, expected_remaining(layer.width, layer.height, layer.depth, 0),
+                       "REMAINING in the first access after START");
+    sync_processor();
   endtask
 
   // Poll STATUS, which reads BUSY until the last result has been written and then DONE, never both or neither
@@ -729,6 +734,7 @@ module gce_tb;
       "resets_both": test_resets_both();
       "vectors": test_vectors();
       "weight_hold": test_weight_hold();
+      "remaining": test_remaining();
       default: fail_now($sformatf(" unknown test %s", test_name));
     endcase
     repeat (20) clk_fall();

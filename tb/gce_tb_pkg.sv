@@ -8,6 +8,8 @@ package gce_tb_pkg;
   localparam int BANKS = 12;
   localparam int BEATS_PER_BATCH = TAPS * BEATS_PER_TAP;
   localparam int BATCH_VOXELS = SLOTS * LANES;
+  localparam logic [15:0] REMAINING_ADDRESS = 16'h0024;
+  localparam int VOLUME_LIMIT = 1 << 20;
 
   function automatic int tap_dx(int tap);
     return tap % 3 - 1;
@@ -24,6 +26,15 @@ package gce_tb_pkg;
   // Byte of a bank-order voxel at this column that holds the channel
   function automatic int source_byte(int channel, int column);
     return GROUP * ((channel / GROUP + column) % BANKS) + channel % GROUP;
+  endfunction
+
+  // REMAINING after the given number of result writes of a layer started with this shape. A start with a zero
+  // dimension or a volume over 2^20 voxels starts no layer.
+  function automatic int expected_remaining(int width, int height, int depth, int writes);
+    longint volume;
+    volume = longint'(width) * height * depth;
+    if (volume == 0 || volume > VOLUME_LIMIT) return 0;
+    return int'(volume) - writes;
   endfunction
 
   function automatic logic [7:0] requantize(int acc, logic [15:0] scale, logic [4:0] shift, bit relu);
@@ -132,6 +143,9 @@ package gce_tb_pkg;
     longint first_write [];
     int results_seen;
     int current_batch;
+    // Batches whose read requests are prepared, 0 for all. A layer with a limit has no expected results, and is
+    // only run with its results held until a reset abandons it.
+    int head_batches;
     longint last_result_edge;
     longint requests_seen;
 
@@ -139,6 +153,7 @@ package gce_tb_pkg;
       width = 1;
       height = 1;
       depth = 1;
+      head_batches = 0;
     endfunction
 
     function int voxels();
@@ -309,11 +324,13 @@ package gce_tb_pkg;
       logic [20*LANES-1:0] addresses;
       int voxel;
       int source;
-      expected = new[voxels()];
+      int planned;
+      planned = head_batches > 0 && head_batches < batches() ? head_batches : batches();
+      expected = new[head_batches > 0 ? 0 : voxels()];
       foreach (expected[v]) expected[v] = expected_voxel(v);
       request_lanes.delete();
       request_addresses.delete();
-      for (int b = 0; b < batches(); b++)
+      for (int b = 0; b < planned; b++)
         for (int tap = 0; tap < TAPS; tap++)
           for (int slot = 0; slot < SLOTS; slot++) begin
             lanes = '0;
@@ -345,7 +362,7 @@ package gce_tb_pkg;
     function logic [383:0] read_word(logic [19:0] address, Rng rng);
       int index;
       index = input_index(address);
-      return index < voxels() ? input_word[index] : rng.voxel();
+      return index < voxels() && index < input_word.size() ? input_word[index] : rng.voxel();
     endfunction
 
     // Checks of an accepted read request; returns what is wrong, or an empty string
@@ -381,6 +398,7 @@ package gce_tb_pkg;
       problems = "";
       index = output_index(address);
       if (index >= voxels()) return $sformatf(" write to %h, outside the %0d voxels at %h;", address, voxels(), out_base);
+      if (index >= expected.size()) return $sformatf(" write to %h in a layer whose results must be held;", address);
       if (written[index]) return $sformatf(" voxel %0d (address %h) is written twice;", index, address);
       written[index] = 1'b1;
       results_seen++;

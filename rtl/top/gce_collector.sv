@@ -14,6 +14,7 @@ module gce_collector
   input  logic [19:0]              out_base,
   input  logic [20:0]              voxel_count,
   output logic                     layer_done,
+  output logic [20:0]              writes_left,
 
   // Token at the crossbar output register
   input  logic                     tok3_valid,
@@ -349,10 +350,14 @@ module gce_collector
   end
 
   // Layer end
+  // The count of result writes still to come is also the REMAINING
+  // register's value: loaded when the layer starts, one less at every
+  // transfer on res_, 0 after the reset and once the layer has finished.
   logic [20:0] writes_left_q;
   logic        written;
 
   assign written = res_valid && res_ready;
+  assign writes_left = writes_left_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

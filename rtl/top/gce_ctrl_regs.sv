@@ -6,7 +6,8 @@
 // division, and only then pulses layer_start. A start with a zero dimension,
 // or a volume over 2^20 voxels, finishes at once. While the engine is busy
 // every write but CTRL is ignored, so the layer keeps the settings that it
-// started with.
+// started with. REMAINING reads the collector's count of the layer's result
+// writes still to come, and ignores writes.
 module gce_ctrl_regs
   import gce_pkg::*;
 (
@@ -22,6 +23,7 @@ module gce_ctrl_regs
 
   // Layer
   input  logic                        layer_done,
+  input  logic [20:0]                 writes_left,
   output logic                        layer_start,
   output logic                        layer_running,
 
@@ -166,6 +168,7 @@ module gce_ctrl_regs
       REG_SHAPE_Z: access_rdata = {22'b0, depth};
       REG_IN_BASE: access_rdata = {12'b0, in_base};
       REG_OUT_BASE: access_rdata = {12'b0, out_base};
+      REG_REMAINING: access_rdata = {11'b0, writes_left};
       default: ;
     endcase
     for (int o = 0; o < CHANNELS; o++) begin

@@ -1,0 +1,39 @@
+# Releases 1.0 and 1.1, rebuilt from their commits
+#
+# Main builds release 1.2. `make release-1.0` and `make release-1.1` take the
+# commit of the release with git archive into a folder of their own under
+# $(BUILD)/release-VERSION/src and run that commit's own flow there: both
+# levels to GDS, their views and the hand-off, and for release 1.1 also its
+# ECO top. Their sign-off stands in their records (runs/release_1_0.rst,
+# runs/release_1_1.rst), since the present bench and lock are release 1.2's.
+# The layout repeats exactly only at the thread count of the release run.
+# `make release-1.1-check` compares the rebuilt DEFs with those of run
+# rel-1.1 (runs/release_1_1_defs.sha256).
+
+RELEASE_COMMIT_1.0 := d9e667372af49f7d61b997e685b615ade0cc9870
+RELEASE_COMMIT_1.1 := 78a50f93d0fb649486bbd23e1d0644b2e9e88809
+RELEASE_TARGETS_1.0 := tile-gds tile-views top-gds handoff
+RELEASE_TARGETS_1.1 := tile-gds tile-views top-gds eco-gds eco-design handoff
+RELEASE_DEFS_1.0 := build/gce_tile/final.def build/gce_top/final.def
+RELEASE_DEFS_1.1 := build/gce_tile/final.def build/gce_top/final.def build/gce_top_eco/final.def
+RELEASE_THREADS ?= 8
+
+define release_rules
+.PHONY: release-$(1) release-$(1)-check
+# The commit's files, extracted again only when the folder holds another commit
+$(BUILD)/release-$(1)/src/.commit: FORCE
+	@if [ "$$$$(cat $$@ 2>/dev/null)" != "$(RELEASE_COMMIT_$(1))" ]; then \
+	  rm -rf $(BUILD)/release-$(1)/src && mkdir -p $(BUILD)/release-$(1)/src && \
+	  git archive $(RELEASE_COMMIT_$(1)) | tar -x -C $(BUILD)/release-$(1)/src && \
+	  echo $(RELEASE_COMMIT_$(1)) > $$@; fi
+
+release-$(1): $(BUILD)/release-$(1)/src/.commit
+	cd $(BUILD)/release-$(1)/src && env -u MAKEFLAGS -u MFLAGS $(MAKE) THREADS=$(RELEASE_THREADS) $(RELEASE_TARGETS_$(1))
+	cd $(BUILD)/release-$(1)/src && sha256sum $(RELEASE_DEFS_$(1)) > ../defs.sha256
+	@cat $(BUILD)/release-$(1)/defs.sha256
+
+release-$(1)-check: $(BUILD)/release-$(1)/defs.sha256 runs/release_$(subst .,_,$(1))_defs.sha256
+	@if diff runs/release_$(subst .,_,$(1))_defs.sha256 $$<; then echo "RELEASE $(1) DEFS EQUAL"; \
+	  else echo "RELEASE $(1) DEFS DIFFER"; exit 1; fi
+endef
+$(foreach version,1.0 1.1,$(eval $(call release_rules,$(version))))
