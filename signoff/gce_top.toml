@@ -15,3 +15,10 @@ sdc = ["constraints/gce_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gce_top_shift.sdc"]
+
+# Release 1.2's power goal: the block, tiles included, at TT on the workload
+# at most 10% below release 1.1's 109.1 mW (run rel-1.1). The idle goal
+# stands in the idle configuration (gce_top_idle.toml).
+[[goal]]
+figure = "power_mw"
+max = 98
