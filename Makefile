@@ -293,3 +293,4 @@ include checks.mk
 include ci.mk
 include eco.mk
 include release.mk
+include power.mk
