@@ -31,3 +31,13 @@ power-breakdown-fault:
 	ln -s $(abspath $(POWER_TILE))/layout/final.v $(POWER_FAULT)/layout/final.v
 	head -n 30000 $(POWER_TILE)/power/instances.tsv > $(POWER_FAULT)/power/instances.tsv
 	! $(POWER_BREAKDOWN) $(POWER_FAULT) --output $(POWER_FAULT)/gce_tile.rst
+
+# Idle power: the tile's idle run first, whose power each of the top's
+# twelve tiles takes (signoff/gce_top_idle.tiles.toml), then the top's idle
+# run with its goal. Only the power and goals checks run; the locked goals
+# on the workload's cycles and the die area have no figure in an idle run.
+.PHONY: idle-power
+idle-power:
+	signoff run signoff/gce_tile_idle.toml --only power -j 4 --out $(BUILD)/signoff/gce_tile_idle
+	python3 scripts/idle_tiles_toml.py $(BUILD)/signoff/gce_tile_idle/report.json signoff/gce_top_idle.tiles.toml
+	signoff run signoff/gce_top_idle.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_idle
