@@ -13,7 +13,10 @@ Ports
 All ports except the register port, ``cfg_clk``, ``cfg_rst_n`` and scan are
 synchronous to ``clk``. The register port is synchronous to ``cfg_clk``.
 Every output is driven straight from a flip-flop, and every input goes
-straight into a flip-flop or through one level of logic into one.
+straight into a flip-flop or through one level of logic into one, or into
+a clock gate's enable: from release 1.2, ``act_ret_valid``, ``wgt_valid``
+and ``res_ready`` also open the gates of the registers that take their
+transfer.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +200,11 @@ before any write of batch b + 1.
 
 The buffer may hold ``res_ready`` low for any number of cycles. The engine
 then stops issuing work, and resumes when ``res_ready`` returns.
+
+While ``res_valid`` is low, ``res_data`` and ``res_addr`` hold the last
+write, and after a reset of ``rst_n`` their value is undefined until the
+first write (from release 1.2; before, they could change while
+``res_valid`` was low). A buffer reads them only with ``res_valid``.
 
 Register port
 -------------

@@ -306,8 +306,10 @@ Clock gating
 Each weight bank, each accumulator slot of each lane and each drain entry
 has its own clock gate (the ``clock_gate`` wrapper around the kit's ICG). A
 slot's gate opens for a token whose lane is valid and which is neither the
-first nor the last tap of an invalid lane. The gates' test enable is
-``scan_en``. Synchronizers are the ``sync_2ff`` wrapper and reset
+first nor the last tap of an invalid lane. From release 1.2 every data
+register that loads only on an enable is clocked through a gate as well, in
+the tile and in the top (section "Release 1.2: power recovery" lists them).
+The gates' test enable is ``scan_en``. Synchronizers are the ``sync_2ff`` wrapper and reset
 synchronizers the ``reset_sync`` wrapper, both two plain flip-flops outside
 the scan chains.
 
@@ -1078,6 +1080,150 @@ release 1.0's ports, pins, outline, clock tree and placement, proves it
 equal to the patched synthesis, and bounds the cells added and removed and
 the nets rerouted by the cone sizes above. The tile does not change: the
 ECO's top places release 1.0's tile views.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.1 draws 109.1 mW at TT on the workload (run rel-1.1): 46.2 mW in
+the top's own cells and 62.9 mW in the twelve tiles, 5.24 mW each. The
+breakdown of that run (record of the release 1.1 power breakdown) finds
+three causes.
+
+* Clocked registers that hold. Every flip-flop of the top and the tile's
+  pipeline registers take the clock in every cycle, whether or not their
+  value can change. An SDFHx1 that is clocked draws 1.7 to 2.1 uW at TT
+  whatever its data does; one behind a closed gate draws about 0.1 uW. In
+  the top the registers draw 28.9 mW, and 26 mW of that is in groups that
+  load only on an enable: the crossbar's column bus registers (4,608 flops,
+  9.7 mW), the weight FIFO entries (3,072, 5.7 mW), the crossbar's selects
+  (1,536, 2.9 mW), its input and output data registers (768 each, 1.5 mW
+  each), the collector's queue and pin registers (1,172, 2.0 mW), the
+  address tables (768, 1.4 mW), the distribution register (256, 0.5 mW)
+  and the settings (383, 0.7 mW). In the tile the operand, product and sum
+  registers (1,040, 2.0 mW) load every cycle, though a lane carries a token
+  in only 15 to 16% of the workload's cycles; the requantizer (303,
+  0.55 mW) has a read in 4.7% of them, and the channel parameters (189,
+  0.33 mW) change only at a register write.
+* The clock network that feeds them: 10.5 mW in the top's tree and 1.4 mW
+  in each tile's (17 mW over twelve), all of it BUFx12.
+* The workload itself is mostly configuration: of its 13,393 cycles the
+  layer runs in about 2,000, and the engine waits for register writes in
+  the rest. Power on the workload is therefore close to idle power, and an
+  idle engine draws nearly as much as a busy one.
+
+Leakage is 0.37 mW in the top and 0.04 mW in a tile (0.9 mW in all) and
+is not a cause at TT.
+
+The changes, each at its cause, with the saving estimated from the
+breakdown (the register groups' power times the share of cycles in which
+their gate stays closed, from the workload's activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gate enable
+     - Gates
+     - Estimated saving
+   * - crossbar input data, per bank
+     - ``act_ret_valid``
+     - 12
+     - 1.3 mW
+   * - crossbar column bus, per column and bank
+     - the column's copy of ``act_ret_valid``, one cycle later
+     - 72
+     - 8.5 mW
+   * - crossbar selects, per column, row and lane
+     - the token valid for that lane
+     - 24
+     - 2.6 mW
+   * - crossbar output data, per column, row and lane
+     - the lane's token valid at edge 2
+     - 24
+     - 1.3 mW
+   * - weight FIFO entries, per entry
+     - a beat accepted into that entry
+     - 12
+     - 5.6 mW
+   * - distribution register
+     - the head leaving the FIFO
+     - 1
+     - 0.45 mW
+   * - collector queue entries: address, and each byte column
+     - the cycle that writes them
+     - 10
+     - 1.3 mW
+   * - result pin data and address
+     - a new result moving to the pins
+     - 1
+     - 0.7 mW
+   * - address table entries
+     - the step that fills the entry
+     - 32
+     - 1.3 mW
+   * - settings, shuffle table, parameter write registers
+     - reset, or any write while the engine is not busy
+     - 1
+     - 0.7 mW
+   * - tile operand registers, per lane
+     - ``op_valid`` of the lane
+     - 2
+     - 12 x 0.10 mW
+   * - tile product registers, per lane and channel
+     - the lane's token at the operand stage
+     - 8
+     - 12 x 1.33 mW
+   * - tile sum registers, per lane
+     - the lane's token at the product stage
+     - 2
+     - 12 x 0.24 mW
+   * - requantizer stages
+     - the valid of the stage before
+     - 6
+     - 12 x 0.52 mW
+   * - channel parameters, per channel and field, and the write data
+     - the parameter write
+     - 13
+     - 12 x 0.33 mW
+
+The registers' share adds to about 24 mW in the top and 2.5 mW in each
+tile, 54 mW in all. The leaf buffers of the tree that drive gated
+registers stop with them; with about three quarters of the top's
+registers and four fifths of the tile's behind gates, their share of the
+tree is estimated at 5 mW in the top and 0.8 mW in each tile. The gates'
+own clock pins cost about 0.4 mW in all. The estimate for release 1.2 is
+then about 40 mW on the workload, against the goal of 98 mW, and an idle
+engine keeps its tree's trunk, the gates' clock pins and the registers
+without a gate (the tokens, state machines, counters and the register
+port, about 2,000 flip-flops in the top and 120 in a tile), estimated at
+10 to 15 mW against the idle goal of 25 mW.
+
+Rules of the gates:
+
+* A gate opens in the cycles in which its registers' next value can
+  differ from the present one, so that a gated register equals the
+  ungated one in every cycle in which a later stage reads it. Its
+  registers take their data unconditionally behind it. Where a register
+  is read only with a valid, it may hold an older value otherwise: a
+  return beat that arrives while the core is in reset loads the input
+  register but not the column bus, whose strobe copy is reset, and no
+  token reads the column bus before the next beat reloads it.
+* A register with a synchronous reset stays ungated, unless the reset is
+  part of the gate's enable (the settings gate).
+* Every enable starts from flip-flops of the same clock, or from an input
+  pin whose budget leaves the gate its setup at SS: at the top
+  ``act_ret_valid``, ``wgt_valid`` and ``res_ready``, through one or two
+  gates; at the tile ``op_valid`` and ``param_valid``, with the tile's
+  budget of 350 ps.
+* The test enable of every gate is ``scan_en``, so that the shift mode
+  clocks every chain register; in the functional mode and in capture the
+  gates follow their enables.
+
+One thing changes at the pins: ``res_data`` and ``res_addr`` hold the last
+write while ``res_valid`` is low, where they followed the queue's head
+before (interface specification, section "Result writes"). Inside, the
+tile's operand bytes hold their last valid value between tokens, and a
+tile's ``res_data`` holds its last result.
 
 Names
 -----

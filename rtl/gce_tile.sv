@@ -112,6 +112,7 @@ module gce_tile
   gce_channel_params u_params (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .param_valid  (param_valid),
     .param_channel(param_channel),
     .param_field  (param_field),
@@ -130,7 +131,9 @@ module gce_tile
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .op_data      (op_data[32*l +: 32]),
+      .operand_load (op_valid[l]),
       .weight       (weight),
+      .operand_valid(operand_valid_q[l]),
       .product_valid(product_valid_q[l]),
       .product_slot (product_slot_q),
       .product_first(product_first_q),
@@ -144,6 +147,7 @@ module gce_tile
   gce_requantizer u_requantizer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .relu_en      (relu_en),
     .drain_valid  (drain_valid),
     .drain_lane   (drain_lane),

@@ -134,6 +134,7 @@ module gce_top
   gce_ctrl_regs u_ctrl_regs (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .access_valid (access_valid),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -216,6 +217,7 @@ module gce_top
   gce_addr_gen u_addr_gen (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .layer_start      (layer_start),
     .width            (width),
     .height           (height),
@@ -293,6 +295,7 @@ module gce_top
   gce_xbar u_xbar (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .shuffle_table  (shuffle_table),
     .act_ret_valid  (act_ret_valid),
     .act_ret_data   (act_ret_data),
@@ -326,6 +329,7 @@ module gce_top
   gce_weight_prefetch u_weight_prefetch (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .layer_start  (layer_start),
     .layer_running(layer_running),
     .batch_count  (batch_count),
@@ -353,6 +357,7 @@ module gce_top
   gce_collector u_collector (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .layer_start      (layer_start),
     .out_base         (out_base),
     .voxel_count      (voxel_count),

@@ -7,13 +7,17 @@
 // writes the total into the drain entry instead of the slot. Every slot and
 // drain entry is clocked through its own gate, opened only for its write.
 // Each lane keeps its own copy of the sum-stage token, with the slot one-hot,
-// so the slot read and the gate enables start straight from flops.
+// so the slot read and the gate enables start straight from flops. The
+// operand, product and sum registers of each slice are clocked through gates
+// that open only for a valid token of the lane at their stage.
 module gce_mac_lane (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic [31:0]           op_data,
+  input  logic                  operand_load,
   input  logic [127:0]          weight,
+  input  logic                  operand_valid,
   input  logic                  product_valid,
   input  logic [2:0]            product_slot,
   input  logic                  product_first,
@@ -65,6 +69,24 @@ module gce_mac_lane (
     );
   end
 
+  // Stage clock gates
+  logic operand_clk;
+  logic sum_clk;
+
+  clock_gate u_operand_gate (
+    .clk        (clk),
+    .enable     (operand_load),
+    .test_enable(scan_en),
+    .gated_clk  (operand_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (product_valid),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
   // Slices
   logic [3:0][7:0] operand;
 
@@ -73,7 +95,7 @@ module gce_mac_lane (
     // Operand stage
     logic [7:0] operand_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
       operand_q <= op_data[8*j +: 8];
     end
 
@@ -82,6 +104,14 @@ module gce_mac_lane (
     // Product stage
     logic [3:0][14:0] product_sum;
     logic [3:0][15:5] product_carry;
+    logic             product_clk;
+
+    clock_gate u_product_gate (
+      .clk        (clk),
+      .enable     (operand_valid),
+      .test_enable(scan_en),
+      .gated_clk  (product_clk)
+    );
 
     for (genvar i = 0; i < 4; i++) begin : g_product
       logic [14:0] product_sum_d;
@@ -96,7 +126,7 @@ module gce_mac_lane (
         .carry_row (product_carry_d)
       );
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge product_clk) begin
         product_sum_q <= product_sum_d;
         product_carry_q <= product_carry_d;
       end
@@ -115,7 +145,7 @@ module gce_mac_lane (
       .sum       (sum_d)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
       sum_q <= sum_d;
     end
 

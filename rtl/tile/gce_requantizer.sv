@@ -6,12 +6,14 @@
 // shift then gives round to nearest with ties away from zero. A negative
 // product gets an offset one smaller than a positive one, which is what
 // rounds its ties away from zero. The result is saturated to INT8 and
-// optionally clamped at zero.
+// optionally clamped at zero. The data registers of each stage are clocked
+// through a gate that opens only for a valid read at the stage before.
 module gce_requantizer
   import gce_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              relu_en,
   input  logic                              drain_valid,
   input  logic [LANE_BITS-1:0]              drain_lane,
@@ -61,7 +63,16 @@ module gce_requantizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  clock_gate u_select_gate (
+    .clk        (clk),
+    .enable     (read_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     select_value_q <= drain_data[read_lane_q][read_channel_q][read_slot_q];
     select_scale_q <= scale[read_channel_q];
     select_shift_q <= shift[read_channel_q];
@@ -208,7 +219,16 @@ module gce_requantizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic multiply_clk;
+
+  clock_gate u_multiply_gate (
+    .clk        (clk),
+    .enable     (select_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     multiply_shift_q <= select_shift_q;
     multiply_sum0_q <= level4_sum[0][37:0];
     multiply_carry0_q <= level4_carry[0][32:5];
@@ -250,7 +270,16 @@ module gce_requantizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic round_clk;
+
+  clock_gate u_round_gate (
+    .clk        (clk),
+    .enable     (multiply_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
     round_shift_q <= multiply_shift_q;
     round_value_q <= level6_sum + {level6_carry, 1'b0};
   end
@@ -268,7 +297,16 @@ module gce_requantizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic coarse_clk;
+
+  clock_gate u_coarse_gate (
+    .clk        (clk),
+    .enable     (round_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk) begin
     coarse_shift_q <= round_shift_q[1:0];
     coarse_value_q <= signed'(round_value_q) >>> {round_shift_q[4:2], 2'b00};
   end
@@ -293,7 +331,16 @@ module gce_requantizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fine_clk;
+
+  clock_gate u_fine_gate (
+    .clk        (clk),
+    .enable     (coarse_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (fine_clk)
+  );
+
+  always_ff @(posedge fine_clk) begin
     fine_low_q <= shifted[7:0];
     fine_overflow_q <= ~in_range;
     fine_negative_q <= shifted[39];
@@ -314,7 +361,16 @@ module gce_requantizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (fine_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     res_data <= result;
   end
 

@@ -13,6 +13,7 @@ module gce_addr_gen
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Layer
   input  logic               layer_start,
@@ -170,14 +171,29 @@ module gce_addr_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (step && fill_select_q == 1'(t) && fill_index_q == INDEX_BITS'(e)) begin
-          entry_address_q[t][e] <= address_q;
-          entry_column_q[t][e] <= column_q;
-        end
+  // The address and column of an entry are clocked through its own gate,
+  // opened only for the step that fills it
+  for (genvar t = 0; t < 2; t++) begin : table_entry
+    for (genvar e = 0; e < ENTRIES; e++) begin : entry
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (step && fill_select_q == 1'(t) && fill_index_q == INDEX_BITS'(e)),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      logic [19:0] entry_address;
+      logic [3:0]  entry_column;
+
+      always_ff @(posedge entry_clk) begin
+        entry_address <= address_q;
+        entry_column <= column_q;
       end
+
+      assign entry_address_q[t][e] = entry_address;
+      assign entry_column_q[t][e] = entry_column;
     end
   end
 

@@ -9,6 +9,7 @@ module gce_collector
 (
   input  logic                     clk,
   input  logic                     core_rst_n,
+  input  logic                     scan_en,
 
   input  logic                     layer_start,
   input  logic [19:0]              out_base,
@@ -302,26 +303,42 @@ module gce_collector
 
   assign voxel_addr = batch_base_q + 20'({pointer_lane_q, pointer_slot_q});
 
+  // Each entry's address and each of its four byte columns are clocked
+  // through their own gate, opened only for the cycle that writes them.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : entry
+    logic         allocate_clk;
+    logic [3:0]   fill_clk;
     logic [19:0]  addr_q;
     logic [3:0]   column_q;
     logic [383:0] data;
 
-    always_ff @(posedge clk) begin
-      if (allocate && allocate_pointer_q == QUEUE_BITS'(e)) begin
-        addr_q <= voxel_addr;
-        column_q <= current_columns[4*pointer_lane_q +: 4];
-      end
+    clock_gate u_allocate_gate (
+      .clk        (clk),
+      .enable     (allocate && allocate_pointer_q == QUEUE_BITS'(e)),
+      .test_enable(scan_en),
+      .gated_clk  (allocate_clk)
+    );
+
+    always_ff @(posedge allocate_clk) begin
+      addr_q <= voxel_addr;
+      column_q <= current_columns[4*pointer_lane_q +: 4];
+    end
+
+    for (genvar j = 0; j < 4; j++) begin : fill
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (result_strobe_q && fill_pointer_q == QUEUE_BITS'(e) && return_count_q == 2'(j)),
+        .test_enable(scan_en),
+        .gated_clk  (fill_clk[j])
+      );
     end
 
     for (genvar w = 0; w < TILES; w++) begin : word
       for (genvar j = 0; j < 4; j++) begin : octet
         logic [7:0] byte_q;
 
-        always_ff @(posedge clk) begin
-          if (result_strobe_q && fill_pointer_q == QUEUE_BITS'(e) && return_count_q == 2'(j)) begin
-            byte_q <= rotate_step[4][w];
-          end
+        always_ff @(posedge fill_clk[j]) begin
+          byte_q <= rotate_step[4][w];
         end
 
         assign data[32*w+8*j +: 8] = byte_q;
@@ -342,11 +359,20 @@ module gce_collector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_load) begin
-      res_data <= queue_data[read_pointer_q];
-      res_addr <= queue_addr[read_pointer_q];
-    end
+  // The pin data registers are clocked only for a new result, so that res_data
+  // and res_addr hold the last result written while res_valid is low
+  logic pin_clk;
+
+  clock_gate u_pin_gate (
+    .clk        (clk),
+    .enable     (pop),
+    .test_enable(scan_en),
+    .gated_clk  (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    res_data <= queue_data[read_pointer_q];
+    res_addr <= queue_addr[read_pointer_q];
   end
 
   // Layer end

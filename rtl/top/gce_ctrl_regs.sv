@@ -13,6 +13,7 @@ module gce_ctrl_regs
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Access from the register port
   input  logic                        access_valid,
@@ -94,8 +95,19 @@ module gce_ctrl_regs
   assign start = write && access_addr == REG_CTRL && access_wdata[0] && !busy_q;
   assign zero_shape = width == '0 || height == '0 || depth == '0;
 
+  // Settings, shuffle table and the parameter write registers are clocked
+  // through one gate, open in reset and for a write that is not ignored
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (!rst_n || settings_write),
+    .test_enable(scan_en),
+    .gated_clk  (settings_clk)
+  );
+
   // Settings
-  always_ff @(posedge clk) begin
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       relu_en <= 1'b0;
       width <= 10'd1;
@@ -117,7 +129,7 @@ module gce_ctrl_regs
   end
 
   // Shuffle table, identity after reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge settings_clk) begin
     for (int o = 0; o < CHANNELS; o++) begin
       if (!rst_n) begin
         shuffle_table[6*o +: 6] <= 6'(o);
@@ -138,7 +150,7 @@ module gce_ctrl_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge settings_clk) begin
     param_channel <= entry[1:0];
     case (access_addr[15:8])
       REG_SCALE[15:8]: begin

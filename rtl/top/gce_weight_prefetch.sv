@@ -10,6 +10,7 @@ module gce_weight_prefetch
 (
   input  logic                   clk,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
 
   input  logic                   layer_start,
   input  logic                   layer_running,
@@ -47,10 +48,9 @@ module gce_weight_prefetch
   assign accept = wgt_valid & wgt_ready;
 
   // FIFO storage
-  // An entry takes the pins in every cycle in which it is the free entry at the
-  // write pointer, whether or not a beat is offered, so that wgt_valid reaches
-  // only the pointers and counters and never the 256-bit write enables. Both
-  // pointers are one-hot.
+  // An entry is clocked through its own gate only for the beat that it takes,
+  // so that wgt_valid reaches the pointers, the counters and twelve gate
+  // enables, never the 256-bit entries. Both pointers are one-hot.
   logic [255:0] entry_data [DEPTH];
   logic [255:0] head;
 
@@ -62,12 +62,18 @@ module gce_weight_prefetch
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : entry
+    logic         entry_clk;
     logic [255:0] data_q;
 
-    always_ff @(posedge clk) begin
-      if (write_pointer_q[e] && count_q != 4'(DEPTH)) begin
-        data_q <= wgt_data;
-      end
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (accept & write_pointer_q[e]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= wgt_data;
     end
 
     assign entry_data[e] = data_q;
@@ -234,13 +240,20 @@ module gce_weight_prefetch
     end
   end
 
-  // The data register follows the FIFO head whenever the FIFO holds a beat,
-  // which keeps the bank-release logic off its 256 enables. A head that waits
-  // for its bank is loaded again unchanged.
-  always_ff @(posedge clk) begin
-    if (count_q != 4'd0) begin
-      distribution_data_q <= head;
-    end
+  // The data register is clocked through a gate only when the head leaves the
+  // FIFO, which keeps the bank-release logic off its 256 data inputs. Between
+  // loads it holds the last beat sent.
+  logic distribution_clk;
+
+  clock_gate u_distribution_gate (
+    .clk        (clk),
+    .enable     (pop),
+    .test_enable(scan_en),
+    .gated_clk  (distribution_clk)
+  );
+
+  always_ff @(posedge distribution_clk) begin
+    distribution_data_q <= head;
   end
 
   for (genvar t = 0; t < TILES; t++) begin : tile

@@ -5,11 +5,17 @@
 // picks its two tiles' operand bytes into the output registers at edge 3. The
 // token travels alongside, and one more copy of it at edge 3 serves the weight
 // prefetch and the collector.
+//
+// Every data register is clocked through a gate that opens only when its
+// value can change: a bank of the input register for a return beat, a bank of
+// a column bus register in the cycle after one, and the selects and output
+// bytes of a row lane for a valid token.
 module gce_xbar
   import gce_pkg::*;
 (
   input  logic                       clk,
   input  logic                       core_rst_n,
+  input  logic                       scan_en,
 
   input  logic [CHANNELS*6-1:0]      shuffle_table,
 
@@ -48,14 +54,21 @@ module gce_xbar
   logic [384*LANES-1:0] bus;
 
   for (genvar b = 0; b < TILES; b++) begin : bank
+    logic bank_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (act_ret_valid),
+      .test_enable(scan_en),
+      .gated_clk  (bank_clk)
+    );
+
     for (genvar l = 0; l < LANES; l++) begin : lane
       for (genvar j = 0; j < 4; j++) begin : octet
         logic [7:0] data_q;
 
-        always_ff @(posedge clk) begin
-          if (act_ret_valid) begin
-            data_q <= act_ret_data[32*(LANES*b+l)+8*j +: 8];
-          end
+        always_ff @(posedge bank_clk) begin
+          data_q <= act_ret_data[32*(LANES*b+l)+8*j +: 8];
         end
 
         assign bus[32*(LANES*b+l)+8*j +: 8] = data_q;
@@ -68,7 +81,9 @@ module gce_xbar
     gce_xbar_column u_column (
       .clk           (clk),
       .core_rst_n    (core_rst_n),
+      .scan_en       (scan_en),
       .shuffle_table (shuffle_table[48*c +: 48]),
+      .ret_valid     (act_ret_valid),
       .bus           (bus),
       .tok_valid     (tok_valid),
       .tok_lane_valid(tok_lane_valid),

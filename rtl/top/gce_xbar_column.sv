@@ -3,13 +3,21 @@
 // with the token and the byte selects of its two tiles, and picks every operand
 // byte with a one-of-48 select into the output registers at edge 3. Row 0 feeds
 // the front tile (2c) and row 1 the back tile (2c + 1).
+//
+// A bank of the bus register is clocked only in the cycle after a return beat,
+// when its source can have changed, from the column's own copy of the return
+// strobe. The selects of a row lane are clocked only with a valid token of
+// that lane, and its output bytes one cycle later, so that a tile's operand
+// bytes hold their last valid value between tokens.
 module gce_xbar_column
   import gce_pkg::*;
 (
   input  logic                      clk,
   input  logic                      core_rst_n,
+  input  logic                      scan_en,
 
   input  logic [8*6-1:0]            shuffle_table,
+  input  logic                      ret_valid,
   input  logic [384*LANES-1:0]      bus,
 
   input  logic                      tok_valid,
@@ -35,13 +43,31 @@ module gce_xbar_column
   // from the input register is a stage of its own and the selects read only
   // local wires.
   logic [384*LANES-1:0] column_bus;
+  logic                 bus_load_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bus_load_q <= 1'b0;
+    end else begin
+      bus_load_q <= ret_valid;
+    end
+  end
 
   for (genvar b = 0; b < TILES; b++) begin : bank
+    logic bank_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (bus_load_q),
+      .test_enable(scan_en),
+      .gated_clk  (bank_clk)
+    );
+
     for (genvar l = 0; l < LANES; l++) begin : lane
       for (genvar j = 0; j < 4; j++) begin : octet
         logic [7:0] bus_q;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge bank_clk) begin
           bus_q <= bus[32*(LANES*b+l)+8*j +: 8];
         end
 
@@ -107,6 +133,23 @@ module gce_xbar_column
     assign op_bank[r] = bank_out_q;
 
     for (genvar l = 0; l < LANES; l++) begin : lane
+      logic select_clk;
+      logic data_clk;
+
+      clock_gate u_select_gate (
+        .clk        (clk),
+        .enable     (tok_valid & tok_lane_valid[l]),
+        .test_enable(scan_en),
+        .gated_clk  (select_clk)
+      );
+
+      clock_gate u_data_gate (
+        .clk        (clk),
+        .enable     (lane_valid_q[l]),
+        .test_enable(scan_en),
+        .gated_clk  (data_clk)
+      );
+
       for (genvar i = 0; i < 4; i++) begin : operand
         logic [5:0]  channel;
         logic [4:0]  bank_sum;
@@ -123,7 +166,7 @@ module gce_xbar_column
         assign bank_sum = {1'b0, channel[5:2]} + {1'b0, tok_column[4*l +: 4]};
         assign source_bank = (bank_sum >= 5'd12) ? bank_sum - 5'd12 : bank_sum;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge select_clk) begin
           for (int b = 0; b < TILES; b++) begin
             bank_select_q[b] <= source_bank == 5'(b);
           end
@@ -141,7 +184,7 @@ module gce_xbar_column
           end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge data_clk) begin
           data_q <= lane_zero_q[l] ? 8'h00 : picked;
         end
 
