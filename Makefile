@@ -294,3 +294,5 @@ include ci.mk
 include eco.mk
 include release.mk
 include power.mk
+include gating.mk
+include results.mk

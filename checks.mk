@@ -245,6 +245,7 @@ check-handoff-eco-fault:
 # SLVT checks and the ECO's slice check read the routed ones (ci.mk).
 CHECK_LIST := check-scan check-reset check-flat check-latency check-floorplan check-handoff \
   tile-slice-check top-slice-check tile-vt-check-final top-vt-check-final check-eq check-remaining-mutants \
+  check-gating check-result-pins \
   $(if $(ECO_PATCHES),check-scan-eco check-reset-eco check-flat-eco check-latency-eco check-handoff-eco \
   top-eco-slice-check-final top-eco-vt-check-final check-eq-eco)
 FAULT_LIST := $(addsuffix -fault,$(CHECK_LIST))

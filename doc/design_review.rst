@@ -9,7 +9,12 @@ does, and the test or run that shows it. Bench runs are named by their
 ``+test=`` argument. Rows 15 to 19 come from a review of release 1.1's
 ``REMAINING`` register, before its RTL patch was taken, by a reviewer who
 had no part in the change and was given the interface specification, the
-plan and the patch.
+plan and the patch. Rows 20 to 23 come from a review of release 1.2's clock
+gates, before the RTL change was taken, by a reviewer who had no part in it
+and was given the plan's power section, the interface specification and the
+change; it worked the cases of writes from the configuration domain, each
+reset and the cycle after it, the shift mode, the enables' setup and hold,
+idle, and gates that stay open.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +245,55 @@ plan and the patch.
        catches all 92 mutants of the new read path with the patched copy's
        own bench, and fails with the ``remaining`` run left out (20
        survivors).
+   * - 20
+     - A gate whose enable is held at 1 changes no output: with each group's
+       enable held open in a copy of the RTL, all 12 runs of the bench pass
+       for the crossbar's input, column bus, select and output gates, the
+       distribution gate, the settings gate and, in the tile, the write data,
+       operand, product, sum and requantizer gates (362 of the 561 new gates
+       of the block). The power goal would not show it either.
+     - minor (power only)
+     - Assertions on the gating in a bench file of their own, bound to the
+       RTL modules: with ``scan_en`` low each gate is open exactly in the
+       cycles of its group's own event (a return beat, a valid token, a
+       pop, a fill, a write), and with ``scan_en`` high every gate is open.
+     - ``make check-gating`` (every run of the bench with the assertions)
+       and ``make check-gating-fault`` (one copy per gated group with its
+       enable held open, each caught by the assertions).
+   * - 21
+     - The new rule that ``res_data`` and ``res_addr`` hold the last write
+       while ``res_valid`` is low is not tested: with the pin gate's enable
+       back at release 1.1's load condition (``!res_valid || res_ready``)
+       the pins change with ``res_valid`` low in 34,070 cycles of
+       ``random`` seed 1, and every run passes.
+     - minor
+     - A monitor bound to the top's ports in a bench file of its own: from
+       the first transfer after each ``rst_n``, with ``res_valid`` low the
+       pins equal the last transfer.
+     - ``make check-result-pins``, and its fault with release 1.1's load
+       condition.
+   * - 22
+     - Gate enables from input pins may miss setup at SS: ``res_ready``
+       reaches the release 1.1 pin register's enable at about 0.75 ns, and a
+       gate's clock arrives before its registers', so the result pin gate was
+       estimated at 0 to +25 ps and the weight FIFO's at +30 to +50 ps.
+     - minor (risk)
+     - None needed once laid out: in run top-g1 the flow's slack at the
+       gates' enables is +73 ps at the least (the crossbar's select gates),
+       +323 ps at the result pin gate, +266 ps at the FIFO entries and
+       +439 ps at the crossbar's input banks; sign-off's worst setup of the
+       top is +11.4 ps, on an input data pin, not an enable.
+     - Sign-off's ``slack`` at SS in every release run.
+   * - 23
+     - The documents did not match the change: the settings gate opens for
+       every write while the engine is not busy, not only those that the
+       register map takes; the tile's ``op_valid`` and ``param_valid`` also
+       open gates; the interface's Ports section said that every input goes
+       into a flip-flop; the plan cited the interface for the tile's operand
+       bytes; and "a gate opens exactly when the value can change" is not
+       true of a return beat during reset.
+     - minor
+     - Wording fixed in the plan's power section and the interface's Ports
+       section; the rule is now that a gated register equals the ungated one
+       in every cycle in which a later stage reads it.
+     - Documents only.

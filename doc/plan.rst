@@ -305,8 +305,8 @@ Clock gating
 
 Each weight bank, each accumulator slot of each lane and each drain entry
 has its own clock gate (the ``clock_gate`` wrapper around the kit's ICG). A
-slot's gate opens for a token whose lane is valid and which is neither the
-first nor the last tap of an invalid lane. From release 1.2 every data
+slot's accumulator gate opens for a valid token of its lane and slot that
+is not the last tap, and its drain gate for the last tap. From release 1.2 every data
 register that loads only on an enable is clocked through a gate as well, in
 the tile and in the top (section "Release 1.2: power recovery" lists them).
 The gates' test enable is ``scan_en``. Synchronizers are the ``sync_2ff`` wrapper and reset

@@ -47,8 +47,11 @@ step model python3 -m pytest -q model
 step bench-gce_tile signoff run signoff/gce_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_tile"
 step bench-gce_top signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top"
 
-# Mutants of the REMAINING read path against the bench
+# Mutants of the REMAINING read path against the bench, the assertions on
+# the clock gates and the monitor of the result pins, each with the bench
 step remaining-mutants scripts/remaining_mutants.sh .
+step check-gating make check-gating
+step check-result-pins make check-result-pins
 
 # A functional ECO in eco/: the patched copy's model and bench
 eco_patches=$(ls eco/*.patch 2>/dev/null)

@@ -13,7 +13,9 @@ with open(report_path) as handle:
 power = report["checks"]["power"]
 if power["status"] != "pass":
     sys.exit(f"IDLE TILES FAIL: the tile's idle power check says {power['status']} in {report_path}")
-value = report["figures"]["power_mw"]["value"]
+value = report["figures"]["power_mw"]
+if isinstance(value, dict):
+    value = value["value"]
 if not value > 0:
     sys.exit(f"IDLE TILES FAIL: power_mw is {value} in {report_path}")
 with open(output_path, "w") as handle:
