@@ -55,14 +55,21 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
 set repair_hold_margin 10
+# The DC clock gates are left out of sizing (see Clock tree)
+set repair_dont_use {ICGx*DC_*}
 
 # Clock tree
-# A BUFx12 tree with its wires estimated on M5, where its upper levels run.
-# Skew stays within the port skew allowed at sign-off (30 ps), and the slew
-# aim at the slow corner keeps the typical corner under its 60 ps.
+# A tree with its wires estimated on M5, where its upper levels run. Skew
+# stays within the port skew allowed at sign-off (30 ps), and the slew aim at
+# the slow corner keeps the typical corner under its 60 ps. The root is a
+# BUFx12; the tree takes BUFx4f and BUFx6f as well, since most branches now
+# sit behind a clock gate and drive a few dozen registers, where a BUFx12
+# only costs area and clock power. The gates keep their plain ICG cells: the
+# DC ones that sizing picked are 2.3 times the area (record of the release
+# 1.2 power recovery).
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 60
 
