@@ -34,10 +34,20 @@ power-breakdown-fault:
 
 # Idle power: the tile's idle run first, whose power each of the top's
 # twelve tiles takes (signoff/gce_top_idle.tiles.toml), then the top's idle
-# run with its goal. Only the power and goals checks run; the locked goals
-# on the workload's cycles and the die area have no figure in an idle run.
-.PHONY: idle-power
+# run with its goal. Only the power and goals checks run. The locked goals
+# on the workload's cycles and the die area have no figure in an idle run,
+# so sign-off's goals check errors on them whatever the power is, and
+# scripts/idle_goal.py gives the verdict from the power_mw goal's own item.
+.PHONY: idle-power idle-power-fault
 idle-power:
 	signoff run signoff/gce_tile_idle.toml --only power -j 4 --out $(BUILD)/signoff/gce_tile_idle
 	python3 scripts/idle_tiles_toml.py $(BUILD)/signoff/gce_tile_idle/report.json signoff/gce_top_idle.tiles.toml
-	signoff run signoff/gce_top_idle.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_idle
+	-signoff run signoff/gce_top_idle.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_idle
+	python3 scripts/idle_goal.py $(BUILD)/signoff/gce_top_idle/report.json
+
+# The verdict on a copy of the idle report whose power_mw goal failed
+idle-power-fault:
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  [i.update(status="fail", text="30.0 (at most 25)") for i in r["checks"]["goals"]["items"] if i["name"] == "power_mw"]; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(BUILD)/signoff/gce_top_idle/report.json $(BUILD)/signoff/idle_goal_fault.json
+	! python3 scripts/idle_goal.py $(BUILD)/signoff/idle_goal_fault.json

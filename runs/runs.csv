@@ -38,3 +38,10 @@ eco-2,gce_top_eco,14_eco,10.6,0,8.5,0,0,13401,104712,"repair with every start ce
 rel-1.1,gce_tile,final,14.5,0,8.7,0,0,3114,18240,"make signoff with the release bars on a clean clone of 78a50f9 (1 h 40 min): layout identical to rel-1; SIGNOFF PASS (28 passed)"
 rel-1.1,gce_top,14_eco,10.6,0,8.5,0,0,13384,104524,"same run, release 1.0's top: DEF identical to rel-1; SIGNOFF PASS (30 passed; setup +22.7 ps, hold +7.8 ps)"
 rel-1.1,gce_top_eco,14_eco,10.6,0,8.5,0,0,13401,104712,"same run, release 1.1's top: DEF identical to eco-2; SIGNOFF PASS (31 passed; setup +17.6 ps, hold +7.8 ps, 109.1 mW, drop 1.80%, 196 cells added, 8 removed, 1,378 nets rerouted); make checks 20 of 20"
+rebuild-1.1,all,final,,,,,,,,"make release-1.1 (THREADS=8): commit 78a50f9 extracted into build/release-1.1/src and built there (tile, release 1.0's top, release 1.1's ECO top, views, hand-off) in 12 min; make release-1.1-check: the three DEFs equal rel-1.1's"
+tile-g1,gce_tile,final,24.6,0,7.7,0,0,3179,18829,"release 1.2's clock gates (31 more in the tile); flow final; sign-off --only slack,electrical,clocks: setup +31.7 ps, hold +7.7 ps; --only power: 2.496 mW on the workload (5.245 in rel-1.1); idle 0.996 mW; utilization 71.38%, out of the 69.5 to 70.5% band (clock buffers, ICGs sized up to DC cells, hold buffers)"
+top-g1,gce_top,final,10.6,0,8.5,0,0,69971,114332,"release 1.2's clock gates (189 in the top), tile-g1's views; 1,463 BUFx12 clock buffers, 19,616 hold buffers; sign-off --only slack,electrical,clocks: setup +11.4 ps (act_ret_data into the crossbar's input register), hold +6.5 ps, worst slew 135.4 ps; --only power: 22.7 mW own (46.2 in rel-1.1); make checks 11 of 12 (floorplan: the tile's utilization)"
+tile-v3,gce_tile,final,18.1,0,9.4,0,0,3141,,"trial of tile-g1's netlist with BUFx4f, BUFx6f and BUFx12 in the tree and plain ICGs (tile-v1: BUFx4f/BUFx6f/BUFx12 alone, 70.53%, setup +24.7 ps; tile-v2: with BUFx3 too, 70.44%, +15.0 ps); utilization 69.66%; --only power: 2.035 mW on the workload, 0.596 mW idle; 316 clock buffers"
+top-v3,gce_top,final,16.0,0,9.7,0,0,,,"trial on tile-v3's views with the same tree cells; 1,392 clock buffers; layout identical to top-g2"
+tile-g2,gce_tile,final,18.1,0,9.4,0,0,3141,,"tile-v3's settings committed (0f89d54); DEF identical to tile-v3"
+top-g2,gce_top,final,16.0,0,9.7,0,0,,,"top-v3's settings committed (0f89d54); DEF identical to top-v3"

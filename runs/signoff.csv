@@ -1,18 +1,18 @@
 name,figure,value
 gce_tile,bench_cycles_per_voxel,27
 gce_tile,bench_layer_cycles_per_voxel,29.1
-gce_tile,cell_area_um2,3113.89
+gce_tile,cell_area_um2,3102.01
 gce_tile,core_area_um2,4486.79
 gce_tile,die_area_um2,4617.19
 gce_tile,excepted_endpoints,0
 gce_tile,exceptions,2
-gce_tile,hold_slack_ns,0.008678
+gce_tile,hold_slack_ns,0.009163
 gce_tile,period_ns,0.709
-gce_tile,power_mw,5.24499
-gce_tile,setup_slack_ns,0.021981
-gce_tile,synth_cells,15667
-gce_tile,timed_endpoints,19738
-gce_tile,wire_length_um,102617
+gce_tile,power_mw,2.03455
+gce_tile,setup_slack_ns,0.027465
+gce_tile,synth_cells,15723
+gce_tile,timed_endpoints,19800
+gce_tile,wire_length_um,102516
 gce_top,bench_cycles_per_voxel,27
 gce_top,bench_layer_cycles_per_voxel,29.1
 gce_top,cell_area_um2,13443.1
@@ -28,18 +28,3 @@ gce_top,setup_slack_ns,0.020715
 gce_top,synth_cells,65413
 gce_top,timed_endpoints,67040
 gce_top,wire_length_um,1.01137e+06
-gce_top_eco,bench_cycles_per_voxel,27
-gce_top_eco,bench_layer_cycles_per_voxel,29.1
-gce_top_eco,cell_area_um2,13400.6
-gce_top_eco,core_area_um2,95234
-gce_top_eco,die_area_um2,96654
-gce_top_eco,excepted_endpoints,412
-gce_top_eco,exceptions,16
-gce_top_eco,hold_slack_ns,0.007799
-gce_top_eco,max_delays_ns,0.709
-gce_top_eco,period_ns,0.709
-gce_top_eco,power_mw,109.135
-gce_top_eco,setup_slack_ns,0.017563
-gce_top_eco,synth_cells,65249
-gce_top_eco,timed_endpoints,67040
-gce_top_eco,wire_length_um,1.01499e+06
