@@ -51,3 +51,4 @@ idle-power-fault:
 	  [i.update(status="fail", text="30.0 (at most 25)") for i in r["checks"]["goals"]["items"] if i["name"] == "power_mw"]; \
 	  json.dump(r, open(sys.argv[2], "w"))' $(BUILD)/signoff/gce_top_idle/report.json $(BUILD)/signoff/idle_goal_fault.json
 	! python3 scripts/idle_goal.py $(BUILD)/signoff/idle_goal_fault.json
+
