@@ -15,16 +15,16 @@ gce_tile,timed_endpoints,19800
 gce_tile,wire_length_um,102516
 gce_top,bench_cycles_per_voxel,27
 gce_top,bench_layer_cycles_per_voxel,29.1
-gce_top,cell_area_um2,13443.1
+gce_top,cell_area_um2,13859.7
 gce_top,core_area_um2,95234
 gce_top,die_area_um2,96654
 gce_top,excepted_endpoints,412
 gce_top,exceptions,16
-gce_top,hold_slack_ns,0.004699
+gce_top,hold_slack_ns,0.007674
 gce_top,max_delays_ns,0.709
 gce_top,period_ns,0.709
-gce_top,power_mw,108.926
-gce_top,setup_slack_ns,0.020715
-gce_top,synth_cells,65413
-gce_top,timed_endpoints,67040
-gce_top,wire_length_um,1.01137e+06
+gce_top,power_mw,43.8966
+gce_top,setup_slack_ns,0.016917
+gce_top,synth_cells,58882
+gce_top,timed_endpoints,67442
+gce_top,wire_length_um,991861
