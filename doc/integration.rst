@@ -2,10 +2,11 @@ Manduria-GCE integration notes
 ==============================
 
 Manduria-GCE (``gce_top``) is a hard block of 439.776 x 219.78 um
-(96,654 um2, runs top-15 and rel-1) on ASAP7. Release 1.1 is release 1.0
-with one more read-only register, ``REMAINING``, added by a functional ECO on
-release 1.0's routed top (section "Release 1.1"). Both releases have the same
-outline, pins, tile and constraints.
+(96,654 um2, runs top-15, rel-1 and rel-1.2) on ASAP7. Release 1.2 has
+release 1.1's function and draws far less power: its registers are clocked
+through gates, and both levels are laid out anew (section "Releases").
+All three releases have the same outline, pins, pin order, tile outline and
+port budgets.
 Each NPU die carries eight of them, and each abuts its own tensor buffer
 partition with its long south edge. Inside, twelve instances of the hardened
 group tile (``gce_tile``) sit in two rows of six over a strip of top logic.
@@ -20,15 +21,18 @@ Hand-off
 --------
 
 Every view is built from a clean checkout by make. ``make handoff`` builds
-the tile, release 1.0's top and release 1.1's top to GDS with their views and
-copies them into ``build/gce_tile/handoff/``, ``build/gce_top/handoff/``
-(release 1.0) and ``build/gce_top_eco/handoff/`` (release 1.1). Both tops are
-named ``gce_top`` and their files have the same names. The top's GDS
+release 1.2's tile and top to GDS with their views and copies them into
+``build/gce_tile/handoff/`` and ``build/gce_top/handoff/``. Releases 1.0
+and 1.1 are built from their commits by ``make release-1.0`` and ``make
+release-1.1``, whose hand-off stands under
+``build/release-VERSION/src/build/`` in the same layout (release 1.1's top
+in ``gce_top_eco/handoff/``). Every top is named ``gce_top`` and its files
+have the same names. The top's GDS
 contains the tile's. Its netlist and parasitics stop at the tile's pins, so
 timing into the tiles needs the tile's netlist and parasitics, or its
 Liberty models, from the tile's hand-off. The hand-off SDCs name the driving
 cells without a library, so they read at every corner. ``make
-check-handoff`` and ``make check-handoff-eco`` read each level's netlist,
+check-handoff`` reads each level's netlist,
 abstract, models and both SDCs back in a fresh session for each corner (SS,
 TT and FF, with only that corner's libraries loaded), and fail on any
 warning, on a port that is missing from a view or differs in direction, or
@@ -66,7 +70,7 @@ on an abstract whose size differs from the routed database.
      - ``make top-handoff``, the script that computes the site of every crossbar and tile datapath register from its name, with the settings that it reads
    * - all of the above
      - 
-     - ``make top-handoff``, ``make top-eco-handoff`` for release 1.1 and ``make tile-handoff`` for the tile
+     - ``make top-handoff``, and ``make tile-handoff`` for the tile
 
 The pin order is set by ``flow/gce_top_pins.tcl`` and stands in the abstract
 and the DEF as well, and ``make top-slice-check`` checks a database against
@@ -74,43 +78,61 @@ the slice script. The constraints as written, before the final timing read
 them, are ``constraints/gce_top_func.sdc`` and
 ``constraints/gce_top_shift.sdc``.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds the read-only register ``REMAINING`` at 0x0024, the count
-of result writes that the running layer still has to make (interface
-specification, section "Remaining writes"). Release 1.0 reads 0 at that
-address. Nothing else changes at the ports: the pins, their order, the
-outline, the clocks, the constraints and the port budgets are release
-1.0's, and so is the tile.
+Release 1.2 gates the clock of every data register that loads only on an
+enable: 189 gates in the top and 31 more in each tile, beside the tile's 96
+gates of weight banks, accumulator slots and drain entries (plan, section
+"Release 1.2: power recovery"). The function is release 1.1's, with
+``REMAINING`` now in the RTL. One thing changes at the pins: ``res_data``
+and ``res_addr`` hold the last write while ``res_valid`` is low, where
+they could change before (interface specification, section "Result
+writes"). The outline, pins, pin order, clocks, constraints and port
+budgets are release 1.1's, and so is the tile's outline.
 
-The change was made as an ECO on release 1.0's routed top, which was held
-cell for cell. The ECO added 196 cells (71 for the new logic and 125
-buffers of its repair), removed 8 gates of the old read mux, and resized
-and moved no cell of release 1.0; 1,378 nets were routed again (sign-off
-of runs eco-2 and rel-1.1). The worst setup path is now the register port's address
-into the read data register, +17.6 ps at SS against +22.7 ps in release
-1.0, and hold is unchanged at +7.8 ps at FF.
+.. list-table:: Power at TT, sign-off (rel-1.1 and rel-1.2)
+   :header-rows: 1
 
-.. list-table:: Views of the two releases
+   * - 
+     - Release 1.1
+     - Release 1.2
+   * - block on the workload
+     - 109.1 mW
+     - 43.9 mW
+   * - of which the top's own cells
+     - 46.2 mW
+     - 19.5 mW
+   * - of which the twelve tiles
+     - 62.9 mW (5.24 each)
+     - 24.4 mW (2.03 each)
+   * - block idle (clocks running, resets released, no layer)
+     - 89.9 mW
+     - 13.3 mW
+   * - top's clock network, registers, combinational, leakage (workload)
+     - 10.5, 28.9, 6.8, 0.37 mW
+     - 3.9, 7.9, 7.3, 0.39 mW
+
+.. list-table:: Views of the three releases
    :header-rows: 1
 
    * - View
-     - Release 1.1 against release 1.0
-   * - tile, all views
-     - the same files, ``build/gce_tile/handoff/``
-   * - abstract ``gce_top.lef``, constraints ``gce_top_func.sdc`` and ``gce_top_shift.sdc``, ``pins.txt``, slice script and settings
+     - Release 1.2 against release 1.1
+   * - tile: abstract ``gce_tile.lef``, ``pins.txt``
      - byte for byte the same
-   * - layout ``gce_top.gds``, netlist ``gce_top.v``, parasitics ``gce_top.spef``
-     - new, from the ECO's database
-   * - timing models ``gce_top_SS.lib``, ``gce_top_TT.lib``, ``gce_top_FF.lib``
-     - written anew from the ECO's database and parasitics; the same pins
+   * - tile: layout, netlist, parasitics, timing models, SDCs
+     - new; the SDCs keep the same budgets and name another reference register for the mean clock arrival
+   * - top: abstract ``gce_top.lef``, ``pins.txt``
+     - byte for byte the same
+   * - top: layout, netlist, parasitics, timing models, SDCs
+     - new, as for the tile
 
-A chip that takes release 1.1 takes the top's layout, netlist, parasitics
-and timing models from ``build/gce_top_eco/handoff/``. A floorplan and
-constraints made for release 1.0 serve release 1.1 unchanged. Release 1.0's
-views stay in ``build/gce_top/handoff/`` and are rebuilt by the same
-``make handoff``.
+A floorplan and constraints made for release 1.0 or 1.1 serve release 1.2
+unchanged. A chip that takes release 1.2 takes every view from
+``build/gce_tile/handoff/`` and ``build/gce_top/handoff/``; one that takes
+release 1.0 or 1.1 builds it with ``make release-1.0`` or ``make
+release-1.1``. Release 1.1 was the ECO of release 1.0: 196 cells added,
+8 removed, none moved, 1,378 nets routed again (record "Release 1.1").
 
 Placement and abutment
 ----------------------
@@ -322,10 +344,10 @@ routed database by ``make top-power-sources``.
 The static drop limit of 3% of the supply per rail is shared between the
 levels: 2.5% from the bumps to the top's cells and to the tiles' supply
 straps, and 0.5% inside a tile from its straps to its cells. The top's drop
-was 1.80% (sign-off, rel-1), the tile's 0.17% (sign-off, rel-1), so the
-worst cell of a tile sees about 2.0% below the bump. On the workload at TT
-the block drew 109.1 mW, of which the twelve tiles drew 62.9 mW (sign-off,
-rel-1).
+is 0.91% (sign-off, rel-1.2), the tile's 0.14% (sign-off, rel-1.2), so
+the worst cell of a tile sees about 1.1% below the bump. On the workload at
+TT the block draws 43.9 mW, of which the twelve tiles draw 24.4 mW,
+and 13.3 mW idle (sign-off, rel-1.2).
 
 Timing views
 ------------
@@ -354,18 +376,15 @@ into and out of each tile from them in the shift mode at SS and FF (record
 Known limitations
 -----------------
 
-* The tile and both tops are signed off with the release bars in one run,
-  rel-1.1 (record "Release 1.1"). Hold margins are thin: +7.8 ps at FF for
-  both tops, and a scan hop into a tile stood at +4.7 ps in top-14.
-* The router still estimates that switching neighbours may slow the edges
-  of 48 pins in the strip past 108 ps, worst about 337 ps against the
-  320 ps limit (run top-15). The sign-off's worst slew was 309.1 ps at SS on
-  such a pin (rel-1). The back row's inputs, whose wires cross the front tiles,
-  are all driven by at least a BUFx4f.
-* The top's coverage misses a start with more than 2^20 voxels and the
-  default branch of the register port's state machine.
+* The tile and the top are signed off with the release bars in one run,
+  rel-1.2 (record "Release 1.2 power recovery"). Hold margins are thin:
+  +7.7 ps in the top and +9.2 ps in the tile.
+* The router estimates that switching neighbours may slow the edges of 22
+  pins in the strip past 108 ps, worst 111.0 ps against the 320 ps limit
+  (run top-g2). Sign-off's worst slew is 107.9 ps at SS (rel-1.2).
+* The top's coverage misses the default branch of the register port's
+  state machine.
 * A lost reset of the requantizer's ``res_valid`` in the tile shows only in
   the tile's own testbench, not at the top.
-* Release 1.1's worst setup path, the register port's address through
-  the ``REMAINING`` decode into ``xfer_rdata[5:3]``, has +17.6 ps at SS
-  (run eco-2, and rel-1.1).
+* The workload's power is close to idle power, since the layer runs in
+  about 2,000 of its 13,393 cycles; a long layer draws more.

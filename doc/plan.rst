@@ -1003,8 +1003,10 @@ both levels with the release bars. A later change of the RTL needs a reason from
 report, a review finding or a failing test, named in its commit. Release
 1.1's register left ``rtl/`` as frozen and came as a patch applied by ECO
 (section "Release 1.1: the REMAINING register"). Release 1.2 folds that
-patch into ``rtl/``, the bench, the model and ``design.json``, and builds
-both levels anew from them (section "Release 1.2: power recovery").
+patch into ``rtl/``, the bench, the model and ``design.json``, adds the
+clock gates whose reasons are the lines of release 1.1's power breakdown,
+and builds both levels anew from them (section "Release 1.2: power
+recovery").
 
 The outline joins the targets here, as goals of the sign-off figure
 ``die_area_um2``: at most 4,700 um2 for the tile and 98,500 um2 for the top.
@@ -1224,6 +1226,21 @@ write while ``res_valid`` is low, where they followed the queue's head
 before (interface specification, section "Result writes"). Inside, the
 tile's operand bytes hold their last valid value between tokens, and a
 tile's ``res_data`` holds its last result.
+
+Measured (record "Release 1.2 power recovery"). The gates (runs tile-g1
+and top-g1) took the tile from 5.24 to 2.50 mW and the top's own cells
+from 46.2 to 22.7 mW on the workload, 52.7 mW for the block. They also
+brought the tile's clock tree to the top of its list (0.82 of 2.50 mW)
+and its utilization out of the floorplan band (71.38%), with 1,463 BUFx12
+in the top's tree and its clock gates sized up to DC cells. The trees
+were then built with BUFx4f and BUFx6f beside BUFx12 and plain ICG cells
+(runs tile-g2 and top-g2): the tile came to 2.03 mW and 69.66%, and the
+release run gives 43.9 mW for the block on the workload and 13.3 mW
+idle (rel-1.2), against the goals of 98 and 25 mW. The estimate of 40 mW on
+the workload came within 4 mW, the top's tree and its hold buffers keeping
+more than it allowed for, and idle came within the estimate of 10 to
+15 mW. Vt and size recovery, and operand isolation
+in the crossbar, were not needed for the goals and were not made.
 
 Names
 -----

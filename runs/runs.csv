@@ -43,5 +43,7 @@ tile-g1,gce_tile,final,24.6,0,7.7,0,0,3179,18829,"release 1.2's clock gates (31 
 top-g1,gce_top,final,10.6,0,8.5,0,0,69971,114332,"release 1.2's clock gates (189 in the top), tile-g1's views; 1,463 BUFx12 clock buffers, 19,616 hold buffers; sign-off --only slack,electrical,clocks: setup +11.4 ps (act_ret_data into the crossbar's input register), hold +6.5 ps, worst slew 135.4 ps; --only power: 22.7 mW own (46.2 in rel-1.1); make checks 11 of 12 (floorplan: the tile's utilization)"
 tile-v3,gce_tile,final,18.1,0,9.4,0,0,3141,,"trial of tile-g1's netlist with BUFx4f, BUFx6f and BUFx12 in the tree and plain ICGs (tile-v1: BUFx4f/BUFx6f/BUFx12 alone, 70.53%, setup +24.7 ps; tile-v2: with BUFx3 too, 70.44%, +15.0 ps); utilization 69.66%; --only power: 2.035 mW on the workload, 0.596 mW idle; 316 clock buffers"
 top-v3,gce_top,final,16.0,0,9.7,0,0,,,"trial on tile-v3's views with the same tree cells; 1,392 clock buffers; layout identical to top-g2"
-tile-g2,gce_tile,final,18.1,0,9.4,0,0,3141,,"tile-v3's settings committed (0f89d54); DEF identical to tile-v3"
-top-g2,gce_top,final,16.0,0,9.7,0,0,,,"top-v3's settings committed (0f89d54); DEF identical to top-v3"
+tile-g2,gce_tile,final,18.1,0,9.4,0,0,3102,18487,"tile-v3's settings committed (0f89d54); DEF identical to tile-v3; whole sign-off with --record: SIGNOFF PASS (27 passed; setup +27.5 ps, hold +9.2 ps, 2.035 mW, drop 0.14%, utilization 69.66%, worst slew 201.3 ps); idle 0.596 mW; make checks 14 of 14"
+top-g2,gce_top,final,16.0,0,9.7,0,0,13860,108703,"top-v3's settings committed (0f89d54); DEF identical to top-v3; 1,392 clock buffers, 16,774 hold buffers; whole sign-off with --record: SIGNOFF PASS (29 passed; setup +16.9 ps, hold +7.7 ps, 43.9 mW with the tiles against the goal of 98 mW, 19.5 mW own, drop 0.91%, worst slew 107.9 ps); idle 13.3 mW with the tiles (6.2 own) against the goal of 25 mW; router estimate: 22 pins past 108 ps, worst 111.0 ps"
+rel-1.2,gce_tile,final,18.1,0,9.4,0,0,3102,18487,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release on a clean clone of b5c15b6 moved on to 1b1c0cf (1 h 34 min): DEF identical to tile-g2; SIGNOFF PASS (28 passed; setup +27.5 ps, hold +9.2 ps, 2.035 mW, drop 0.14%, mutants 96.7% with the design's bench alone); idle 0.596 mW"
+rel-1.2,gce_top,final,16.0,0,9.7,0,0,13860,108703,"same run: DEF identical to top-g2; SIGNOFF PASS (30 passed; setup +16.9 ps, hold +7.7 ps, 43.9 mW with the tiles against the goal of 98 mW, drop 0.91%, worst slew 107.9 ps); idle 13.3 mW against the goal of 25 mW (IDLE GOAL PASS); make checks 14 of 14"
