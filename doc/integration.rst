@@ -82,7 +82,7 @@ Releases
 --------
 
 Release 1.2 gates the clock of every data register that loads only on an
-enable: 189 gates in the top and 31 more in each tile, beside the tile's 96
+enable: 189 gates in the top and 31 more in each tile, beside the tile's 34
 gates of weight banks, accumulator slots and drain entries (plan, section
 "Release 1.2: power recovery"). The function is release 1.1's, with
 ``REMAINING`` now in the RTL. One thing changes at the pins: ``res_data``
