@@ -7,8 +7,9 @@
 # ECO top. Their sign-off stands in their records (runs/release_1_0.rst,
 # runs/release_1_1.rst), since the present bench and lock are release 1.2's.
 # The layout repeats exactly only at the thread count of the release run.
-# `make release-1.1-check` compares the rebuilt DEFs with those of run
-# rel-1.1 (runs/release_1_1_defs.sha256).
+# `make release-1.0-check` and `make release-1.1-check` compare the rebuilt
+# DEFs with those of runs rel-1 and rel-1.1 (runs/release_1_0_defs.sha256,
+# runs/release_1_1_defs.sha256).
 
 RELEASE_COMMIT_1.0 := d9e667372af49f7d61b997e685b615ade0cc9870
 RELEASE_COMMIT_1.1 := 78a50f93d0fb649486bbd23e1d0644b2e9e88809

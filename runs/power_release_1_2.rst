@@ -138,8 +138,8 @@ clean clone of 1b1c0cf with an empty HOME and THREADS=4, beside the release
 run: 26 passed, 0 failed, 45 min.
 
 
-Release 1.1 rebuilt
--------------------
+Releases 1.1 and 1.0 rebuilt
+----------------------------
 
 ``make release-1.1`` (run rebuild-1.1, THREADS=8) took commit 78a50f9 into
 ``build/release-1.1/src`` and built the tile, release 1.0's top and release
@@ -152,6 +152,13 @@ release-1.1-check`` compared the DEFs with those of rel-1.1:
    f7439081dfcd644d71786d2e83fbd1ab53b0d3a9641502971085fa4c9c5c5996  build/gce_top/final.def
    070d67cc7e2290e73a17ae8ad8546c69e004452c6b0b8437c42def8b9c2d34eb  build/gce_top_eco/final.def
    RELEASE 1.1 DEFS EQUAL
+
+``make release-1.0`` (run rebuild-1.0, THREADS=8) built commit d9e6673 the
+same way in 7 minutes, and ``make release-1.0-check`` found the tile's and
+the top's DEFs equal to rel-1's (``4671fb5b...`` and ``f7439081...``, the
+same files as release 1.1's tile and release 1.0's top). A check that the
+comparison can fail: with one digit of the reference changed, ``make
+release-1.0-check`` printed ``RELEASE 1.0 DEFS DIFFER`` and failed.
 
 How the tables are made
 -----------------------

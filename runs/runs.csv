@@ -47,3 +47,4 @@ tile-g2,gce_tile,final,18.1,0,9.4,0,0,3102,18487,"tile-v3's settings committed (
 top-g2,gce_top,final,16.0,0,9.7,0,0,13860,108703,"top-v3's settings committed (0f89d54); DEF identical to top-v3; 1,392 clock buffers, 16,774 hold buffers; whole sign-off with --record: SIGNOFF PASS (29 passed; setup +16.9 ps, hold +7.7 ps, 43.9 mW with the tiles against the goal of 98 mW, 19.5 mW own, drop 0.91%, worst slew 107.9 ps); idle 13.3 mW with the tiles (6.2 own) against the goal of 25 mW; router estimate: 22 pins past 108 ps, worst 111.0 ps"
 rel-1.2,gce_tile,final,18.1,0,9.4,0,0,3102,18487,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release on a clean clone of b5c15b6 moved on to 1b1c0cf (1 h 34 min): DEF identical to tile-g2; SIGNOFF PASS (28 passed; setup +27.5 ps, hold +9.2 ps, 2.035 mW, drop 0.14%, mutants 96.7% with the design's bench alone); idle 0.596 mW"
 rel-1.2,gce_top,final,16.0,0,9.7,0,0,13860,108703,"same run: DEF identical to top-g2; SIGNOFF PASS (30 passed; setup +16.9 ps, hold +7.7 ps, 43.9 mW with the tiles against the goal of 98 mW, drop 0.91%, worst slew 107.9 ps); idle 13.3 mW against the goal of 25 mW (IDLE GOAL PASS); make checks 14 of 14"
+rebuild-1.0,all,final,,,,,,,,"make release-1.0 (THREADS=8): commit d9e6673 extracted into build/release-1.0/src and built there (tile, top, views, hand-off) in 7 min; make release-1.0-check: both DEFs equal rel-1's"
