@@ -124,10 +124,10 @@ MODE=shift CORNER=FF CHECKS=hold SDC=constraints/gce_top_shift.sdc $(call flat_r
 @test ! -f $(1)/failed
 endef
 
-# The fault shortens the core clock from 709 to 600 ps
+# The fault shortens the core clock from 666 to 600 ps
 define flat_fault
 scripts/flat_names.sh $(2)/final.v $(2)/final.spef $(1)/gce_top
-sed 's/-period 709 /-period 600 /' constraints/gce_top_func.sdc > $(1)/fault.sdc
+sed 's/-period 666 /-period 600 /' constraints/gce_top_func.sdc > $(1)/fault.sdc
 grep -q -- '-period 600 ' $(1)/fault.sdc
 ! MODE=func CORNER=SS CHECKS=setup SDC=$(1)/fault.sdc $(call flat_run,$(1)) > $(1)/fault.log 2>&1
 @grep -h -E $(FLAT_LINES) $(1)/fault.log

@@ -1,7 +1,7 @@
 # Group tile, functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period 666 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

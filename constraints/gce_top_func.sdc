@@ -1,7 +1,7 @@
 # Engine top level, functional mode (ps, fF)
 
 # Core clock, from the buffer partition on the south edge
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period 666 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -78,13 +78,13 @@ set_false_path -to [get_ports scan_out*]
 # their request or acknowledge is synchronized (two flops) until after it is
 # taken, so only the wire must settle within a core period. The request and
 # acknowledge themselves land on synchronizers.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 709 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency 666 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 666 -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # Asynchronous resets
 # rst_n and cfg_rst_n enter their two-flop reset synchronizers at any phase;
 # only their wires are bounded, to one core period.
-set_max_delay -ignore_clock_latency 709 -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency 666 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -132,7 +132,7 @@ run_bench() {
   local binary=$1 log=$2 checks=$3 args=$4 extra=$5 start rc verdict=PASS
   start=$(date +%s.%N)
   (cd "$root" && timeout "$run_timeout" "$binary" +verilator+seed+1 +verilator+error+limit+100 $args $extra \
-    +period_ns=0.709) > "$log" 2>&1
+    +period_ns=0.666) > "$log" 2>&1
   rc=$?
   if [ $rc -eq 124 ]; then
     verdict="FAIL(timeout)"

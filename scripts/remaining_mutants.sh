@@ -114,7 +114,7 @@ run_mutant() {
   while read -r args; do
     name=$(echo "$args" | tr -c 'a-z0-9_\n' '_')
     log=$work/logs/mutant$n.$name.log
-    (cd "$root" && timeout "$runs_timeout" "$work/obj/gce_tb" $args +mutant=$n +period_ns=0.709) > "$log" 2>&1
+    (cd "$root" && timeout "$runs_timeout" "$work/obj/gce_tb" $args +mutant=$n +period_ns=0.666) > "$log" 2>&1
     rc=$?
     if [ $rc -ne 0 ] || ! grep -q '^BENCH PASS' "$log" || grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
       [ $rc -eq 124 ] && args="$args (timeout)"

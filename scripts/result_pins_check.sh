@@ -116,7 +116,7 @@ build_bench() {
 run_bench() {
   local binary=$1 log=$2 checks=$3 args=$4 status verdict=PASS
   (cd "$root" && timeout "$run_timeout" prlimit --fsize=50000000 --core=0 --stack=1000000000 \
-    "$binary" +verilator+seed+1 $args +period_ns=0.709) > "$log" 2>&1
+    "$binary" +verilator+seed+1 $args +period_ns=0.666) > "$log" 2>&1
   status=$?
   if [ $status -eq 124 ]; then
     verdict="FAIL timeout"

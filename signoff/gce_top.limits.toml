@@ -23,11 +23,11 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Core clock
+# Core clock, 1.5 GHz grade
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.709
+period_ns = 0.666
 uncertainty_ns = [0.008, 0.021]
 
 [[timing.clock]]
