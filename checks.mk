@@ -240,12 +240,31 @@ check-handoff-eco-fault:
 	@grep 'HANDOFF FAIL: SDC of shift at FF: ' $(HANDOFF_FAULT)/eco.log
 	! grep 'HANDOFF FAIL: SDC of shift at SS: ' $(HANDOFF_FAULT)/eco.log
 
+# Hold buffers of the routed levels against release 1.3's goals: at most
+# 6,000 in the top (release 1.2: 16,774) and no more in the tile than
+# release 1.2's 1,554 (run rel-1.2). The fault counts a copy of the tile's
+# netlist with one more hold buffer than its goal allows.
+HOLD_BUFFER_GOAL_gce_tile := 1554
+HOLD_BUFFER_GOAL_gce_top := 6000
+HOLD_FAULT := $(CHECK_DIR)/hold_buffers_fault
+.PHONY: check-hold-buffers check-hold-buffers-fault
+check-hold-buffers:
+	scripts/hold_buffer_count.sh $(BUILD)/gce_tile/final.v $(HOLD_BUFFER_GOAL_gce_tile)
+	scripts/hold_buffer_count.sh $(BUILD)/gce_top/final.v $(HOLD_BUFFER_GOAL_gce_top)
+
+check-hold-buffers-fault:
+	mkdir -p $(HOLD_FAULT)
+	grep -v ' hold[0-9]* ' $(BUILD)/gce_tile/final.v > $(HOLD_FAULT)/gce_tile.v
+	for n in $$(seq 0 $(HOLD_BUFFER_GOAL_gce_tile)); do \
+	  echo "  HB1xp67_ASAP7_75t_L hold$$n (.A(n), .Y(m));"; done >> $(HOLD_FAULT)/gce_tile.v
+	! scripts/hold_buffer_count.sh $(HOLD_FAULT)/gce_tile.v $(HOLD_BUFFER_GOAL_gce_tile)
+
 # Every check, one line each. The slice checks of both levels read the
 # placed databases as they stand, which make is told not to rebuild; the
 # SLVT checks and the ECO's slice check read the routed ones (ci.mk).
 CHECK_LIST := check-scan check-reset check-flat check-latency check-floorplan check-handoff \
   tile-slice-check top-slice-check tile-vt-check-final top-vt-check-final check-eq check-remaining-mutants \
-  check-gating check-result-pins \
+  check-gating check-result-pins check-hold-buffers \
   $(if $(ECO_PATCHES),check-scan-eco check-reset-eco check-flat-eco check-latency-eco check-handoff-eco \
   top-eco-slice-check-final top-eco-vt-check-final check-eq-eco)
 FAULT_LIST := $(addsuffix -fault,$(CHECK_LIST))
