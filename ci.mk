@@ -9,7 +9,8 @@ ci:
 # Whole sign-off: every level rebuilt to GDS (the ECO round included where a
 # level's settings ask for it) with the hand-off, the sign-off command on the
 # tile and on the top with the tile's views, on the ECO's top too when eco/
-# holds a patch, the idle power of both levels against the idle goal, and
+# holds a patch, the idle and sustained-layer power of both levels against
+# their goals, and
 # the project's own checks. One whole
 # sign-off runs at a time, since the top's takes most of the machine's memory.
 # SIGNOFF_FLAGS = --release applies the release bars.
@@ -20,6 +21,7 @@ signoff: tile-gds tile-views top-gds $(if $(ECO_PATCHES),eco-gds eco-design) han
 	signoff run signoff/gce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(if $(ECO_PATCHES),signoff run signoff/gce_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(MAKE) idle-power
+	$(MAKE) layer-power
 	$(MAKE) checks
 
 # $(1) short name, $(2) level, $(3) its routed database. The faults are a

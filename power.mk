@@ -32,23 +32,16 @@ power-breakdown-fault:
 	head -n 30000 $(POWER_TILE)/power/instances.tsv > $(POWER_FAULT)/power/instances.tsv
 	! $(POWER_BREAKDOWN) $(POWER_FAULT) --output $(POWER_FAULT)/gce_tile.rst
 
-# Idle power: the tile's idle run first, whose power each of the top's
-# twelve tiles takes (signoff/gce_top_idle.tiles.toml), then the top's idle
-# run with its goal. Only the power and goals checks run. The locked goals
-# on the workload's cycles and the die area have no figure in an idle run,
-# so sign-off's goals check errors on them whatever the power is, and
-# scripts/idle_goal.py gives the verdict from the power_mw goal's own item.
-.PHONY: idle-power idle-power-fault
+# Idle and layer power. The tile's run comes first, and each of the top's
+# twelve tiles takes its power through the generated include. The top's run
+# then judges its goal, and a verdict other than a pass fails the target.
+.PHONY: idle-power layer-power
 idle-power:
 	signoff run signoff/gce_tile_idle.toml --only power -j 4 --out $(BUILD)/signoff/gce_tile_idle
-	python3 scripts/idle_tiles_toml.py $(BUILD)/signoff/gce_tile_idle/report.json signoff/gce_top_idle.tiles.toml
-	-signoff run signoff/gce_top_idle.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_idle
-	python3 scripts/idle_goal.py $(BUILD)/signoff/gce_top_idle/report.json
+	python3 scripts/tile_power_toml.py $(BUILD)/signoff/gce_tile_idle/report.json signoff/gce_top_idle.tiles.toml
+	signoff run signoff/gce_top_idle.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_idle
 
-# The verdict on a copy of the idle report whose power_mw goal failed
-idle-power-fault:
-	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
-	  [i.update(status="fail", text="30.0 (at most 25)") for i in r["checks"]["goals"]["items"] if i["name"] == "power_mw"]; \
-	  json.dump(r, open(sys.argv[2], "w"))' $(BUILD)/signoff/gce_top_idle/report.json $(BUILD)/signoff/idle_goal_fault.json
-	! python3 scripts/idle_goal.py $(BUILD)/signoff/idle_goal_fault.json
-
+layer-power:
+	signoff run signoff/gce_tile_layer.toml --only power -j 4 --out $(BUILD)/signoff/gce_tile_layer
+	python3 scripts/tile_power_toml.py $(BUILD)/signoff/gce_tile_layer/report.json signoff/gce_top_layer.tiles.toml
+	signoff run signoff/gce_top_layer.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_layer

@@ -1,25 +1,35 @@
-# Engine top level at idle: both clocks running, resets released, no layer
+# Power of the engine at idle: both clocks running, resets released, no layer
 #
 # Each tile counts with the power of the tile's own idle run, which the
-# generated include gives as macro_mw. The [[macro]] report stays the tile's
-# whole run, because the levels check needs a run that judged the tile's GDS.
-include = ["signoff/gce_top.limits.toml", "signoff/gce_top.power.toml", "signoff/gce_top.common.toml",
-  "signoff/gce_top_idle.tiles.toml"]
+# generated include gives as macro_mw (make idle-power).
+include = "signoff/gce_top_idle.tiles.toml"
+kind = "block"
+kit = "asap7"
 design = "designs/gce_top_idle.json"
-patience = 3
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
 
 [files]
-synth = "build/gce_top/1_synth.v"
 def = "build/gce_top/final.def"
-gds = "build/gce_top/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/gce_top_func.sdc"]
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/gce_top_shift.sdc"]
+[[macro]]
+name = "gce_tile"
+lef = "build/gce_tile/views/gce_tile.lef"
+lib = { slow = "build/gce_tile/views/gce_tile_SS.lib", typical = "build/gce_tile/views/gce_tile_TT.lib", fast = "build/gce_tile/views/gce_tile_FF.lib" }
 
 # Quiet window of the idle run
 [power]
