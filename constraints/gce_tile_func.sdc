@@ -29,7 +29,8 @@ set_load 4 [all_outputs]
 # front tile and the 10 um channel, on M6 and M7 with two repeaters, about
 # 200 ps), derated by 5%, plus up to 30 ps of port skew: 300 ps, rounded up.
 # Out of the tile, the same wire back to the collector's register and its
-# setup. That leaves 709 - 21 - 350 = 338 ps inside the tile for the input
+# setup. None of it depends on the period, so the 1.5 GHz grade keeps the
+# budget. That leaves 666 - 21 - 350 = 295 ps inside the tile for the input
 # repeater and the pin register's setup, or its clock to output.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

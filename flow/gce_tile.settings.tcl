@@ -1,13 +1,15 @@
 # Layout settings of the group tile, by stage
 
 # Floorplan
-# 145 x 0.432 um (sites and M5 tracks alike) by 273 rows. The core keeps two
+# 145 x 0.432 um (sites and M5 tracks alike) by 266 rows. The core keeps two
 # rows free at the south and north edges and eight sites at the sides, which
-# leaves 61.776 x 72.63 um (4,487 um2). The routed tile held 3,130 um2 of
-# cells and taps on a core of 62.208 x 72.63 um (run tile-12) and 3,155 um2
-# on one of 61.776 x 72.36 um (run tile-13), clock tree and hold buffers
-# included: 69.8% to 70.3% of this core.
-set die_size {62.64 73.71}
+# leaves 61.776 x 70.74 um (4,370 um2). Release 1.0 sized the tile at 273
+# rows from its routed cells, clock tree and hold buffers included (runs
+# tile-12 to tile-14, 69.8% to 70.3%). With its chains stitched gate by gate,
+# release 1.3's tile has 1,156 fewer hold buffers and held 3,051 um2 of cells
+# and taps on the old core, 68.0% (run tile-r6); seven rows less bring it
+# back to 70% (run tile-r11: 70.18%).
+set die_size {62.64 71.82}
 set core_margin {0.54 0.54 0.432 0.432}
 set tap_distance 25
 set macro_halo 0
@@ -29,14 +31,17 @@ set strap_offset 1.0
 set scan_exclude {}
 
 # Slices: register bands from the pins northward, each with its registers
-# per slice, columns, row step and first row. The core has 269 rows; the
-# drain band ends on row 267.
+# per slice, columns, row step and first row. The core has 262 rows; the
+# drain band ends on row 259. Of the seven rows taken off the tile in release
+# 1.3, the gap between the product and sum bands gives seven (eleven rows
+# before, four now) and the one between the sum and accumulator bands one
+# (three before, two now); the north edge keeps one more free row.
 set slice_bands {
   {operand 8 4 1 1}
   {product 104 4 2 6}
-  {sum 18 4 1 68}
-  {accumulator 192 4 2 76}
-  {drain 192 4 2 173}
+  {sum 18 4 1 61}
+  {accumulator 192 4 2 68}
+  {drain 192 4 2 165}
 }
 
 # Global placement
@@ -44,6 +49,10 @@ set place_density 0.72
 set place_seed 1
 
 # Scan stitch
+# The flops of each clock gate follow each other in a chain (see the top's
+# settings): 1,555 hold buffers with chains by location alone at 666 ps
+# (run tile-r0), 357 with them (run tile-r6)
+set scan_by_gate 1
 set scan_domains {{clk TILE_SCAN_CHAINS 0}}
 set scan_max_length 1500
 set scan_columns 8

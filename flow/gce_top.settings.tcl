@@ -92,6 +92,13 @@ set place_density 0.60
 set place_seed 1
 
 # Scan stitch
+# Within each chain the flops of one clock gate follow each other. Stitched
+# by location alone, a chain hopped between the branches of different gates
+# (the weight FIFO entries of one bit, the column bus copies), whose clock
+# paths part near the root: at FF the derate on the unshared part and the
+# skew took 4,900 of 7,353 hold buffers at the tree (runs top-r4 and
+# top-r6, record of release 1.3).
+set scan_by_gate 1
 set scan_domains {{cfg_clk TOP_CFG_CHAINS 0} {clk TOP_CORE_CHAINS TOP_CFG_CHAINS}}
 set scan_max_length 1500
 set scan_columns 4
@@ -102,7 +109,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
-set repair_hold_margin 10
+set repair_hold_margin 3
 # The hold buffers are kept for hold repair: as slew and length repeaters
 # they strung chains of HB1xp67 with slews of 150 to 180 ps on the way from
 # a front tile's res_valid to the collector (-155.6 ps at the tree, run top-13).
@@ -124,8 +131,8 @@ set eco_setup_margin 10
 # DC ones that sizing picked are 2.3 times the area (record of the release
 # 1.2 power recovery).
 set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 25
 set clock_max_slew 60
 

@@ -1,4 +1,5 @@
-# Scan chains stitched by location, one clock domain each
+# Scan chains stitched by location, one clock domain each, with the flops
+# of each clock gate in a row where the settings ask for it
 source flow/common.tcl
 open_stage
 
@@ -42,6 +43,20 @@ proc clock_port {iterm} {
     }
   }
   return ""
+}
+
+# The clock gate whose output clocks a flop, or {} for a flop on the free tree
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach other [$net getITerms] {
+    if {[$other getIoType] eq "OUTPUT" && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      return [[$other getInst] getName]
+    }
+  }
+  return {}
 }
 
 proc port_net {name} {
@@ -108,6 +123,18 @@ foreach domain $scan_domains {
         set column [lreverse $column]
       }
       lappend order {*}[lmap flop $column { lindex $flop 2 }]
+    }
+
+    # Where the level's settings ask for it, the flops of one clock gate
+    # follow each other, from where the serpentine first meets one of them,
+    # so that a hop between two of them shares their clock branch down to
+    # the gate
+    if {[info exists scan_by_gate] && $scan_by_gate} {
+      set groups {}
+      foreach inst $order {
+        dict lappend groups [clock_gate_of $inst] $inst
+      }
+      set order [concat {*}[dict values $groups]]
     }
 
     set net [port_net scan_in\[$chain\]]

@@ -49,6 +49,11 @@ foreach inst [$block getInsts] {
         if {![$term isOutputSignal]} continue
         set net [$term getNet]
         if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend sinks [$bterm getName]
+          }
+        }
         foreach load [$net getITerms] {
           if {![$load isInputSignal]} continue
           set cell [$load getInst]
