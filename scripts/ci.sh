@@ -6,6 +6,11 @@
 # top. A failing
 # step whose name stands as a row of signoff/pending is a listed miss; any
 # other failure fails the run.
+#
+# Two groups run side by side: the simulations (bench, coverage and mutants,
+# 4 jobs) and the flow with the checks that read its layout (THREADS). Each
+# group's steps run in order; the simulation group's report follows the
+# flow's.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,11 +18,9 @@ THREADS=${THREADS:-8}
 export THREADS
 BUILD=build
 pending=signoff/pending
-passed=0
-failed=0
-listed_misses=()
-failures=()
 mkdir -p "$BUILD/ci"
+results="$BUILD/ci/results"
+: > "$results"
 
 step() {
   local name=$1
@@ -26,40 +29,46 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "passed $name" >> "$results"
     echo "--- $name passed in $((SECONDS - start)) s"
     tail -3 "$log"
   elif [ -f "$pending" ] && grep -Eq "^$name([[:space:]]|$)" "$pending"; then
-    listed_misses+=("$name")
+    echo "listed $name" >> "$results"
     echo "--- $name failed in $((SECONDS - start)) s, listed in signoff/pending"
     tail -15 "$log"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "failed $name" >> "$results"
     echo "--- $name FAILED in $((SECONDS - start)) s"
     tail -40 "$log"
   fi
 }
 
-# Sign-off on the sources
-step lock signoff lock
-step model python3 -m pytest -q model
-step bench-gce_tile signoff run signoff/gce_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_tile"
-step bench-gce_top signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top"
-
-# Mutants of the REMAINING read path against the bench, the assertions on
-# the clock gates and the monitor of the result pins, each with the bench
-step remaining-mutants scripts/remaining_mutants.sh .
-step check-gating make check-gating
-step check-result-pins make check-result-pins
-
-# A functional ECO in eco/: the patched copy's model and bench
 eco_patches=$(ls eco/*.patch 2>/dev/null)
-if [ -n "$eco_patches" ]; then
-  step eco-src make eco-src eco-design
-  step model-eco python3 -m pytest -q "$BUILD/eco/src/model"
-  step bench-gce_top_eco signoff run signoff/gce_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top_eco"
-fi
+
+simulations() {
+  step lock signoff lock
+  step model python3 -m pytest -q model
+  step bench-gce_tile signoff run signoff/gce_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_tile"
+  step bench-gce_top signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top"
+
+  # Mutants of the REMAINING read path against the bench, the assertions on
+  # the clock gates and the monitor of the result pins, each with the bench
+  step remaining-mutants scripts/remaining_mutants.sh .
+  step check-gating make check-gating
+  step check-result-pins make check-result-pins
+
+  # A functional ECO in eco/: the patched copy's model and bench
+  if [ -n "$eco_patches" ]; then
+    step eco-src make eco-src eco-design
+    step model-eco python3 -m pytest -q "$BUILD/eco/src/model"
+    step bench-gce_top_eco signoff run signoff/gce_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top_eco"
+  fi
+}
+
+
+# The simulations in the background, the flow here
+simulations > "$BUILD/ci/simulations.out" 2>&1 &
+simulations_pid=$!
 
 # The flow at full size, the tile first since the top places its views
 step flow-gce_tile make tile-gds tile-views
@@ -80,7 +89,7 @@ step handoff make handoff
 
 # The project's own checks on the routed databases
 own_checks="check-handoff check-floorplan tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final
-  check-latency check-scan check-reset check-flat check-eq"
+  check-latency check-scan check-reset check-flat check-eq check-hold-buffers"
 if [ -n "$eco_patches" ]; then
   own_checks="$own_checks check-handoff-eco top-eco-slice-check-final top-eco-vt-check-final
     check-latency-eco check-scan-eco check-reset-eco check-flat-eco check-eq-eco"
@@ -89,12 +98,21 @@ for check in $own_checks; do
   step "$check" make "$check" CHECK_STAGE=final
 done
 
+wait "$simulations_pid"
 echo
-if [ ${#listed_misses[@]} -gt 0 ]; then
-  echo "listed misses (signoff/pending): ${listed_misses[*]}"
+echo "=== simulation group"
+cat "$BUILD/ci/simulations.out"
+
+passed=$(grep -c '^passed ' "$results")
+failed=$(grep -c '^failed ' "$results")
+listed_misses=$(sed -n 's/^listed //p' "$results" | tr '\n' ' ')
+failures=$(sed -n 's/^failed //p' "$results" | tr '\n' ' ')
+echo
+if [ -n "$listed_misses" ]; then
+  echo "listed misses (signoff/pending): $listed_misses"
 fi
-if [ ${#failures[@]} -gt 0 ]; then
-  echo "failures: ${failures[*]}"
+if [ -n "$failures" ]; then
+  echo "failures: $failures"
 fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "ci: $passed passed, $failed failed in $SECONDS s"
+[ "$passed" -gt 0 ] && [ "$failed" -eq 0 ]
