@@ -29,7 +29,7 @@ transfer.
    * - ``clk``
      - in
      - 1
-     - Core clock, 709 ps in functional mode.
+     - Core clock, 666 ps in functional mode (release 1.3, the 1.5 GHz grade; 709 ps in release 1.2, the 1.41 GHz grade).
    * - ``rst_n``
      - in
      - 1
@@ -354,8 +354,8 @@ count for the end of the layer, read through the register port.
   that edge returns 0 while ``BUSY`` reads 1, and software that sees this
   pair reads again. The next access after ``START`` can be performed no
   sooner than 30 ns after it (two synchronizer crossings each way and the
-  processor's handshake at ``cfg_clk`` 5 ns), which is 42 cycles at the
-  specified ``clk`` period of 709 ps. A read issued after ``START`` has been
+  processor's handshake at ``cfg_clk`` 5 ns), which is 45 cycles at the
+  specified ``clk`` period of 666 ps (42 at release 1.2's 709 ps). A read issued after ``START`` has been
   acknowledged therefore returns the loaded count as long as the ``clk``
   period is at most 0.88 ns.
 * It falls by one at every ``clk`` edge with a transfer on ``res_``

@@ -390,7 +390,10 @@ fill ten chains to nearly 1,500 each, so the top has
 eleven core chains (``TOP_CORE_CHAINS`` = 11) of about 1,360. With the 48
 chains of the twelve tiles the engine has 60 scan chains
 (``GCE_SCAN_CHAINS``), and chain ``12 + 4t + k`` is chain k of tile t.
-Chains are stitched by location after placement.
+Chains are stitched by location after placement. From release 1.3 each
+chain takes the flip-flops of one clock gate in a row, from where its
+path first meets that gate, so that a hop between them shares their
+clock branch down to the gate (section "Release 1.3: 1.5 GHz grade").
 
 Floorplan
 ---------
@@ -410,10 +413,10 @@ kit's grid: 0.432 um across (eight placement sites, nine M5 tracks) and
      - Tile
      - Top
    * - outline (um)
-     - 62.64 x 73.71
+     - 62.64 x 71.82
      - 439.776 x 219.78
    * - in grid units
-     - 145 x 273 rows
+     - 145 x 266 rows
      - 1,018 x 814 rows
    * - core margin (um)
      - 0.54 south and north, 0.432 east and west
@@ -467,9 +470,16 @@ on the grid:
      - 3,138
      - 69.9%
 
-The outline of tile-14, 145 sites by 273 rows, is the tile's. Its core is
-61.776 x 72.63 um. The floorplan check holds the routed tile to 70% within
-half a point. The record "Outline at 70% utilization" has the runs.
+The outline of tile-14, 145 sites by 273 rows, was the tile's up to release
+1.2. Its core was 61.776 x 72.63 um. The floorplan check holds the routed
+tile to 70% within half a point. The record "Outline at 70% utilization"
+has the runs.
+
+Release 1.3 stitches the tile's chains gate by gate (section "Release 1.3:
+1.5 GHz grade"), which takes 1,156 hold buffers out of the tile, and the
+routed tile then filled 68.0% of that core (run tile-r6). Seven rows less,
+145 sites by 266 rows (62.64 x 71.82 um, core 61.776 x 70.74 um), hold it
+at 70.18% (run tile-r11). The width, and with it the top's outline, stays.
 
 The tile's aspect was chosen so that the two rows and their channels leave
 the strip tall enough for the crossbar's horizontal wires (section "Rows,
@@ -497,10 +507,10 @@ the rest. The channels are what the grid allows just under 10 um:
 Six tiles and five channels span 425.52 um. With 6.912 um at the west end
 and 7.344 um at the east end the die is 439.776 um wide, and at 2:1,
 rounded down to whole rows, 219.78 um tall (96,654 um2). The tiles sit on a
-pitch of 72.576 um across and 83.7 um up, from the lower left corner of
-tile 0 at (6.912, 61.29) um. The back row ends on the north core margin,
-and the strip takes the rest, 61.29 um or 227 rows from the die's south
-edge.
+pitch of 72.576 um across and 81.81 um up, from the lower left corner of
+tile 0 at (6.912, 65.07) um. The back row ends on the north core margin,
+and the strip takes the rest, 65.07 um or 241 rows from the die's south
+edge (release 1.2, with a tile of 273 rows: 61.29 um, 227 rows).
 
 The strip's height has to carry the crossbar's horizontal wires. The worst
 cut is the die's vertical middle, between tile columns 2 and 3, which these
@@ -526,7 +536,8 @@ The horizontal layers above the cells are M4 (0.048 um pitch) and M6
 (0.064 um), 36.5 tracks per um together, of which the router keeps 25% in
 hand. The wires across the middle then need 1,100 / (0.75 x 36.5) = 40 um
 of strip. The bands at the strip's north edge take another 12 um, and M2
-stays with the cells. The strip's core of 60.21 um leaves about 8 um, and
+stays with the cells. The strip's core of 60.21 um (63.99 um from release
+1.3) leaves about 8 um, and
 global routing of run top-15 overflowed by at most three tracks anywhere
 (0.7% of the die over capacity), which detailed routing cleared. Placing each column's copy of the return bus under its own
 column, as first planned, would put 6 x 768 wires across the die instead
@@ -730,7 +741,7 @@ both are timed at every corner.
    * - ``clk``
      - south edge
      - the buffer partition's clock spine
-     - 709 ps
+     - 666 ps (release 1.2, the 1.41 GHz grade: 709 ps)
      - 5 ns
    * - ``cfg_clk``
      - west edge
@@ -741,9 +752,10 @@ both are timed at every corner.
 Both clocks have an uncertainty of 21 ps for setup and 8 ps for hold, and
 every cell and net delay is derated by 5% up on late paths and down on early
 ones. At the slow corner (SS, 0.63 V, 100 C) a stage of ``clk`` therefore
-has 709 ps less the uncertainty and the derate, less 100 to 115 ps of clock
-to output and setup of the scan flip-flop (SDFHx1), which leaves about
-540 ps of logic and wire. Hold is checked at SS and FF.
+has 666 ps less the uncertainty (645 ps) and the derate, less 100 to 115 ps
+of clock to output and setup of the scan flip-flop (SDFHx1), which leaves
+about 505 ps of logic and wire (about 540 ps at release 1.2's 709 ps).
+Hold is checked at SS and FF.
 
 Port budgets of the top
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -803,7 +815,7 @@ acknowledge each land on a two-flop synchronizer. The address, write data
 and read data registers are loaded before their request or acknowledge
 rises and hold still until after it has been taken on the other side,
 which is at least two edges of the receiving clock later. Their paths are
-therefore bounded to one core period (709 ps, clock latency not counted) in
+therefore bounded to one core period (666 ps, clock latency not counted) in
 both directions, and have no hold check. The two reset inputs enter their
 reset synchronizers at any phase and are bounded the same way.
 
@@ -839,14 +851,21 @@ runs about 100 um, over the front tile and the channel on M6 and M7, behind
 the buffers of the strip and the planned driver of at least BUFx4f (section
 "The back row's buses"), about 200 ps. With the 5% derate and up to 30 ps of skew between
 the port registers this comes to about 300 ps, which we round up to 350 ps.
+The 1.5 GHz grade of release 1.3 keeps the budget: these are the same
+wires, the same registers and the same drivers, and none of them depends on
+the period. At 666 ps the top's hops into the tiles meet their checks
+against the tiles' views with +16.1 ps or more at the routed top (run
+top-r11's sign-off of the slack).
 The weight, parameter, drain and reset inputs come from the same strip over
 the same distance and get the same budget. Out of the tile, the result
 bytes take the same wire back to the collector's register and its setup.
 
 Every tile input is driven by a repeater of the top's buses (BUFx4), and
 every output sees a repeater and a few um of wire (4 fF). That leaves
-709 - 21 - 350 = 338 ps inside the tile for the input repeater and the pin
-register's setup, or for its clock to output. The scan ports keep 350 ps in
+666 - 21 - 350 = 295 ps inside the tile for the input repeater and the pin
+register's setup, or for its clock to output (338 ps at release 1.2's
+709 ps). The tile's input legs meet it with +98.6 ps at global route
+before repair (run tile-r0). The scan ports keep 350 ps in
 the functional mode and get 2 ns of the 5 ns shift cycle, because the top
 joins them to its west edge.
 
@@ -1006,7 +1025,9 @@ report, a review finding or a failing test, named in its commit. Release
 patch into ``rtl/``, the bench, the model and ``design.json``, adds the
 clock gates whose reasons are the lines of release 1.1's power breakdown,
 and builds both levels anew from them (section "Release 1.2: power
-recovery").
+recovery"). Release 1.3, the 1.5 GHz grade, changes no RTL: its changes are
+in the constraints, the clock tree, the chains' order, the hold repair and
+the tile's height (section "Release 1.3: 1.5 GHz grade").
 
 The outline joins the targets here, as goals of the sign-off figure
 ``die_area_um2``: at most 4,700 um2 for the tile and 98,500 um2 for the top.
@@ -1022,9 +1043,9 @@ outline of the top (section "Rows, channels and strip"):
      - Area
      - Run
    * - ``gce_tile``
-     - 62.64 x 73.71 um
-     - 4,617 um2
-     - tile-14 and rel-1 (sign-off ``die_area_um2``)
+     - 62.64 x 71.82 um (release 1.3; 62.64 x 73.71 um, 4,617 um2, up to release 1.2)
+     - 4,499 um2
+     - tile-r11 (tile-14 and rel-1 for release 1.0's outline)
    * - ``gce_top``
      - 439.776 x 219.78 um (2.001 : 1)
      - 96,654 um2
@@ -1241,6 +1262,135 @@ the workload came within 4 mW, the top's tree and its hold buffers keeping
 more than it allowed for, and idle came within the estimate of 10 to
 15 mW. Vt and size recovery, and operand isolation
 in the crossbar, were not needed for the goals and were not made.
+
+Release 1.3: 1.5 GHz grade
+--------------------------
+
+The die's top bin takes the engine at 1.5 GHz: 666 ps at SS (0.63 V,
+100 C), with the same uncertainties (21 ps setup, 8 ps hold), the 5% derate
+and every other target of release 1.2. Release 1.2 stays as the 1.41 GHz
+grade. What follows from the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (709 ps)
+     - Release 1.3 (666 ps)
+   * - logic and wire in a core stage at SS (section "Clocks and timing budget")
+     - about 540 ps
+     - about 505 ps
+   * - register port and reset bounds (one core period, section "Crossings")
+     - 709 ps
+     - 666 ps
+   * - top's share of a tile pin, and the tile's own (section "Tile port budgets")
+     - 350 ps, 338 ps
+     - 350 ps, 295 ps
+   * - port budgets of the top: return, weight, request and result, register port
+     - 280, 300, 320 and 320 ps, 2.75 ns
+     - the same, in ps: the buffer partition's launch and wires are no faster
+   * - first access after ``START``: clock-ratio condition of ``REMAINING``
+       (interface specification, section "Remaining writes")
+     - 42 cycles in the 30 ns, at most 0.88 ns
+     - 45 cycles in the 30 ns, at most 0.88 ns
+   * - latency from the return pins to the operand register
+     - 4 cycles (bound 5)
+     - 4 cycles (bound 5)
+   * - ``cfg_clk`` and scan shift
+     - 200 MHz
+     - 200 MHz
+
+Analysis. Both levels were first built at 666 ps with release 1.2's RTL and
+flow (runs tile-r0 and top-r0; the record "Release 1.3: the 1.5 GHz grade"
+has the classes at each stage). The tile met the period after its own
+repair at global route (+16.2 ps) and ended at +24.0 ps; its only miss
+before repair, the operand register's bank select into the product rows
+(-32.8 ps at global route), fans out to all four channels, and the
+repair's sizing served. The top ended at -14.1 ps, with every miss on the
+weight stream's valid, and at global route before repair on the hops into
+the tiles (-40.9 ps), the crossbar's select (-24.1 ps) and the result legs
+(-35.9 ps), which the repairs and detailed routing met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause
+     - Change
+     - Expected gain
+     - Measured
+   * - ``wgt_valid`` to the FIFO entries' gate enables (-10.8 ps routed)
+     - each gate is clocked 140 ps before its 256 flip-flops, which spread
+       over 100 x 88 um, and its enable starts at the port budget of 300 ps
+       from the mean arrival
+     - a shorter branch below every gate: a tree of SLVT buffers
+     - about 20 ps: SLVT clock buffers are some 13% faster, on a branch of 140 ps
+     - +19.5 ps (run top-r11); copying each gate for each group of 64
+       flip-flops (top-r1) gained as much with 36 cells more, and broke
+       with the SLVT tree (top-r3)
+   * - ``wgt_valid`` to the credit count (-2.3 ps routed)
+     - the pin's fanout to 13 gate enables and the credit logic
+     - the same tree, which moves the credit registers' capture less than
+       the launch reference
+     - a few ps
+     - +11.8 ps
+   * - hops into the tiles (parameters, weights, drain reads, reset) and
+       the tiles' results to the collector, before repair
+     - 100 um wires over the front row and the channel, 43 ps of period
+       less than at release 1.2
+     - none beyond the flow's repair; the tile's budget of 350 ps stays
+     - none needed
+     - +27.9 ps or more
+   * - crossbar select (byte select to the output data, one of 48)
+     - logic depth of the select
+     - repair's sizing within the SLVT cap
+     - none needed
+     - +39.0 ps
+   * - tile: operand to product
+     - fanout of the bank select
+     - repair's sizing
+     - none needed
+     - +34.6 ps (run tile-r11)
+
+No path class needed a new pipeline stage, a register moved across a unit
+or a change of the RTL, so the latency stays at four cycles and release 1.3
+is not an architecture change. The SLVT share is 19.3% in the top and
+21.9% in the tile (run tile-r11, top-r11), against the cap of 28%.
+
+Hold buffers. Release 1.2's top had 16,774 hold buffers, the tile 1,554.
+The port registers arrive within a few ps of the mean arrival at FF, so
+their arrival is not the main cause; the return pins need about 40 ps of
+delay a bit at FF from the derate on the tree between the reference
+register and the pin register, the hold uncertainty and the hold time,
+which the budget's minimum of 0 gives them. The main cause was the chains:
+with release 1.2's gates, flip-flops next to each other belong to
+different gates whose clock paths part near the root, and a chain stitched
+by location hopped between them at almost every flop (4,900 of 7,353 hold
+buffers at the tree of run top-r4 fed scan inputs). The changes, each
+measured at the routed top:
+
+* The SLVT tree: 15,498 to 15,150 (top-r2).
+* Hold repair aimed at 3 ps past the hold check in place of 10, with the
+  routed repair round at 3 ps as before: 13,701 (top-r4).
+* Chains gate by gate in both levels (``scan_by_gate``): top 3,607, tile
+  399 (runs top-r11 and tile-r11), against goals of 6,000 and 1,554.
+
+The port registers' arrival still counts at the margin: with the tile of
+tile-r0 the top had 6,145 hold buffers (top-r10), 1,192 of them on the
+result pins, whose registers arrived 7 ps before the mean; one buffer more
+above the result pin gate brought that to 5,236 (top-r12), and is not in
+release 1.3, whose top meets the goal without it.
+
+The tile's outline. With its chains gate by gate the routed tile filled
+68.0% of its core, outside the floorplan check's band, and each of three
+trials that kept the outline and met the tile's hold buffer goal fell out
+of the band too (tile-r7 to tile-r9). The tile is therefore seven rows
+shorter (section "Tile size"), at 70.18%; its width, the top's outline,
+the channels, the top's pins and their order stay release 1.2's.
+
+Power goals, set before any change (section "Power"): the sustained layer
+at most 1.12 times release 1.2's figure at 709 ps, the workload at most
+98 mW, idle at most 25 mW.
 
 Names
 -----
