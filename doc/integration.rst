@@ -192,7 +192,7 @@ Clocks and resets
      - Driver assumed
    * - ``clk``
      - south, middle
-     - the buffer partition's clock spine, 709 ps in the functional mode, 5 ns in shift
+     - the buffer partition's clock spine, 666 ps in the functional mode (release 1.3; 709 ps for release 1.2), 5 ns in shift
      - BUFx8
    * - ``rst_n``
      - south, beside ``clk``
@@ -217,7 +217,7 @@ minimum length, and the clock of a domain must run while its reset is low:
    * - Reset
      - Minimum low time
    * - ``rst_n``
-     - 36 ``clk`` cycles (25.5 ns)
+     - 36 ``clk`` cycles (24.0 ns at 666 ps)
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles (20 ns)
 
@@ -268,15 +268,15 @@ has its register at the pin. The derivation is in the plan, section
      - Outside share, shift
    * - ``act_ret_*``
      - ``clk``
-     - 280 ps of 709
+     - 280 ps of 666
      - 280 ps of 5 ns
    * - ``act_req_*``, ``res_*``
      - ``clk``
-     - 320 ps of 709
+     - 320 ps of 666
      - 320 ps of 5 ns
    * - ``wgt_*``
      - ``clk``
-     - 300 ps of 709
+     - 300 ps of 666
      - 300 ps of 5 ns
    * - ``reg_*``
      - ``cfg_clk``

@@ -400,7 +400,7 @@ alike, so the logic of a domain changes only at its clock edges.
      - Minimum low time
      - Where the domain stands
    * - ``rst_n``
-     - 36 ``clk`` cycles (25.5 ns)
+     - 36 ``clk`` cycles (24.0 ns at 666 ps)
      - The core domain enters reset at the third rising ``clk`` edge after ``rst_n`` falls (edge R), and leaves it at the third rising edge after ``rst_n`` rises.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles

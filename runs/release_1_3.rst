@@ -247,11 +247,11 @@ in the analysis, and was judged at the routed top (4 threads unless said).
      - +18.2, +6.5
      - 1,174
      - no: tile at 69.30%
-   * - tile-r10, top-r10
-     - tile-r0's tile; top-r4 with the top's chains gate by gate
+   * - top-r10
+     - tile-r0's tile; top-r4 with the top's chains gate by gate (8 threads)
      - top +10.3, +6.7 (sign-off: +10.8, +6.5)
      - tile 1,555, top 6,145
-     - no: both over their goals
+     - no: both over their goals (the tile by one)
    * - top-r12
      - top-r10 with the result pin gate one buffer later in the tree
      - +11.2, +7.0
@@ -320,13 +320,14 @@ without it.
 The tile's outline
 ------------------
 
-The tile's hold buffers were 5% of its cells. Without them the routed tile
+The tile's 1,555 hold buffers were 8% of its cells. Without them the routed tile
 filled 68.0% of its core (tile-r6), outside the floorplan check's band of
 69.5% to 70.5%. Each trial that kept the outline and met the hold buffer
 goal fell out of the band as well (tile-r7 69.18%, tile-r8 69.45%, tile-r9
 69.30%). The tile is therefore seven rows shorter: 62.64 x 71.82 um
 (4,499 um2; core 61.776 x 70.74 um), which holds the routed tile at 70.18%
 (tile-r11). The width is kept, so the top's outline, which follows the
-tile's width, its channels, pins and pin order are release 1.2's; the tile
-rows stand 1.89 um further north and the strip is 3.78 um taller. The
-slices lose their rows from the gaps between bands.
+tile's width, its channels, pins and pin order are release 1.2's; the
+back row stands 1.89 um and the front row 3.78 um further north, and the
+strip is 3.78 um taller. The tile's slice bands lose their rows from the
+gaps between bands.

@@ -48,3 +48,22 @@ top-g2,gce_top,final,16.0,0,9.7,0,0,13860,108703,"top-v3's settings committed (0
 rel-1.2,gce_tile,final,18.1,0,9.4,0,0,3102,18487,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release on a clean clone of b5c15b6 moved on to 1b1c0cf (1 h 34 min): DEF identical to tile-g2; SIGNOFF PASS (28 passed; setup +27.5 ps, hold +9.2 ps, 2.035 mW, drop 0.14%, mutants 96.7% with the design's bench alone); idle 0.596 mW"
 rel-1.2,gce_top,final,16.0,0,9.7,0,0,13860,108703,"same run: DEF identical to top-g2; SIGNOFF PASS (30 passed; setup +16.9 ps, hold +7.7 ps, 43.9 mW with the tiles against the goal of 98 mW, drop 0.91%, worst slew 107.9 ps); idle 13.3 mW against the goal of 25 mW (IDLE GOAL PASS); make checks 14 of 14"
 rebuild-1.0,all,final,,,,,,,,"make release-1.0 (THREADS=8): commit d9e6673 extracted into build/release-1.0/src and built there (tile, top, views, hand-off) in 7 min; make release-1.0-check: both DEFs equal rel-1's"
+rebuild-1.2,all,final,,,,,,,,"make release-1.2 (THREADS=8): commit 1b1c0cf extracted into build/release-1.2/src and built there (tile, top, views, hand-off) in 6 min; make release-1.2-check: both DEFs equal rel-1.2's (RELEASE 1.2 DEFS EQUAL)"
+layer-1.2,gce_top,final,,,,,,,,"release 1.2's layouts (rel-1.2) with the sustained-layer bench and configurations at 0.709 ns: 198.03 mW for the block with its tiles (tile 10.45 mW, top own 72.60 mW) over 9,936 cycles of steady state; goal of release 1.3 set at 221.8 mW (1.12 times); record 'Release 1.3 power'"
+tile-r0,gce_tile,final,24.0,0,8.9,0,,3129,18593,"release 1.2's RTL and flow with clk at 666 ps (8 threads): flow setup +24.0 ps (-22.9 before repair at global route, operand bank select to the product rows); 1,555 hold buffers; utilization 69.74%"
+top-r0,gce_top,final,-14.1,,5.9,0,,69576,109088,"release 1.2's RTL and flow with clk at 666 ps on tile-r0's views (8 threads; the same slack on 4 threads): misses only on wgt_valid into the weight FIFO gates (-10.8 ps) and the credit count; 15,498 hold buffers; path classes in the record 'Release 1.3'"
+top-r1,gce_top,final,11.6,,9.0,0,,69643,110101,"top-r0 with each weight FIFO gate copied per group of at most 64 of its flip-flops (36 copies): detailed route -4.8 ps, +11.6 ps after the routed repair; 15,966 hold buffers; not taken"
+top-r2,gce_top,final,10.7,,8.5,0,,69276,107820,"top-r0 with a clock tree of SLVT buffers: detailed route +17.6 ps, final +10.7 ps; 15,150 hold buffers; taken"
+top-r3,gce_top,final,-265.7,,8.0,0,,69352,109231,"top-r1 and top-r2 together: a crossbar select path strung 15 repeaters at global route (-334.5 ps after repair); not taken"
+top-r4,gce_top,final,12.5,,6.8,0,,69272,107614,"top-r2 with hold repair aimed at 3 ps past the check (was 10): 13,701 hold buffers (7,353 at the tree, 4,900 of them on scan inputs); taken"
+top-r5,gce_top,final,15.4,,4.1,0,,69383,106560,"top-r4 without HB1xp67 and HB2xp67 for hold: 12,576 hold buffers, hold 2.7 ps thinner; not taken"
+tile-r6,gce_tile,final,18.8,0,9.9,0,,3051,17335,"tile-r0 with its chains stitched gate by gate: 357 hold buffers, but utilization 68.00% on release 1.2's outline, outside the band of 69.5% to 70.5%"
+top-r6,gce_top,final,19.1,,7.0,0,,68794,98499,"top-r4 with the chains gate by gate, on tile-r6's views: 3,368 hold buffers"
+tile-r7,gce_tile,final,18.7,0,6.3,0,,3104,18118,"tile-r0 with hold repair at 3 ps: 1,060 hold buffers, utilization 69.18% (out of the band); not taken"
+tile-r8,gce_tile,final,20.9,0,8.6,0,,3116,18445,"tile-r0 with the SLVT clock tree: 1,477 hold buffers, utilization 69.45% (out of the band); not taken"
+tile-r9,gce_tile,final,18.2,0,6.5,0,,3109,18234,"tile-r0 with hold repair at 8 ps: 1,174 hold buffers, utilization 69.30% (out of the band); not taken"
+top-r10,gce_top,final,10.3,,6.7,0,,,99901,"tile-r0's tile; top-r4 with the top's chains gate by gate: 6,145 hold buffers (1,192 on the result pins, whose registers arrived 7 ps before the mean); sign-off's slack check: setup +10.8 ps, hold +6.5 ps"
+top-r12,gce_top,final,11.2,,7.0,0,,68849,99692,"top-r10 with the result pin gate one buffer later in the tree: 5,236 hold buffers; not taken"
+top-r13,gce_top,final,10.5,,7.6,0,,68705,99858,"top-r12 with the crossbar's and the weight FIFO's gates one tree level earlier: 5,665 hold buffers; not taken"
+tile-r11,gce_tile,final,20.6,0,10.2,0,,3067,17471,"tile-r6 on seven rows less (62.64 x 71.82 um): utilization 70.18%, 399 hold buffers; sign-off's slack check setup +30.4 ps, hold +10.1 ps; make checks 15 of 15 with top-r11; release 1.3's tile"
+top-r11,gce_top,final,26.3,,6.9,0,,67089,94677,"top-r4 with the chains gate by gate, on tile-r11's views: 3,607 hold buffers; sign-off's slack check setup +23.1 ps, hold +6.9 ps; flat timing setup +18.3 ps, hold +6.9 ps at FF; release 1.3's top"
