@@ -7,22 +7,23 @@ Release 1.2 under a sustained layer
 The workload run gives release 1.2 43.9 mW (rel-1.2), but it averages the
 whole run of ``test=workload``, whose layer takes about 2,300 of its 13,393
 cycles. The rest is reset and configuration through the register port, so
-that figure says little about the engine at work. We therefore measure power on one long layer at the sustained rate
-and set the goal of release 1.3 from release 1.2's figure there.
+that figure says little about the engine at work. We therefore measure
+power on one long layer at the sustained rate and set the goal of release
+1.3 from release 1.2's figure there.
 
 The layer testbench (``tb/gce_layer_tb.sv``) configures one 16 x 8 x 6
 layer (768 voxels, 48 batches) with random weights, inputs, shuffle table
 and channel parameters, and runs it with every ready held high. It checks
 every read request, weight beat and result write against the testbench
-package's model, bit-exact, and fails unless the steady state takes
-exactly 27 cycles per output voxel per lane. The steady state runs from
-the first result write of batch 1 to that of batch 47, 46 batches of 216
-cycles, during which the sequencer issues a token every cycle. The
-testbench prints the window's ends as ``layer_start_ns`` and
-``layer_end_ns``, which
-the layer configurations (``signoff/gce_tile_layer.toml``,
-``signoff/gce_top_layer.toml``) take as the power window. On the RTL it runs
-in 1.7 s in Verilator at 0.666 ns.
+package's model, bit-exact, and fails unless the steady state takes exactly
+27 cycles per output voxel per lane. The steady state runs from the first
+result write of batch 1 to that of batch 47, 46 batches of 216 cycles,
+during which the sequencer issues a token every cycle. The testbench prints
+the window's ends as ``layer_start_ns`` and ``layer_end_ns``, which the
+layer configurations (``signoff/gce_tile_layer.toml``,
+``signoff/gce_top_layer.toml``) take as the power window. On the RTL it
+runs in 1.1 s in Verilator at 0.666 ns, and sign-off's design and bench
+checks pass on the top's layer configuration (14 and 5 items).
 
 The testbench was seen to fail on two copies of the RTL with a fault: a
 sequencer that leaves a bubble after the first slot of every tap, and a
@@ -91,8 +92,8 @@ layer designs set to release 1.2's 0.709 ns. From that copy's root, with
 
 Under the layer each tile draws five times its workload figure, and the
 crossbar holds 56.4 of the top's 72.6 mW. Its input and column bus
-registers load on 83% of the cycles (the share of cycles that carry a
-return) and their outputs toggle 0.41 times a cycle, since the layer's data
+registers load on 83% of the cycles (about the share of cycles that carry
+a return) and their outputs toggle 0.41 times a cycle, since the layer's data
 are random.
 
 The goal of release 1.3 under the layer is 1.12 times layer-1.2's block
@@ -100,8 +101,9 @@ figure, at most 221.8 mW (``signoff/gce_top_layer.toml``). Of the factor,
 1.064 is the faster clock (0.709 / 0.666 ns), and the rest leaves about 5%
 for what closure at 0.666 ns adds.
 
-``make layer-power`` and ``make idle-power`` were run in the same copy,
-each with ``BUILD`` set to a folder of its own:
+``make layer-power`` and ``make idle-power`` were then run in the same copy
+with the configurations as they stand here, and ``BUILD`` set to a folder
+of its own:
 
 .. code-block:: text
 
@@ -109,7 +111,7 @@ each with ``BUILD`` set to a folder of its own:
    figures: power_mw=10.452
    SIGNOFF PARTIAL gce_tile_layer (not signed off): 1 passed; not run: ...
    gce_tile_layer power 10.4518 mW -> signoff/gce_top_layer.tiles.toml
-   PASS  power        4 of 4 items passed, 365 s
+   PASS  power        4 of 4 items passed, 392 s
    PASS  goals        1 of 1 items passed, 0 s
    figures: power_mw=198.03
    SIGNOFF PARTIAL gce_top_layer (not signed off): 2 passed; not run: ...
@@ -118,18 +120,24 @@ each with ``BUILD`` set to a folder of its own:
    figures: power_mw=0.5957
    SIGNOFF PARTIAL gce_tile_idle (not signed off): 1 passed; not run: ...
    gce_tile_idle power 0.5957 mW -> signoff/gce_top_idle.tiles.toml
-   PASS  power        4 of 4 items passed, 355 s
+   PASS  power        4 of 4 items passed, 346 s
    PASS  goals        1 of 1 items passed, 0 s
    figures: power_mw=13.333
    SIGNOFF PARTIAL gce_top_idle (not signed off): 2 passed; not run: ...
 
-The idle figures equal rel-1.2's (0.5957 and 13.333 mW), which the idle
-configurations gave while they still included the locked limits, so the
-ports' drivers and loads that the configurations now hold themselves are
-all that the power check took from those. The goals check now judges the
-power goal alone and passes, where before it ended in error on the locked
-goals that have no figure in a power run. With the layer goal lowered to
-190 mW in the copy, ``make layer-power`` failed as it must:
+The idle and layer configurations now hold the kit, the corners, the
+routed DEF, the functional mode's SDC, the tile's LEF and Liberty at the
+top, the power window and the top's goal, and include no locked limits. The
+power check takes the ports' drivers and loads from the SDC and needs no
+bump sources, which only the drop check reads. A tile configuration with
+the kit, the design and the DEF alone gave the same idle power and the same
+port constraints. The idle figures equal rel-1.2's (0.5957 and 13.333 mW),
+which came from configurations that included the locked limits, and the
+layer figures equal layer-1.2's, whose configurations still repeated the
+ports' drivers and loads. The goals check now judges the power goal
+alone and passes, where it ended in error before on the locked goals that
+have no figure in a power run. With the layer goal lowered to 190 mW in the
+copy, ``make layer-power`` failed as it must:
 
 .. code-block:: text
 
