@@ -2,11 +2,12 @@ Manduria-GCE integration notes
 ==============================
 
 Manduria-GCE (``gce_top``) is a hard block of 439.776 x 219.78 um
-(96,654 um2, runs top-15, rel-1 and rel-1.2) on ASAP7. Release 1.2 has
-release 1.1's function and draws far less power: its registers are clocked
-through gates, and both levels are laid out anew (section "Releases").
-All three releases have the same outline, pins, pin order, tile outline and
-port budgets.
+(96,654 um2, runs top-15, rel-1, rel-1.2 and rel-1.3) on ASAP7. Release 1.3
+is the 1.5 GHz grade (666 ps), with release 1.2's function; release 1.2 is
+the 1.41 GHz grade (709 ps) and draws far less power than 1.1, whose
+registers were not clocked through gates (section "Releases"). All four
+releases have the same outline, pins, pin order and port budgets in ps;
+release 1.3's tile is seven rows shorter.
 Each NPU die carries eight of them, and each abuts its own tensor buffer
 partition with its long south edge. Inside, twelve instances of the hardened
 group tile (``gce_tile``) sit in two rows of six over a strip of top logic.
@@ -21,10 +22,10 @@ Hand-off
 --------
 
 Every view is built from a clean checkout by make. ``make handoff`` builds
-release 1.2's tile and top to GDS with their views and copies them into
+release 1.3's tile and top to GDS with their views and copies them into
 ``build/gce_tile/handoff/`` and ``build/gce_top/handoff/``. Releases 1.0
-and 1.1 are built from their commits by ``make release-1.0`` and ``make
-release-1.1``, whose hand-off stands under
+to 1.2 are built from their commits by ``make release-1.0``, ``make
+release-1.1`` and ``make release-1.2``, whose hand-off stands under
 ``build/release-VERSION/src/build/`` in the same layout (release 1.1's top
 in ``gce_top_eco/handoff/``). Every top is named ``gce_top`` and its files
 have the same names. The top's GDS
@@ -81,6 +82,78 @@ them, are ``constraints/gce_top_func.sdc`` and
 Releases
 --------
 
+Release 1.3 is the 1.5 GHz grade of the block: ``clk`` at 666 ps in the
+functional mode, with release 1.2's function, RTL and latency (four cycles
+from the return pins to the operand registers), and the same port budgets in
+ps (plan, section "Release 1.3: 1.5 GHz grade"). Inside, the top's clock
+tree is of SLVT buffers, the scan chains of both levels take the flip-flops
+of each clock gate in a row, and the top's hold repair aims at 3 ps. The
+tile is seven rows shorter, 62.64 x 71.82 um (was 62.64 x 73.71 um), so
+the tile rows stand further north inside the top (tile 0 at
+(6.912, 65.07) um, was (6.912, 61.29) um); the top's outline, ports, pins
+and pin order are release 1.2's, and the die plan is unchanged. The scan
+chains keep their ports, counts and lengths; their order inside the blocks
+differs.
+
+.. list-table:: Release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - 
+     - Release 1.2 (1.41 GHz)
+     - Release 1.3 (1.5 GHz)
+   * - ``clk`` in the functional mode
+     - 709 ps
+     - 666 ps
+   * - latency, return pins to operand registers
+     - 4 cycles
+     - 4 cycles
+   * - block power at TT on the workload
+     - 43.9 mW (rel-1.2)
+     - 45.0 mW (rel-1.3)
+   * - block power under a sustained layer
+     - 198.0 mW (layer-1.2)
+     - 208.9 mW (rel-1.3)
+   * - block power idle
+     - 13.3 mW (rel-1.2)
+     - 14.5 mW (rel-1.3)
+   * - tile outline
+     - 62.64 x 73.71 um
+     - 62.64 x 71.82 um
+   * - top outline, pins, pin order
+     - 439.776 x 219.78 um
+     - the same
+   * - hold buffers, top and tile
+     - 16,774 and 1,554
+     - 3,607 and 399
+
+.. list-table:: Views of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - tile: abstract ``gce_tile.lef``
+     - new: 1.89 um shorter, the pins where they were
+   * - tile: ``pins.txt``
+     - byte for byte release 1.2's
+   * - tile: layout, netlist, parasitics, timing models, SDCs
+     - new
+   * - top: abstract ``gce_top.lef``
+     - byte for byte release 1.2's
+   * - top: ``pins.txt``
+     - byte for byte release 1.2's
+   * - top: layout, netlist, parasitics, timing models, SDCs
+     - new; the SDCs name 666 ps and keep the budgets
+
+A chip of the 1.5 GHz bin takes every view from ``build/gce_tile/handoff/``
+and ``build/gce_top/handoff/``; one of the 1.41 GHz bin takes release 1.2
+(``make release-1.2``), whose views hold for 709 ps only. A floorplan made
+for release 1.2 serves release 1.3, since the top's abstract and pins do
+not move; a chip that places the tile itself needs the new tile abstract.
+
+Release 1.2
+^^^^^^^^^^^
+
+
 Release 1.2 gates the clock of every data register that loads only on an
 enable: 189 gates in the top and 31 more in each tile, beside the tile's 34
 gates of weight banks, accumulator slots and drain entries (plan, section
@@ -128,10 +201,8 @@ budgets are release 1.1's, and so is the tile's outline.
      - new, as for the tile
 
 A floorplan and constraints made for release 1.0 or 1.1 serve release 1.2
-unchanged. A chip that takes release 1.2 takes every view from
-``build/gce_tile/handoff/`` and ``build/gce_top/handoff/``; one that takes
-release 1.0 or 1.1 builds it with ``make release-1.0`` or ``make
-release-1.1``. Release 1.1 was the ECO of release 1.0: 196 cells added,
+unchanged. A chip that takes release 1.2, 1.0 or 1.1 builds it with ``make
+release-1.2``, ``make release-1.0`` or ``make release-1.1``. Release 1.1 was the ECO of release 1.0: 196 cells added,
 8 removed, none moved, 1,378 nets routed again (record "Release 1.1").
 
 Placement and abutment
@@ -292,8 +363,8 @@ has its register at the pin. The derivation is in the plan, section
      - 1,500 ps of 5 ns
 
 The block's own side of every budget is met at SS with the 21 ps setup
-uncertainty and at SS and FF for hold, in both modes (sign-off of run rel-1:
-setup +22.7 ps, hold +7.8 ps at the worst port or register).
+uncertainty and at SS and FF for hold, in both modes (sign-off of run
+rel-1.3: setup +23.1 ps, hold +6.9 ps at the worst port or register).
 
 Scan
 ----
@@ -377,14 +448,15 @@ Known limitations
 -----------------
 
 * The tile and the top are signed off with the release bars in one run,
-  rel-1.2 (record "Release 1.2 power recovery"). Hold margins are thin:
-  +7.7 ps in the top and +9.2 ps in the tile.
-* The router estimates that switching neighbours may slow the edges of 22
-  pins in the strip past 108 ps, worst 111.0 ps against the 320 ps limit
-  (run top-g2). Sign-off's worst slew is 107.9 ps at SS (rel-1.2).
+  rel-1.3 (record "Release 1.3: the 1.5 GHz grade"). Hold margins are thin:
+  +6.9 ps in the top and +10.1 ps in the tile.
+* The router estimates that switching neighbours may slow the edges of 11
+  pins past 108 ps, worst 124.6 ps against the 320 ps limit (run top-r11,
+  the layout of rel-1.3). Sign-off's worst slew is 117.5 ps at SS (rel-1.3).
 * The top's coverage misses the default branch of the register port's
   state machine.
 * A lost reset of the requantizer's ``res_valid`` in the tile shows only in
   the tile's own testbench, not at the top.
 * The workload's power is close to idle power, since the layer runs in
-  about 2,000 of its 13,393 cycles; a long layer draws more.
+  about 2,300 of its 13,393 cycles; a sustained layer draws 208.9 mW
+  (rel-1.3).

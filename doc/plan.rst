@@ -921,6 +921,16 @@ A first top grid, with M5 straps every 10.8 um and 1.6 um mesh straps every
 25 um, dropped 8% at SS in the flow's own estimate. The grid above drops
 1.5% (run top-7).
 
+Power goals, each judged by the sign-off command's goals check at TT:
+the workload at most 98 mW for the block with its tiles (release 1.2), an
+idle engine at most 25 mW (release 1.2), and one long layer at the
+sustained rate at most 221.8 mW (release 1.3: 1.12 times release 1.2's
+198.0 mW at 709 ps, run layer-1.2, of which 1.064 is the clock's ratio and
+the rest is left for closure). The idle and layer runs have their own
+benches and configurations (``signoff/gce_*_idle.toml``,
+``signoff/gce_*_layer.toml``), and each tile counts with the power of the
+tile's own run.
+
 Verification
 ------------
 
@@ -1318,7 +1328,7 @@ the tiles (-40.9 ps), the crossbar's select (-24.1 ps) and the result legs
      - Cause
      - Change
      - Expected gain
-     - Measured
+     - Measured (the router's class analysis of the routed top-r11 or tile-r11)
    * - ``wgt_valid`` to the FIFO entries' gate enables (-10.8 ps routed)
      - each gate is clocked 140 ps before its 256 flip-flops, which spread
        over 100 x 88 um, and its enable starts at the port budget of 300 ps
@@ -1351,6 +1361,11 @@ the tiles (-40.9 ps), the crossbar's select (-24.1 ps) and the result legs
      - repair's sizing
      - none needed
      - +34.6 ps (run tile-r11)
+
+Sign-off's worst slack on the same layouts is +23.1 ps in the top and
++30.4 ps in the tile, hold +6.9 ps and +10.1 ps (run rel-1.3); the class
+analysis reads the top lower than sign-off does (+11.8 ps on the credit
+count).
 
 No path class needed a new pipeline stage, a register moved across a unit
 or a change of the RTL, so the latency stays at four cycles and release 1.3

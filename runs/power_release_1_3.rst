@@ -242,3 +242,122 @@ unit                   cells  registers  ungated  gated  clock mW  registers mW 
 ``u_cfg_reset``        4      2          2        0      0.001     0.001         0.000             0.000       0.001   0.0
 ``(none)``             13     0          0        0      0.000     0.000         0.000             0.000       0.000   0.0
 =====================  =====  =========  =======  =====  ========  ============  ================  ==========  ======  ==========
+
+Release 1.3 at 0.666 ns (run rel-1.3)
+-------------------------------------
+
+The release run (``make signoff`` with the release bars, record "Release
+1.3: the 1.5 GHz grade") measured all three runs on release 1.3's layouts,
+each of the top's tiles at the tile's own figure of the same run, and
+sign-off's goals check judged each goal:
+
+.. list-table:: Power at TT, sign-off
+   :header-rows: 1
+
+   * - 
+     - Release 1.2 (709 ps)
+     - Release 1.3 (666 ps)
+     - Goal
+   * - workload, block with its tiles
+     - 43.90 mW (rel-1.2)
+     - 44.96 mW
+     - at most 98 mW: pass
+   * - workload, top's own cells; one tile
+     - 19.48; 2.035 mW
+     - 19.70; 2.105 mW
+     - 
+   * - sustained layer, block with its tiles
+     - 198.03 mW (layer-1.2)
+     - 208.92 mW
+     - at most 221.8 mW: pass
+   * - sustained layer, top's own cells; one tile
+     - 72.60; 10.452 mW
+     - 74.72; 11.184 mW
+     - 
+   * - idle, block with its tiles
+     - 13.33 mW (rel-1.2)
+     - 14.51 mW
+     - at most 25 mW: pass
+   * - idle, top's own cells; one tile
+     - 6.18; 0.596 mW
+     - 6.72; 0.649 mW
+     - 
+
+Under the layer the block rose by 5.5%, less than the clock's 6.4%: the
+top's clock network rose from 10.31 to 11.63 mW (the faster clock and the
+SLVT tree), its registers from 27.30 to 30.27 mW, and its combinational
+cells fell from 34.67 to 32.45 mW with 13,167 fewer hold buffers; each tile
+rose from 10.45 to 11.18 mW. ``make power-breakdown`` on the layer runs
+(``POWER_RUN=rel-1.3``):
+
+.. list-table:: Top under the layer, by group (rel-1.3)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - clock network
+     - 1,661
+     - 11.632
+   * - registers
+     - 15,089
+     - 30.271
+   * - combinational
+     - 77,927
+     - 32.446
+   * - leakage (all cells)
+     - 94,689
+     - 0.368
+   * - total
+     - 94,689
+     - 74.718
+
+.. list-table:: Top under the layer, by unit (rel-1.3)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers (gated)
+     - mW
+   * - ``u_xbar``
+     - 66,538
+     - 7,874 (7,680)
+     - 58.069
+   * - ``u_weight_prefetch``
+     - 11,457
+     - 3,405 (3,328)
+     - 10.750
+   * - ``u_addr_gen``
+     - 4,438
+     - 1,348 (768)
+     - 1.995
+   * - ``u_collector``
+     - 5,970
+     - 1,502 (1,220)
+     - 1.935
+   * - others
+     - 
+     - 
+     - 1.969
+
+.. list-table:: Tile under the layer, by group (rel-1.3)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - clock network
+     - 373
+     - 1.388
+   * - registers
+     - 4,911
+     - 5.211
+   * - combinational
+     - 12,187
+     - 4.543
+   * - leakage (all cells)
+     - 17,471
+     - 0.042
+   * - total
+     - 17,471
+     - 11.184

@@ -331,3 +331,97 @@ tile's width, its channels, pins and pin order are release 1.2's; the
 back row stands 1.89 um and the front row 3.78 um further north, and the
 strip is 3.78 um taller. The tile's slice bands lose their rows from the
 gaps between bands.
+
+Checks on release 1.3's layouts (tile-r11, top-r11)
+---------------------------------------------------
+
+``make checks`` in the checkout on the layouts of tile-r11 and top-r11:
+15 passed, 0 failed (scan shift through all 60 chains in their new order,
+four-state reset, flat timing at 666 ps with setup +18.3 ps at SS and hold
++6.9 ps at FF, latency 4 stages of 5, floorplan with the tile at 70.18%,
+hand-off read back at SS, TT and FF, slices of both levels, SLVT 21.9% and
+19.3% on the routed databases, equivalence of both netlists with the RTL,
+the ``REMAINING`` mutants, the gate assertions in 12 of 12 runs, the result
+pins, and the hold buffers 399 and 3,607 against their goals). ``make
+check-faults`` on the same layouts: 15 of 15 faults made their checks
+fail, the new hold buffer fault among them (1,555 buffers against a goal
+of 1,554).
+
+Release 1.2 rebuilt (run rebuild-1.2)
+-------------------------------------
+
+``make release-1.2`` took commit 1b1c0cf into ``build/release-1.2/src`` and
+built both levels, their views and the hand-off there on 8 threads in
+6 minutes. ``make release-1.2-check``::
+
+   RELEASE 1.2 DEFS EQUAL
+
+The DEFs equal those of rel-1.2 (tile 6eaba6e3..., top 765c2b58...,
+``runs/release_1_2_defs.sha256``).
+
+Release run (run rel-1.3)
+-------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` on a clean checkout of 357beca.
+The first call, with ``SIGNOFF_FLAGS="--release --record"``, rebuilt both
+levels and the hand-off and stopped at the tile's sign-off with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``. In the same checkout the recorded figures' checks
+were then run with ``--record`` (bench, size, placement, routing, slack,
+power, constrained, exceptions), the tile's whole sign-off with the release
+bars (SIGNOFF PASS, 28 passed) and the top's power check with ``--record``
+after it, so that the top's figure counts the tiles' power (44.96 mW; with
+``--only`` and no whole tile run beside it, the top's own 19.70 mW had been
+written). That ``runs/signoff.csv`` is commit 38de415. The checkout moved on
+to it, and the second call, with ``SIGNOFF_FLAGS=--release``, found every
+build stage up to date and ran the rest in 1 h 24 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS gce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   gce_tile_idle: figures: power_mw=0.64883
+   gce_top_idle: PASS goals 1 of 1; figures: power_mw=14.511 (at most 25)
+   gce_tile_layer: figures: power_mw=11.184
+   gce_top_layer: PASS goals 1 of 1; figures: power_mw=208.92 (at most 221.8)
+   make checks: 15 passed, 0 failed
+
+The DEFs equal those of tile-r11 and top-r11 (tile 9ab8a538..., top
+b8379924...). Sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Tile
+     - Top
+   * - setup at SS, hold
+     - +30.4 ps, +10.1 ps
+     - +23.1 ps, +6.9 ps
+   * - power at TT on the workload
+     - 2.105 mW
+     - 44.96 mW with the tiles (goal 98)
+   * - static drop
+     - 0.12%
+     - 0.99%
+   * - worst slew
+     - 224.3 ps (``rebuffer51/A``)
+     - 117.5 ps (``rebuffer24709/A``)
+   * - clock slew, skew, latency (top)
+     - 41.9 ps, 16.1 ps
+     - 37.7 ps, 20.9 ps, 300.4 ps
+   * - coverage, mutants (all, control)
+     - 100%, 100%; 96.7%, 100%
+     - 99.8%, 99.5%; 100%, 95%
+   * - placed cells, utilization
+     - 17,471, 70.18%
+     - 94,677; 304,329 with the tiles
+   * - die area
+     - 4,498.8 um2
+     - 96,654 um2
+
+The router's estimate of slower edges from switching neighbours, at the
+routed repair of top-r11: 11 pins past 108.3 ps, worst 124.6 ps
+(``rebuffer24709/A``), against the 320 ps limit (release 1.2: 22 pins,
+worst 111.0 ps). Flat timing across the hierarchy (``make check-flat``):
+setup +18.3 ps at SS, hold +6.9 ps at FF.

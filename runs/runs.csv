@@ -67,3 +67,5 @@ top-r12,gce_top,final,11.2,,7.0,0,,68849,99692,"top-r10 with the result pin gate
 top-r13,gce_top,final,10.5,,7.6,0,,68705,99858,"top-r12 with the crossbar's and the weight FIFO's gates one tree level earlier: 5,665 hold buffers; not taken"
 tile-r11,gce_tile,final,20.6,0,10.2,0,,3067,17471,"tile-r6 on seven rows less (62.64 x 71.82 um): utilization 70.18%, 399 hold buffers; sign-off's slack check setup +30.4 ps, hold +10.1 ps; make checks 15 of 15 with top-r11; release 1.3's tile"
 top-r11,gce_top,final,26.3,,6.9,0,,67089,94677,"top-r4 with the chains gate by gate, on tile-r11's views: 3,607 hold buffers; sign-off's slack check setup +23.1 ps, hold +6.9 ps; flat timing setup +18.3 ps, hold +6.9 ps at FF; release 1.3's top"
+rel-1.3,gce_tile,final,30.4,0,10.1,0,0,3044,17471,"make signoff THREADS=8 SIGNOFF_JOBS=8 on a clean clone of 357beca (moved on to 38de415, the recorded figures, before the second call with SIGNOFF_FLAGS=--release): DEF identical to tile-r11; SIGNOFF PASS (28 passed; setup +30.4 ps, hold +10.1 ps at 666 ps, 2.105 mW, drop 0.12%, utilization 70.18%, worst slew 224.3 ps, mutants 96.7%); idle 0.649 mW, sustained layer 11.18 mW; 399 hold buffers"
+rel-1.3,gce_top,final,23.1,0,6.9,0,0,12800,94677,"same run: DEF identical to top-r11; SIGNOFF PASS (30 passed; setup +23.1 ps, hold +6.9 ps at 666 ps, 44.96 mW with the tiles against 98, drop 0.99%, worst slew 117.5 ps, control mutants 95%); idle 14.51 mW against 25, sustained layer 208.92 mW against 221.8 (goals check PASS); make checks 15 of 15; 3,607 hold buffers; router estimate: 11 pins past 108 ps, worst 124.6 ps"
