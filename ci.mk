@@ -1,7 +1,7 @@
 # Landing checks (scripts/ci.sh), and the slice and SLVT checks on the
 # routed databases, which CI and `make checks` hold the layout to
 
-.PHONY: ci signoff
+.PHONY: ci signoff records
 
 ci:
 	scripts/ci.sh
@@ -16,13 +16,42 @@ ci:
 # SIGNOFF_FLAGS = --release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: tile-gds tile-views top-gds $(if $(ECO_PATCHES),eco-gds eco-design) handoff signoff/gce_top.power.toml
+
+# The ECO's patches are looked up here, since eco.mk is read after this file
+SIGNOFF_ECO := $(wildcard eco/*.patch)
+SIGNOFF_INPUTS := tile-gds tile-views top-gds $(if $(SIGNOFF_ECO),eco-gds eco-design) handoff signoff/gce_top.power.toml
+
+signoff: $(SIGNOFF_INPUTS)
 	signoff run signoff/gce_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/gce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(if $(ECO_PATCHES),signoff run signoff/gce_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(if $(SIGNOFF_ECO),signoff run signoff/gce_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(MAKE) idle-power
 	$(MAKE) layer-power
 	$(MAKE) checks
+
+# Recorded figures, written into runs/signoff.csv for a commit of their own
+# ahead of the release's `make signoff`, because the sign-off command refuses
+# --record beside --release. Each level's recorded checks run first. The
+# top's power counts each tile at the power of the tile's whole run in
+# build/signoff/gce_tile, so that run comes next and the top's power is
+# recorded again after it. A top whose report does not name the tiles'
+# power fails the target.
+RECORD_CHECKS := bench,size,placement,routing,slack,power,constrained,exceptions
+RECORD_OUT := $(BUILD)/signoff/records
+record_run = signoff run signoff/$(1).toml --only $(2) --record -j $(SIGNOFF_JOBS) --out $(RECORD_OUT)/$(3)
+tiles_counted = grep -q '"each gce_tile counts with' $(RECORD_OUT)/$(1)/report.json || \
+  { echo "RECORDS FAIL: the power in $(RECORD_OUT)/$(1) leaves out the tiles; runs/signoff.csv is not ready"; exit 1; }
+
+records: $(SIGNOFF_INPUTS)
+	$(call record_run,gce_tile,$(RECORD_CHECKS),gce_tile)
+	$(call record_run,gce_top,$(RECORD_CHECKS),gce_top)
+	$(if $(SIGNOFF_ECO),$(call record_run,gce_top_eco,$(RECORD_CHECKS),gce_top_eco))
+	signoff run signoff/gce_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call record_run,gce_top,power,gce_top_power)
+	$(call tiles_counted,gce_top_power)
+	$(if $(SIGNOFF_ECO),$(call record_run,gce_top_eco,power,gce_top_eco_power))
+	$(if $(SIGNOFF_ECO),$(call tiles_counted,gce_top_eco_power))
+	@echo "RECORDS DONE: runs/signoff.csv holds the figures of $(RECORD_OUT)"
 
 # $(1) short name, $(2) level, $(3) its routed database. The faults are a
 # copy with one listed register moved and one with every cell made SLVT,
