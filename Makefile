@@ -34,12 +34,13 @@ FLOW_COMMON := flow/common.tcl flow/kit.tcl tools/tools.mk
 
 # Layout stages in order, each with its script and the inputs beside the
 # checkpoint before it
-STAGES := 2_floorplan 3_pdn 4_scan_swap 5_slices 6_global_place 7_scan_stitch 8_repair 9_detail_place \
+STAGES := 2_floorplan 3_pdn 4_scan_swap 5_slices 5_spares 6_global_place 7_scan_stitch 8_repair 9_detail_place \
   10_cts 11_global_route 12_detail_route 13_fill
 SCRIPT_2_floorplan := flow/floorplan.tcl
 SCRIPT_3_pdn := flow/pdn.tcl
 SCRIPT_4_scan_swap := flow/scan_swap.tcl
 SCRIPT_5_slices := flow/slices.tcl
+SCRIPT_5_spares := flow/spares.tcl
 SCRIPT_6_global_place := flow/global_place.tcl
 SCRIPT_7_scan_stitch := flow/scan_stitch.tcl
 SCRIPT_8_repair := flow/repair.tcl
@@ -52,6 +53,7 @@ SCRIPT_14_eco := flow/eco.tcl
 EXTRA_2_floorplan = flow/$(1)_pins.tcl $(wildcard flow/$(1)_macros.tcl) $(VIEWS_$(1))
 EXTRA_3_pdn = flow/$(1)_grid.tcl
 EXTRA_5_slices = scripts/slices.tcl
+EXTRA_5_spares = flow/spare_trial.tcl
 EXTRA_7_scan_stitch = rtl/gce_pkg.sv
 EXTRA_11_global_route = $(wildcard flow/$(1)_drivers.tcl)
 EXTRA_14_eco = tools/routed_repair.tcl
@@ -96,7 +98,8 @@ endef
 PREV_3_pdn := 2_floorplan
 PREV_4_scan_swap := 3_pdn
 PREV_5_slices := 4_scan_swap
-PREV_6_global_place := 5_slices
+PREV_5_spares := 5_slices
+PREV_6_global_place := 5_spares
 PREV_7_scan_stitch := 6_global_place
 PREV_8_repair := 7_scan_stitch
 PREV_9_detail_place := 8_repair
@@ -214,9 +217,31 @@ $(1)-image: $(BUILD)/$(2)/$(PLACED).odb
 $(1)-route-image: $(BUILD)/$(2)/final.def
 	LEVEL=$(2) INPUT=$$< OUTPUT=$(BUILD)/$(2)/reports/final.png WIDTH=$(IMAGE_WIDTH_$(2)) LAYERS="$(IMAGE_LAYERS_$(2))" \
 	  MACRO_LEFS="$(MACRO_LEFS_$(2))" $(IMAGE_RUN) flow/image.tcl > $(BUILD)/$(2)/logs/route_image.log 2>&1
+
+# The spare cells lit over the routed level
+.PHONY: $(1)-spare-image
+$(1)-spare-image: $(BUILD)/$(2)/final.def
+	INPUT=$$< OUTPUT=$(BUILD)/$(2)/reports/spares.png WIDTH=$(IMAGE_WIDTH_$(2)) LIT='^spare_' \
+	  MACRO_LEFS="$(MACRO_LEFS_$(2))" QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/lit_image.tcl \
+	  > $(BUILD)/$(2)/logs/spare_image.log 2>&1 || { tail -20 $(BUILD)/$(2)/logs/spare_image.log; exit 1; }
 endef
 $(eval $(call placed_reports,tile,gce_tile))
 $(eval $(call placed_reports,top,gce_top))
+
+# Spare cells of the routed levels against their settings, and the check
+# seen to fail on a copy with one spare input cut from its tie net and on a
+# tile with every cluster but one removed
+.PHONY: check-spares check-spares-fault
+check-spares:
+	LEVEL=gce_tile DB=$(BUILD)/gce_tile/final.odb NETLIST=$(BUILD)/gce_tile/final.v $(PNR_RUN) scripts/check_spares.tcl
+	LEVEL=gce_top DB=$(BUILD)/gce_top/final.odb NETLIST=$(BUILD)/gce_top/final.v $(PNR_RUN) scripts/check_spares.tcl
+
+check-spares-fault:
+	mkdir -p $(BUILD)/checks/spares
+	for fault in untied sparse; do \
+	  DB=$(BUILD)/gce_tile/final.odb OUTPUT=$(BUILD)/checks/spares/$$fault.odb FAULT=$$fault $(PNR_RUN) scripts/spare_fault.tcl || exit 1; \
+	  ! LEVEL=gce_tile DB=$(BUILD)/checks/spares/$$fault.odb $(PNR_RUN) scripts/check_spares.tcl || exit 1; \
+	done
 
 # Views of a level from its routed database: abstract and timing model,
 # each corner in a session of its own. The tile's are the top's macro views.

@@ -1,15 +1,17 @@
 # Layout settings of the group tile, by stage
 
 # Floorplan
-# 145 x 0.432 um (sites and M5 tracks alike) by 266 rows. The core keeps two
+# 145 x 0.432 um (sites and M5 tracks alike) by 267 rows. The core keeps two
 # rows free at the south and north edges and eight sites at the sides, which
-# leaves 61.776 x 70.74 um (4,370 um2). Release 1.0 sized the tile at 273
+# leaves 61.776 x 71.01 um (4,387 um2). Release 1.0 sized the tile at 273
 # rows from its routed cells, clock tree and hold buffers included (runs
 # tile-12 to tile-14, 69.8% to 70.3%). With its chains stitched gate by gate,
 # release 1.3's tile has 1,156 fewer hold buffers and held 3,051 um2 of cells
-# and taps on the old core, 68.0% (run tile-r6); seven rows less bring it
-# back to 70% (run tile-r11: 70.18%).
-set die_size {62.64 71.82}
+# and taps on the old core, 68.0% (run tile-r6); seven rows less brought it
+# back to 70% (run tile-r11: 70.18%). Release 1.4's spare cells (168 cells,
+# 16 um2) took that core to 70.50% (run tile-s1), at the edge of the band,
+# and one row more brings it back to the middle.
+set die_size {62.64 72.09}
 set core_margin {0.54 0.54 0.432 0.432}
 set tap_distance 25
 set macro_halo 0
@@ -31,7 +33,7 @@ set strap_offset 1.0
 set scan_exclude {}
 
 # Slices: register bands from the pins northward, each with its registers
-# per slice, columns, row step and first row. The core has 262 rows; the
+# per slice, columns, row step and first row. The core has 263 rows; the
 # drain band ends on row 259. Of the seven rows taken off the tile in release
 # 1.3, the gap between the product and sum bands gives seven (eleven rows
 # before, four now) and the one between the sum and accumulator bands one
@@ -43,6 +45,19 @@ set slice_bands {
   {accumulator 192 4 2 68}
   {drain 192 4 2 165}
 }
+
+# Spare cells: clusters of a flop, twelve gates and a tie cell, all LVT, so
+# that every register has one within 20 um (plan, "Release 1.4: spare
+# cells")
+set spare_prefix spare_
+set spare_cluster {
+  SDFHx1_ASAP7_75t_L 1 NAND2xp5_ASAP7_75t_L 2 NOR2xp33_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 2
+  AOI21xp5_ASAP7_75t_L 1 OAI21xp5_ASAP7_75t_L 1 AOI22xp5_ASAP7_75t_L 1 XOR2xp5_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1
+}
+set spare_reach 20
+set spare_grid 2
+set spare_reach_margin 0
 
 # Global placement
 set place_density 0.72

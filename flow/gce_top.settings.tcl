@@ -87,6 +87,22 @@ set output_band_clearance {front 4 back 26}
 set band_depth 20
 
 
+# Spare cells: clusters of two flops, 23 gates and a tie cell, all LVT, so
+# that every register has one within 35 um (plan, "Release 1.4: spare
+# cells")
+set spare_prefix spare_
+set spare_cluster {
+  SDFHx1_ASAP7_75t_L 2 NAND2xp5_ASAP7_75t_L 3 NOR2xp67_ASAP7_75t_L 3 INVx1_ASAP7_75t_L 3
+  NAND3xp33_ASAP7_75t_L 1 NOR3xp33_ASAP7_75t_L 1 AOI21xp5_ASAP7_75t_L 2 OAI21xp5_ASAP7_75t_L 2
+  AOI22xp5_ASAP7_75t_L 1 OAI22xp5_ASAP7_75t_L 1 XOR2xp5_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
+  BUFx4f_ASAP7_75t_L 4
+}
+set spare_reach 35
+set spare_control_units {u_ctrl_regs u_reg_port_core u_reg_port_cfg u_sequencer u_core_reset u_cfg_reset}
+set spare_control_reach 20
+set spare_grid 4
+set spare_reach_margin 0
+
 # Global placement
 set place_density 0.60
 set place_seed 1

@@ -77,10 +77,11 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Scan flops by clock domain
+# Scan flops by clock domain. Spare flops join a chain only when an ECO
+# takes one.
 set domains {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set port [clock_port [$inst findITerm CLK]]

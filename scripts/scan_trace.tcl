@@ -15,6 +15,16 @@ proc is_scan_flop {inst} {
   string match SDF* [[$inst getMaster] getName]
 }
 
+# A spare flop that no ECO has taken: its clock pin sits on a tie cell
+proc is_unused_spare {inst} {
+  set net [input_net $inst CLK]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set source [driver $net]
+  expr {$source ne "" && [string match TIE* [[[$source getInst] getMaster] getName]]}
+}
+
 proc is_flop {inst} {
   regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
@@ -223,7 +233,7 @@ proc trace_chains {count {block_chains {}}} {
   # Every scan flop on a chain
   set missing {}
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst] && ![dict exists $used [$inst getId]]} {
+    if {[is_scan_flop $inst] && ![dict exists $used [$inst getId]] && ![is_unused_spare $inst]} {
       lappend missing [$inst getName]
     }
   }
