@@ -15,7 +15,31 @@ set_mode shift
 write_sdc [file join $build final_shift.sdc]
 set_mode func
 
+# Timing as sign-off reads it
+# The constraints above were read before the timer had any wires, so each
+# port budget counts from a register picked on a tree without wires. Sign-off
+# reads them on extracted wires, and so do the reports below. Setup still
+# reads 5 to 10 ps below sign-off's, whose extraction gives 8 to 11% less wire
+# capacitance (record "Timing correlation with sign-off").
+read_sdc -mode func constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+read_sdc -mode shift constraints/${level}_shift.sdc
+
 report_stage
+set channel [open [file join $reports $stage.rpt] a]
+foreach mode [get_modes] {
+  foreach scene [get_scenes -modes $mode] {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+      set corner [string map [list [get_name $mode]_ {}] [get_name $scene]]
+      set line [format "worst slack %s %s %s %.2f %s" $delay [get_name $mode] $corner \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      puts $line
+      puts $channel $line
+    }
+  }
+}
+close $channel
 report_clock_skew
 report_clock_skew -hold
 report_failing_paths -format tsv -max_count 200 -file [file join $reports final.failing.tsv]

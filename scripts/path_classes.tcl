@@ -27,6 +27,14 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which open_stage picked on a tree without wires. Sign-off picks it on the
+# wires, so the constraints are read again now that they are in.
+read_sdc -mode func constraints/${level}_func.sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 set ends {}
 set delay [expr {[info exists ::env(DELAY)] ? $::env(DELAY) : "max"}]
 set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
