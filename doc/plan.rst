@@ -1407,6 +1407,182 @@ Power goals, set before any change (section "Power"): the sustained layer
 at most 1.12 times release 1.2's figure at 709 ps, the workload at most
 98 mW, idle at most 25 mW.
 
+Release 1.4: spare cells
+------------------------
+
+Release 1.3 has no spare cells, so any logic change after its base layers
+are made needs a new mask set. Release 1.4 is release 1.3 with spare cells
+in the base layers of both levels. Function, RTL, bench, the 666 ps period
+and every target of release 1.3 stay as they are, and a later change can be
+made in metal and vias alone by wiring spares.
+
+The mix. A spare cluster holds the cells that small control changes are
+built from, in the design's own style:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Top cluster
+     - Tile cluster
+   * - ``SDFHx1`` (the design's scan flip-flop)
+     - 2
+     - 1
+   * - ``NAND2xp5``, ``INVx1``
+     - 3 each
+     - 2 each
+   * - ``NOR2xp67`` (top), ``NOR2xp33`` (tile)
+     - 3
+     - 2
+   * - ``NAND3xp33``, ``NOR3xp33``
+     - 1 each
+     - none
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 2 each
+     - 1 each
+   * - ``AOI22xp5``
+     - 1
+     - 1
+   * - ``OAI22xp5``
+     - 1
+     - none
+   * - ``XOR2xp5``
+     - 1
+     - 1
+   * - ``AO22x1`` (a multiplexer with an ``INVx1`` on the select)
+     - 1
+     - 1
+   * - ``BUFx4f``
+     - 4
+     - 1
+   * - ``TIELOx1``, which holds every input of the cluster low
+     - 1
+     - 1
+   * - cells
+     - 26
+     - 14
+
+The kit has no 2-input multiplexer cell in this library, so ``AO22x1`` is
+the cluster's multiplexer. Every spare is LVT, the flavour of the design's
+flip-flops and of most of its logic. An unused spare only leaks, and LVT
+leaks about a tenth of SLVT. The top's clusters carry four ``BUFx4f`` and
+the stronger ``NOR2xp67``: the registers of one control change lie up to
+190 um apart along the strip (release 1.4.1's change reads registers from
+x = 53 to 241 um), and the small spare gates can't drive such wires, so
+every branch longer than 25 um starts at a spare buffer (section "Using
+the spares").
+
+Counts. Release 1.1's ECO, the REMAINING register, added 71 cells for 21
+read bits, about 3.4 gates a changed register bit, and needed no
+flip-flop. The DROPPED change of release 1.4.1 synthesizes onto the spare
+masters as 24 gates and one flip-flop (section "Release 1.4.1: the DROPPED
+bit"). A top cluster of 21 gates and two flip-flops therefore carries a
+one-bit control change by itself, and three or four clusters near the
+change carry one of release 1.1's size. Spares stay under 2% of each
+level's placed cells (measured below). The tile's likely changes are a
+requantizer rounding or clamp fix, a fix in one accumulator slot's control
+or in the operand and product control registers: a few gates in each slice
+or one flip-flop and a handful of gates, so its cluster is smaller.
+
+Places. The clusters are spread by a query of the placement. A trial
+global placement, in a session of its own so that the stage's netlist
+stays as it is, shows where the registers go, and clusters are chosen
+greedily over a grid (4 um in the top, 2 um in the tile) in three passes:
+
+1. In the top, the control units (the register port's two halves, the
+   control registers, the sequencer and the two reset synchronizers) until
+   each of their registers has a cluster within 20 um. A change most often
+   lands there, and its cone spans many gates for few registers.
+2. Every register of the trial, until each has one within the level's
+   reach. In the top these land along the strip on the crossbar, the weight
+   FIFO and the collector, and in the channels; in the tile on the
+   requantizer, the accumulator bands and the control registers.
+3. Registers move again in the real placement, so a last pass adds a
+   cluster wherever a site of the rows still lies beyond the reach.
+
+The stated distance therefore holds wherever a register lands: every
+register of the top has a cluster within 35 um, every register of the tile
+within 20 um. make check-spares measures it on the routed levels.
+
+Each cluster's cells go onto the free sites nearest its centre, largest
+first, fixed (``FIRM``), set ``dont_touch`` and kept from sizing, buffering
+and removal, inputs tied low through the cluster's tie cell and outputs
+open. In a channel between tiles a cluster takes several rows. This is the
+stage after the slice registers and before global placement (``5_spares``,
+``flow/spares.tcl``), so repair, the clock tree, routing and fill work
+around the spares, and the hand-off netlist keeps them. Equivalence and LVS
+see them as cells with no observable output.
+
+Scan. The spare flip-flops are the design's scan cell, ``SDFHx1``, but
+they stay off the chains while unused, with clock, scan enable, scan input
+and data tied low: an unused flop on a chain would only lengthen it, and a
+tied clock would stop its shift. Resets are synchronous in this design,
+so a spare flop needs no reset pin; the reset term is built into its data
+logic from spare gates. An ECO that takes a spare flop joins it to a chain
+in metal: its clock and scan enable come from the nearest register on an
+ungated clock leaf, and it is spliced into that register's chain just
+ahead of it (the previous hop's net to its scan input, its output to the
+register's scan input). The chain grows by one flop and its inversion
+flips past it; the scan check reads the chains from the database, so its
+table follows.
+
+Using the spares. A change is made on the routed top by a scripted stage
+(``flow/eco_spares.tcl``), with every cell held where it is:
+
+1. The patched RTL is synthesized whole, for the change's size and for
+   sign-off's equivalence (``scripts/eco_cone_size.py`` gives the changed
+   registers' cones by cell type).
+2. The change's logic is written over the routed top's own signals, as a
+   small module (``eco/*_cone.sv``) whose ports a binding
+   (``eco/*_binding.tcl``) ties to register pins of the routed netlist, to
+   pins found by query, or to spare flops. It is synthesized onto the spare
+   masters alone, with the arrival of its inputs as constraints.
+3. Each gate gets a place at the mean of what it connects to, then the
+   nearest free spare of its master, and moves and swaps among free spares
+   shorten its nets. Each input takes the copy of its signal (the signal or
+   one behind buffers) that arrives first, a copy whose own paths keep
+   little slack costing more.
+4. The spares' tie-offs are removed and their pins wired. A spare flop takes
+   its clock and scan enable from the nearest register on an ungated clock
+   leaf and joins that register's chain. Every branch longer than 25 um
+   starts at a spare ``BUFx4f`` beside its driver.
+5. The router routes the rewired nets alone (global and detailed routing of
+   the changed nets, others kept), and the stage fails on any cell added,
+   removed, resized or moved, or any router violation.
+
+Timing is then repaired only with spares and wiring. A needed master that
+no cluster near the change has left is taken from the next cluster out, at
+the cost of a longer wire and a buffer; where no cluster has one, the cone
+is synthesized again without that master.
+
+Measured on the routed levels of release 1.4 (runs tile-s3 and top-s9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of placed cells
+     - Worst register to a cluster
+   * - top
+     - 58
+     - 1,508
+     - 1.53%
+     - 30.5 um
+   * - tile
+     - 15
+     - 210
+     - 1.19%
+     - 17.2 um
+
+The tile's 210 spares (16 um2) took its core from 70.18% to 70.50% in
+run tile-s1, at the edge of the floorplan band, so the tile is one row
+taller, 62.64 x 72.09 um (4,516 um2, die goal 4,700), at 70.38% (run
+tile-s3). Its width, the top's outline, the channels, the top's pins and
+their order stay release 1.3's. The back row of tiles moves down by
+0.27 um and the front row by 0.54 um, so the strip is two rows shorter.
+
 Names
 -----
 
