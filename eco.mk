@@ -1,11 +1,12 @@
-# Release 1.1: the REMAINING register, as a functional ECO on the routed top
-# of release 1.0
+# Metal-only ECO on the present release's routed top
 #
-# The RTL, bench, model and documents of release 1.0 stay as they are. The
-# patches in eco/ are applied to a copy of them in $(ECO_SRC); the copy is
-# synthesized, and the ECO stage moves the changed registers' new fan-in
-# cones into release 1.0's routed top. Everything of the ECO's top is built
-# in $(ECO_BUILD).
+# The RTL, bench, model and documents stay as they are. The patches in eco/
+# are applied to a copy of them in $(ECO_SRC), which is synthesized for the
+# ECO's size and sign-off. The change's logic over the routed top's signals
+# (eco/*_cone.sv) is synthesized onto the spare cells' masters, and the ECO
+# stage builds it from spare cells and routes it (eco/*_binding.tcl names
+# the register pins that it reads and drives). Everything of the ECO's top
+# is built in $(ECO_BUILD).
 
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/gce_top_eco
@@ -56,42 +57,41 @@ $(ECO_RUN)/build/gce_top:
 	ln -sfn $(abspath $(BUILD)/gce_tile) $(ECO_RUN)/build/gce_tile
 	ln -sfn $(abspath $(ECO_BUILD)) $@
 
-# The patched synthesis with fresh gate and net names and the routed
-# database's registers and scan chains
+# The cone onto the LVT libraries' spare masters that each top cluster holds
+# two or more of, so that a cone draws on few clusters (flip-flops aside,
+# which the binding takes by name)
+ECO_CONE_SOURCE := $(wildcard eco/*_cone.sv)
+ECO_CONE_SDC := $(wildcard eco/*_cone.sdc)
+ECO_BINDING := $(wildcard eco/*_binding.tcl)
+ECO_CONE_TOP = $(basename $(notdir $(ECO_CONE_SOURCE)))
+ECO_LVT_LIBS = $(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz,$(ECO_LIBS))
+SPARE_MASTERS = $(shell echo 'source flow/gce_top.settings.tcl; foreach {m c} $$spare_cluster {if {![string match SDF* $$m]} {puts $$m}}' | tclsh)
 ECO_LIBS = $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/kit_libs.tcl SS)
 
-$(ECO_BUILD)/prepared.v: $(ECO_BUILD)/1_synth.v $(BUILD)/gce_top/final.v scripts/eco_netlist.py $(MACRO_LIBS_gce_top)
-	python3 scripts/eco_netlist.py --new $< --routed $(BUILD)/gce_top/final.v \
-	  --liberty $(ECO_LIBS) $(MACRO_LIBS_gce_top) --output $@.part > $(ECO_BUILD)/logs/prepared.log 2>&1 || \
-	  { cat $(ECO_BUILD)/logs/prepared.log; exit 1; }
+$(ECO_BUILD)/cone.v: $(ECO_CONE_SOURCE) $(ECO_CONE_SDC) flow/gce_top.settings.tcl tools/cone_synth.sh | $(ECO_BUILD)/logs
+	@test -n "$(ECO_CONE_SOURCE)" || { echo "no cone in eco/"; exit 1; }
+	tools/cone_synth.sh $(ECO_CONE_TOP) $@.part $(ECO_CONE_SOURCE) $(ECO_CONE_SDC) $(ECO_LVT_LIBS) -- $(SPARE_MASTERS) \
+	  > $(ECO_BUILD)/logs/cone.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/cone.log; exit 1; }
 	mv $@.part $@
-	@cat $(ECO_BUILD)/logs/prepared.log
+	@grep -E '^ *[A-Z]' $@ | awk '{print $$1}' | sort | uniq -c
 
-# Patch, then the ECO round of the base (routed repair and fill), then the
-# final files
-$(ECO_BUILD)/2_patch.sha: $(ECO_BUILD)/prepared.v $(ECO_START) flow/eco_patch.tcl tools/netlist_update.tcl \
+# The cone built from spare cells on the routed top, then the final files
+$(ECO_BUILD)/2_spares.sha: $(ECO_BUILD)/cone.v $(ECO_BINDING) $(ECO_START) flow/eco_spares.tcl tools/spare_route.tcl \
     flow/gce_top.settings.tcl $(SDC_gce_top) $(FLOW_COMMON) FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(ECO_BUILD)/2_patch.odb: $(ECO_BUILD)/2_patch.sha | $(ECO_RUN)/build/gce_top $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	$(ECO_ENV) STAGE=2_patch INPUT=$(abspath $(ECO_START)) ECO_NETLIST=$(abspath $(ECO_BUILD)/prepared.v) \
-	  $(PNR_RUN) flow/eco_patch.tcl > $(ECO_LOGS)/2_patch.log 2>&1 || { tail -30 $(ECO_LOGS)/2_patch.log; exit 1; }
+$(ECO_BUILD)/2_spares.odb: $(ECO_BUILD)/2_spares.sha | $(ECO_RUN)/build/gce_top $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@test -n "$(ECO_BINDING)" || { echo "no binding in eco/"; exit 1; }
+	$(ECO_ENV) STAGE=2_spares INPUT=$(abspath $(ECO_START)) ECO_SPEF=$(abspath $(BUILD)/gce_top/final.spef) ECO_CONE=$(abspath $(ECO_BUILD)/cone.v) \
+	  ECO_BINDING=$(abspath $(ECO_BINDING)) $(PNR_RUN) flow/eco_spares.tcl > $(ECO_LOGS)/2_spares.log 2>&1 || \
+	  { tail -30 $(ECO_LOGS)/2_spares.log; exit 1; }
 	@test -f $@
 
-$(ECO_BUILD)/14_eco.sha: $(ECO_BUILD)/2_patch.odb flow/eco_repair.tcl tools/routed_repair.tcl flow/gce_top.settings.tcl \
-    $(SDC_gce_top) $(FLOW_COMMON) FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^)
-
-$(ECO_BUILD)/14_eco.odb: $(ECO_BUILD)/14_eco.sha | $(ECO_RUN)/build/gce_top
-	$(ECO_ENV) STAGE=14_eco INPUT=build/gce_top/2_patch.odb $(PNR_RUN) flow/eco_repair.tcl > $(ECO_LOGS)/14_eco.log 2>&1 || \
-	  { tail -30 $(ECO_LOGS)/14_eco.log; exit 1; }
-	@test -f $@
-
-$(ECO_BUILD)/final.sha: $(ECO_BUILD)/14_eco.odb flow/final.tcl flow/gce_top.settings.tcl $(SDC_gce_top) $(FLOW_COMMON) FORCE
+$(ECO_BUILD)/final.sha: $(ECO_BUILD)/2_spares.odb flow/final.tcl flow/gce_top.settings.tcl $(SDC_gce_top) $(FLOW_COMMON) FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sha | $(ECO_RUN)/build/gce_top
-	$(ECO_ENV) STAGE=final INPUT=build/gce_top/14_eco.odb $(PNR_RUN) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 || \
+	$(ECO_ENV) STAGE=final INPUT=build/gce_top/2_spares.odb $(PNR_RUN) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 || \
 	  { tail -30 $(ECO_LOGS)/final.log; exit 1; }
 	@test -f $@
 
@@ -121,10 +121,9 @@ $(ECO_BUILD)/handoff/pins.txt: $(ECO_BUILD)/final.odb scripts/pin_order.tcl
 	DB=$< OUTPUT=$@ $(PNR_RUN) scripts/pin_order.tcl > $(ECO_BUILD)/logs/pin_order.log 2>&1 || \
 	  { tail -5 $(ECO_BUILD)/logs/pin_order.log; exit 1; }
 
-.PHONY: eco-prepared eco-patch eco-repair eco-final eco-gds eco-views
-eco-prepared: $(ECO_BUILD)/prepared.v
-eco-patch: $(ECO_BUILD)/2_patch.odb
-eco-repair: $(ECO_BUILD)/14_eco.odb
+.PHONY: eco-cone eco-spares eco-final eco-gds eco-views
+eco-cone: $(ECO_BUILD)/cone.v
+eco-spares: $(ECO_BUILD)/2_spares.odb
 eco-final: $(ECO_BUILD)/final.odb
 eco-gds: $(ECO_BUILD)/final.gds
 eco-views: $(foreach corner,$(CORNERS),$(ECO_BUILD)/views/gce_top_$(corner).lib)
@@ -138,13 +137,31 @@ $(ECO_BUILD)/design.json: $(ECO_SRC)/.applied scripts/eco_design_json.py
 .PHONY: eco-design
 eco-design: $(ECO_BUILD)/design.json
 
-# Picture of the cells that the ECO added, lit over the strip's west part.
-# Lighting cells needs OpenROAD's GUI, offscreen.
-$(ECO_BUILD)/reports/added.txt: $(ECO_BUILD)/final.def $(BUILD)/gce_top/final.def scripts/eco_added_cells.py
-	python3 scripts/eco_added_cells.py $(BUILD)/gce_top/final.def $< $@
+# Picture of the spares that the ECO took (group 1) among the others, over
+# the register port's part of the strip. Lighting cells needs OpenROAD's
+# GUI, offscreen.
+$(ECO_BUILD)/reports/taken.txt: $(ECO_BUILD)/2_spares.odb
+	awk '$$1 == "gate" || $$1 == "flop" || $$1 == "buffer" {print $$3}' $(ECO_BUILD)/reports/2_spares.cells.txt > $@
+	@test -s $@
 
 .PHONY: eco-image
-eco-image: $(ECO_BUILD)/reports/added.txt
-	INPUT=$(ECO_BUILD)/final.def ADDED=$< AREA="0 0 360 90" WIDTH=2000 MACRO_LEFS="$(MACRO_LEFS_gce_top)" \
-	  OUTPUT=$(ECO_BUILD)/reports/eco_added.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/eco_image.tcl > $(ECO_LOGS)/eco_image.log 2>&1 || \
+eco-image: $(ECO_BUILD)/reports/taken.txt $(ECO_BUILD)/final.def
+	INPUT=$(ECO_BUILD)/final.def TAKEN=$< LIT='^spare_' AREA="$(ECO_IMAGE_AREA)" WIDTH=2000 MACRO_LEFS="$(MACRO_LEFS_gce_top)" \
+	  OUTPUT=$(ECO_BUILD)/reports/eco_spares.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/lit_image.tcl > $(ECO_LOGS)/eco_image.log 2>&1 || \
 	  { tail -20 $(ECO_LOGS)/eco_image.log; exit 1; }
+ECO_IMAGE_AREA ?= 0 0 220 110
+
+# Masks that the ECO changes: an XOR by layer of release 1.4's top and the
+# ECO's. Any base layer that differs fails it. The fault is a copy of the
+# ECO's GDS with one shape added on the active layer.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYER_PROPERTIES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+.PHONY: check-masks check-masks-fault
+check-masks: $(BUILD)/gce_top/final.gds $(ECO_BUILD)/final.gds
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(LAYER_PROPERTIES) $^ $(ECO_BUILD)/reports/masks.txt
+
+check-masks-fault: $(BUILD)/gce_top/final.gds $(ECO_BUILD)/final.gds
+	mkdir -p $(BUILD)/checks/masks
+	$(KLAYOUT_PYTHON) scripts/mask_fault.py $(ECO_BUILD)/final.gds $(BUILD)/checks/masks/fault.gds
+	! $(KLAYOUT_PYTHON) scripts/mask_diff.py $(LAYER_PROPERTIES) $(BUILD)/gce_top/final.gds \
+	  $(BUILD)/checks/masks/fault.gds $(BUILD)/checks/masks/fault.txt

@@ -3,12 +3,21 @@ Functional ECO patches
 
 A patch here (``*.patch``, for ``patch -p1`` from the project's root, on
 ``rtl``, ``tb``, ``model``, ``doc`` or ``design.json``) is a functional
-change to be made on the routed top of the present release without a new
-layout. ``make eco-gds`` applies the patches to a copy of the sources in
-``build/eco/src``, synthesizes the copy and moves the changed registers'
-fan-in cones into the routed top (``eco.mk``; the stages are described in
-the tools page). ``signoff/gce_top_eco.toml`` signs off the result against
-the routed top as its frozen start.
+change made on the routed top of the present release in metal and vias
+only. ``make eco-gds`` applies the patches to a copy of the sources in
+``build/eco/src`` and synthesizes the copy, for the change's size and for
+sign-off. The change's logic over the routed top's own signals
+(``*_cone.sv``, with its input arrivals in ``*_cone.sdc``) is synthesized
+onto the spare cells' masters, and the ECO stage builds it from spare cells
+by the ports' binding (``*_binding.tcl``) and routes it (``eco.mk``, plan
+section "Release 1.4: spare cells"). ``signoff/gce_top_eco.toml`` signs off
+the result with release 1.4's routed top as its frozen start, base layers
+included.
 
-Release 1.1's patches (the REMAINING register) are folded into the sources
-of release 1.2, so this folder holds no patch now, and CI runs no ECO step.
+Release 1.4.1's change is here: ``STATUS`` bit 2, ``DROPPED`` (interface
+specification, section "Dropped writes"). ``rtl.patch`` changes the control
+registers, ``tb.patch``, ``model.patch`` and ``design.patch`` the bench,
+the reference model and its runs, ``doc_*.patch`` the interface
+specification, the plan and the review table. ``dropped_cone.sv``,
+``dropped_cone.sdc`` and ``dropped_binding.tcl`` are the ECO's logic, its
+constraints and its binding.

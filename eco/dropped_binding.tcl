@@ -1,0 +1,71 @@
+# Signals of the DROPPED cone on the routed top: each port of the cone's
+# netlist is bound to a pin of the routed netlist, or to a spare flop that
+# the ECO takes.
+#
+# The read data bit enters xfer_rdata[2] through its hold multiplexer (an
+# OAI22 that passes the inverse of its data input while access_valid is
+# high), whose data input is the NOR at the end of the bit's OR tree, so the
+# bit is the OR of that NOR's inputs. One input is the tree's late branch,
+# about 50 ps from the setup limit at SS; the others keep 100 ps and more
+# (run top-s9). The STATUS term is ORed into the input with the most slack,
+# found by query, so that nothing is added on the late path. Equivalence
+# with the patched RTL proves the choice.
+proc or_leg {register} {
+  set flop [find_inst $register]
+  set mux [[driver [[$flop findITerm D] getNet]] getInst]
+  set tree {}
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isInputSignal]} {
+      set source [driver [$iterm getNet]]
+      if {$source ne "" && [regexp {^NOR[2-5]x} [[[$source getInst] getMaster] getName]]} {
+        set tree [$source getInst]
+      }
+    }
+  }
+  if {$tree eq {}} {
+    error "no NOR feeds the hold multiplexer [$mux getName] of $register"
+  }
+  set best {}
+  set best_slack {}
+  foreach iterm [$tree getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set slack [get_property [get_pins "[$tree getName]/$pin"] slack_max]
+    if {$best_slack eq {} || $slack > $best_slack} {
+      set best $pin
+      set best_slack $slack
+    }
+  }
+  puts [format "eco: read term into %s/%s (%s), %.1f ps of setup slack" [$tree getName] $best \
+    [[$tree getMaster] getName] $best_slack]
+  list [$tree getName] $best
+}
+set read_leg [or_leg {u_reg_port_core.xfer_rdata[2]$_DFFE_PP_}]
+
+set cone_flops {
+  dropped {master SDFHx1_ASAP7_75t_L}
+}
+
+set cone_inputs {
+  valid_n {u_reg_port_core.access_valid$_DFF_P_ QN}
+  write_n {u_reg_port_core.access_write$_DFFE_PP_ QN}
+  busy_n {u_ctrl_regs.busy_q$_DFFE_PP_ QN}
+  wdata0_n {u_reg_port_core.access_wdata[0]$_DFFE_PP_ QN}
+  reset_n_n {u_core_reset.rst_n_out$_DFF_P_ QN}
+  dropped_n {dropped QN}
+}
+lappend cone_inputs rdata2_old $read_leg
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend cone_inputs "addr_n\[$bit\]" [list "u_reg_port_core.access_addr\[$bit\]\$_DFFE_PP_" QN]
+}
+
+set cone_outputs [list dropped_d {dropped D} rdata2_d $read_leg]
+
+# Branches longer than this take a spare buffer
+set eco_buffer BUFx4f_ASAP7_75t_L
+set eco_buffer_reach 25
+
+# No port of the cone is on a tight path
+set cone_late {}
