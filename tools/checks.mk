@@ -28,12 +28,15 @@ check-eq-fault:
 
 # The ECO's top against the patched RTL; its fault turns one NAND gate of
 # the ECO's netlist into an AND gate
+# The ECO's netlist with the spare flops named as the patched RTL's
+# registers (eco.mk), so that eqcheck pairs them by name as it pairs every
+# other register
 check-eq-eco:
 	mkdir -p $(EQUIV_DIR)
-	$(call equiv_level,gce_top,$(ECO_BUILD)/final.v,gce_top_eco,$(ECO_RTL))
+	$(call equiv_level,gce_top,$(ECO_NAMED),gce_top_eco,$(ECO_RTL))
 
 check-eq-eco-fault:
 	mkdir -p $(EQUIV_DIR)
-	sed '0,/^ NAND2xp33_ASAP7_75t_L /s//  AND2x2_ASAP7_75t_L /' $(ECO_BUILD)/final.v > $(EQUIV_DIR)/eco_fault.v
+	sed '0,/^ NAND2xp33_ASAP7_75t_L /s//  AND2x2_ASAP7_75t_L /' $(ECO_NAMED) > $(EQUIV_DIR)/eco_fault.v
 	grep -q '^  AND2x2_ASAP7_75t_L ' $(EQUIV_DIR)/eco_fault.v
 	! $(call equiv_level,gce_top,$(EQUIV_DIR)/eco_fault.v,eco_fault,$(ECO_RTL))

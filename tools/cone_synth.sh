@@ -1,6 +1,7 @@
 #!/bin/bash
 # Synthesis of an ECO's cone onto the spare cells' masters alone
 # Usage: tools/cone_synth.sh TOP NETLIST SOURCE SDC LIBERTY... -- MASTER...
+# with the macros of CONE_DEFINES defined
 set -eu
 top=$1
 netlist=$2
@@ -28,5 +29,8 @@ for cell in $cells; do
     *" $cell "*) ;;
     *) arguments+=(--dont-use "$cell") ;;
   esac
+done
+for define in ${CONE_DEFINES:-}; do
+  arguments+=(-D "$define")
 done
 gatesyn --top "$top" "${arguments[@]}" --sdc "$sdc" --same-polarity --threads 1 -o "$netlist" "$source"
