@@ -1,17 +1,18 @@
 # Layout settings of the group tile, by stage
 
 # Floorplan
-# 145 x 0.432 um (sites and M5 tracks alike) by 267 rows. The core keeps two
+# 145 x 0.432 um (sites and M5 tracks alike) by 269 rows. The core keeps two
 # rows free at the south and north edges and eight sites at the sides, which
-# leaves 61.776 x 71.01 um (4,387 um2). Release 1.0 sized the tile at 273
+# leaves 61.776 x 71.55 um (4,420 um2). Release 1.0 sized the tile at 273
 # rows from its routed cells, clock tree and hold buffers included (runs
 # tile-12 to tile-14, 69.8% to 70.3%). With its chains stitched gate by gate,
 # release 1.3's tile has 1,156 fewer hold buffers and held 3,051 um2 of cells
 # and taps on the old core, 68.0% (run tile-r6); seven rows less brought it
-# back to 70% (run tile-r11: 70.18%). Release 1.4's spare cells (168 cells,
-# 16 um2) took that core to 70.50% (run tile-s1), at the edge of the band,
-# and one row more brings it back to the middle.
-set die_size {62.64 72.09}
+# back to 70% (run tile-r11: 70.18%). Release 1.4's spare cells (210 cells)
+# and the hold buffers that its held scan enable repeaters call for took
+# that core's successor of 267 rows to 70.73% (run tile-s6), out of the
+# band, and two rows more bring it back to the middle.
+set die_size {62.64 72.63}
 set core_margin {0.54 0.54 0.432 0.432}
 set tap_distance 25
 set macro_halo 0
@@ -33,7 +34,7 @@ set strap_offset 1.0
 set scan_exclude {}
 
 # Slices: register bands from the pins northward, each with its registers
-# per slice, columns, row step and first row. The core has 263 rows; the
+# per slice, columns, row step and first row. The core has 265 rows; the
 # drain band ends on row 259. Of the seven rows taken off the tile in release
 # 1.3, the gap between the product and sum bands gives seven (eleven rows
 # before, four now) and the one between the sum and accumulator bands one
@@ -81,6 +82,7 @@ set repair_setup_margin 0
 set repair_hold_margin 10
 # The DC clock gates are left out of sizing (see Clock tree)
 set repair_dont_use {ICGx*DC_*}
+set hold_scan_enable 1
 
 # Clock tree
 # A tree with its wires estimated on M5, where its upper levels run. Skew

@@ -11,5 +11,29 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 
+# Where the settings ask for it, the scan enable's repeaters are held from
+# later sizing: in the tile, hold repair sized them down to delay cells that
+# drove ten pins at 361 ps of routed slew in shift mode, where the flow's
+# func mode holds the net constant (run tile-s4)
+set block [ord::get_db_block]
+set queue [expr {[info exists hold_scan_enable] && $hold_scan_enable ? [list [[$block findBTerm scan_en] getNet]] : {}}]
+set held 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+}
+puts "scan enable: $held repeaters held"
+
 report_stage
 save_stage
