@@ -234,7 +234,8 @@ $(eval $(call placed_reports,top,gce_top))
 .PHONY: check-spares check-spares-fault
 check-spares:
 	LEVEL=gce_tile DB=$(BUILD)/gce_tile/final.odb NETLIST=$(BUILD)/gce_tile/final.v $(PNR_RUN) scripts/check_spares.tcl
-	LEVEL=gce_top DB=$(BUILD)/gce_top/final.odb NETLIST=$(BUILD)/gce_top/final.v $(PNR_RUN) scripts/check_spares.tcl
+	LEVEL=gce_top DB=$(BUILD)/gce_top/final.odb NETLIST=$(BUILD)/gce_top/final.v PLACES_OUT=$(BUILD)/gce_top/reports/spares.places \
+	  $(PNR_RUN) scripts/check_spares.tcl
 
 check-spares-fault:
 	mkdir -p $(BUILD)/checks/spares

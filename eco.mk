@@ -68,15 +68,21 @@ ECO_LVT_LIBS = $(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz,
 SPARE_MASTERS = $(shell echo 'source flow/gce_top.settings.tcl; foreach {m c} $$spare_cluster {if {![string match SDF* $$m]} {puts $$m}}' | tclsh)
 ECO_LIBS = $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/kit_libs.tcl SS)
 
-$(ECO_BUILD)/cone.v: $(ECO_CONE_SOURCE) $(ECO_CONE_SDC) flow/gce_top.settings.tcl tools/cone_synth.sh | $(ECO_BUILD)/logs
+# A cone may come in variants (macros of the cone's source), which the
+# binding chooses between by what it finds in the layout: cone.v without
+# any, cone_NAME.v with the macro NAME
+ECO_CONE_VARIANTS := LEG_AND
+$(ECO_BUILD)/cone.v $(foreach variant,$(ECO_CONE_VARIANTS),$(ECO_BUILD)/cone_$(variant).v): $(ECO_CONE_SOURCE) $(ECO_CONE_SDC) \
+    flow/gce_top.settings.tcl tools/cone_synth.sh | $(ECO_BUILD)/logs
 	@test -n "$(ECO_CONE_SOURCE)" || { echo "no cone in eco/"; exit 1; }
-	tools/cone_synth.sh $(ECO_CONE_TOP) $@.part $(ECO_CONE_SOURCE) $(ECO_CONE_SDC) $(ECO_LVT_LIBS) -- $(SPARE_MASTERS) \
-	  > $(ECO_BUILD)/logs/cone.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/cone.log; exit 1; }
+	CONE_DEFINES="$(patsubst cone%,%,$(patsubst cone_%,%,$(basename $(@F))))" \
+	  tools/cone_synth.sh $(ECO_CONE_TOP) $@.part $(ECO_CONE_SOURCE) $(ECO_CONE_SDC) $(ECO_LVT_LIBS) -- $(SPARE_MASTERS) \
+	  > $(ECO_BUILD)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(basename $(@F)).log; exit 1; }
 	mv $@.part $@
 	@grep -E '^ *[A-Z]' $@ | awk '{print $$1}' | sort | uniq -c
 
 # The cone built from spare cells on the routed top, then the final files
-$(ECO_BUILD)/2_spares.sha: $(ECO_BUILD)/cone.v $(ECO_BINDING) $(ECO_START) flow/eco_spares.tcl tools/spare_route.tcl \
+$(ECO_BUILD)/2_spares.sha: $(ECO_BUILD)/cone.v $(foreach variant,$(ECO_CONE_VARIANTS),$(ECO_BUILD)/cone_$(variant).v) $(ECO_BINDING) $(ECO_START) flow/eco_spares.tcl tools/spare_route.tcl \
     flow/gce_top.settings.tcl $(SDC_gce_top) $(FLOW_COMMON) FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
@@ -165,3 +171,35 @@ check-masks-fault: $(BUILD)/gce_top/final.gds $(ECO_BUILD)/final.gds
 	$(KLAYOUT_PYTHON) scripts/mask_fault.py $(ECO_BUILD)/final.gds $(BUILD)/checks/masks/fault.gds
 	! $(KLAYOUT_PYTHON) scripts/mask_diff.py $(LAYER_PROPERTIES) $(BUILD)/gce_top/final.gds \
 	  $(BUILD)/checks/masks/fault.gds $(BUILD)/checks/masks/fault.txt
+
+# The spare flops that the ECO took stand for the patched RTL's registers:
+# a copy of the netlist for equivalence carries their RTL names, from the
+# ECO's record of the cells that it took
+ECO_NAMED = $(BUILD)/checks/equiv/gce_top_eco_named.v
+$(ECO_NAMED): $(ECO_BUILD)/final.v $(ECO_BUILD)/reports/2_spares.cells.txt
+	mkdir -p $(@D)
+	awk '$$1 == "flop" {printf "s/^\\( *SDF[A-Za-z0-9_]* \\)%s /\\1\\\\%s$$_DFF_P_ /\n", $$3, $$4}' \
+	  $(ECO_BUILD)/reports/2_spares.cells.txt > $(@D)/eco_names.sed
+	test -s $(@D)/eco_names.sed
+	sed -f $(@D)/eco_names.sed $< > $@
+	test $$(grep -c -F '$$_DFF_P_' $@) -gt $$(grep -c -F '$$_DFF_P_' $<)
+
+check-eq-eco check-eq-eco-fault: $(ECO_NAMED)
+
+# The ECO's spares: those it took are wired as cells of the design, the
+# others tied and open, and every spare stands where release 1.4 placed it.
+# The fault moves one spare by a site.
+ECO_TAKEN = $(shell awk '$$1 == "gate" || $$1 == "flop" || $$1 == "buffer"' $(ECO_BUILD)/reports/2_spares.cells.txt 2>/dev/null | wc -l)
+.PHONY: check-spares-eco check-spares-eco-fault
+check-spares-eco:
+	LEVEL=gce_top DB=$(BUILD)/gce_top/final.odb PLACES_OUT=$(BUILD)/gce_top/reports/spares.places $(PNR_RUN) scripts/check_spares.tcl
+	test $(ECO_TAKEN) -gt 0
+	LEVEL=gce_top DB=$(ECO_BUILD)/final.odb NETLIST=$(ECO_BUILD)/final.v USED=$(ECO_TAKEN) \
+	  PLACES_IN=$(BUILD)/gce_top/reports/spares.places $(PNR_RUN) scripts/check_spares.tcl
+
+check-spares-eco-fault:
+	mkdir -p $(BUILD)/checks/spares
+	LEVEL=gce_top DB=$(BUILD)/gce_top/final.odb PLACES_OUT=$(BUILD)/gce_top/reports/spares.places $(PNR_RUN) scripts/check_spares.tcl
+	DB=$(ECO_BUILD)/final.odb OUTPUT=$(BUILD)/checks/spares/eco_moved.odb FAULT=moved $(PNR_RUN) scripts/spare_fault.tcl
+	! LEVEL=gce_top DB=$(BUILD)/checks/spares/eco_moved.odb USED=$(ECO_TAKEN) \
+	  PLACES_IN=$(BUILD)/gce_top/reports/spares.places $(PNR_RUN) scripts/check_spares.tcl

@@ -4,11 +4,13 @@
 #
 # The read data bit enters xfer_rdata[2] through its hold multiplexer (an
 # OAI22 that passes the inverse of its data input while access_valid is
-# high), whose data input is the NOR at the end of the bit's OR tree, so the
-# bit is the OR of that NOR's inputs. One input is the tree's late branch,
-# about 50 ps from the setup limit at SS; the others keep 100 ps and more
-# (run top-s9). The STATUS term is ORed into the input with the most slack,
-# found by query, so that nothing is added on the late path. Equivalence
+# high). The gate that drives that data input ends the bit's tree: a NOR,
+# whose inputs are OR terms of the bit, or an AND, whose inputs are
+# inverted OR terms. One input is the tree's late branch, about 50 ps from
+# the setup limit at SS; the others keep 100 ps and more (runs top-s9 and
+# top-s12). The STATUS term joins the input with the most slack, found by
+# query, ORed into a NOR's input or ANDed in inverted into an AND's (cone
+# variant LEG_AND), so that nothing is added on the late path. Equivalence
 # with the patched RTL proves the choice.
 proc or_leg {register} {
   set flop [find_inst $register]
@@ -17,13 +19,14 @@ proc or_leg {register} {
   foreach iterm [$mux getITerms] {
     if {[$iterm isInputSignal]} {
       set source [driver [$iterm getNet]]
-      if {$source ne "" && [regexp {^NOR[2-5]x} [[[$source getInst] getMaster] getName]]} {
+      if {$source ne "" && [regexp {^(NOR|AND)[2-5]x} [[[$source getInst] getMaster] getName] -> kind]} {
         set tree [$source getInst]
+        set variant [expr {$kind eq "AND" ? "LEG_AND" : ""}]
       }
     }
   }
   if {$tree eq {}} {
-    error "no NOR feeds the hold multiplexer [$mux getName] of $register"
+    error "no NOR or AND feeds the hold multiplexer [$mux getName] of $register"
   }
   set best {}
   set best_slack {}
@@ -40,12 +43,13 @@ proc or_leg {register} {
   }
   puts [format "eco: read term into %s/%s (%s), %.1f ps of setup slack" [$tree getName] $best \
     [[$tree getMaster] getName] $best_slack]
-  list [$tree getName] $best
+  list [$tree getName] $best $variant
 }
-set read_leg [or_leg {u_reg_port_core.xfer_rdata[2]$_DFFE_PP_}]
+lassign [or_leg {u_reg_port_core.xfer_rdata[2]$_DFFE_PP_}] read_gate read_pin cone_variant
+set read_leg [list $read_gate $read_pin]
 
 set cone_flops {
-  dropped {master SDFHx1_ASAP7_75t_L}
+  dropped {master SDFHx1_ASAP7_75t_L register u_ctrl_regs.dropped_q clock clk}
 }
 
 set cone_inputs {
@@ -63,9 +67,11 @@ for {set bit 0} {$bit < 16} {incr bit} {
 
 set cone_outputs [list dropped_d {dropped D} rdata2_d $read_leg]
 
-# Branches longer than this take a spare buffer
+# Branches longer than this take a spare buffer: 25 um for the cone's own
+# nets, 10 um for its taps on the base's nets
 set eco_buffer BUFx4f_ASAP7_75t_L
 set eco_buffer_reach 25
+set eco_tap_reach 10
 
 # No port of the cone is on a tight path
 set cone_late {}

@@ -2,8 +2,10 @@
 //
 // The register flops of the top have only an inverted output, so every
 // register input comes in inverted. The STATUS term joins the read data bit
-// below the hold multiplexer of xfer_rdata[2], at an early input of the OR
-// tree that feeds it (see the binding), so it needs no access_valid.
+// below the hold multiplexer of xfer_rdata[2], at an early input of the
+// tree that feeds it (see the binding), so it needs no access_valid. Where
+// that tree ends in an AND of inverted terms, LEG_AND gives the complement
+// form of the same leg.
 module dropped_cone (
   input  logic        valid_n,
   input  logic        write_n,
@@ -32,6 +34,10 @@ module dropped_cone (
   assign start = write && addr == 16'h0004 && !wdata0_n && !busy;
 
   assign dropped_d = !reset_n_n && !start && (dropped || (write && busy));
+`ifdef LEG_AND
+  assign rdata2_d = rdata2_old && !(addr == 16'h0008 && dropped);
+`else
   assign rdata2_d = rdata2_old || (addr == 16'h0008 && dropped);
+`endif
 
 endmodule

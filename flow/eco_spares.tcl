@@ -47,6 +47,34 @@ proc driver {net} {
   return ""
 }
 
+# The clock port at the root of a clock net, through buffers and inverters
+# only: a net behind a clock gate gives {}
+proc clock_root {net} {
+  global clock_roots
+  if {[info exists clock_roots($net)]} {
+    return $clock_roots($net)
+  }
+  set start $net
+  set root {}
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set root [[lindex $bterms 0] getName]
+      break
+    }
+    set source [driver $net]
+    if {$source eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[[$source getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  set clock_roots($start) $root
+  return $root
+}
+
 # Setup slack at an output pin, in ps
 proc pin_slack {iterm} {
   get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max
@@ -81,8 +109,14 @@ proc copies {net} {
 # The change's binding, which may query the routed netlist and its timing
 source $::env(ECO_BINDING)
 
-# Cone netlist: ports and gates {name master {pin signal ...}}
-set channel [open $::env(ECO_CONE)]
+# Cone netlist, in the variant that the binding chose: ports and gates
+# {name master {pin signal ...}}
+set cone_file $::env(ECO_CONE)
+if {[info exists cone_variant] && $cone_variant ne ""} {
+  set cone_file [file rootname $cone_file]_$cone_variant.v
+}
+puts "eco: cone $cone_file"
+set channel [open $cone_file]
 set text [regsub -all {//[^\n]*} [read $channel] {}]
 close $channel
 if {[regexp {\massign\M} $text]} {
@@ -94,13 +128,17 @@ foreach statement [split [string range $text [string first ");" $text] end] ";"]
       && $master ni {input output wire module}} {
     set pins {}
     foreach {-> pin signal} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $body] {
-      dict set pins $pin [string map {" " ""} $signal]
+      set signal [string map {" " ""} $signal]
+      if {[regexp {^\d*'[bhd]} $signal] || $signal eq ""} {
+        error "gate $name pin $pin is tied to '$signal': the cone must have no constants"
+      }
+      dict set pins $pin $signal
     }
     lappend cone_gates [list $name $master $pins]
   }
 }
 if {![llength $cone_gates]} {
-  error "no gates in $::env(ECO_CONE)"
+  error "no gates in $cone_file"
 }
 puts "eco: [llength $cone_gates] gates in the cone"
 
@@ -207,14 +245,14 @@ proc take_spare {master x y} {
 }
 
 # The free spare of a master nearest a driver, with the detour towards its
-# far loads counted at half the weight
+# far loads counted at a quarter of the weight
 proc take_between {master x0 y0 x1 y1} {
   global free
   set best {}
   set best_length {}
   foreach inst [dict get $free $master] {
     lassign [centre $inst] x y
-    set length [expr {2 * hypot($x - $x0, $y - $y0) + hypot($x1 - $x, $y1 - $y)}]
+    set length [expr {4 * hypot($x - $x0, $y - $y0) + hypot($x1 - $x, $y1 - $y)}]
     if {$best_length eq {} || $length < $best_length} {
       set best $inst
       set best_length $length
@@ -365,8 +403,8 @@ proc touch {net} {
 follow_spare_edits
 
 # Spare flops first: their clock, scan enable and scan input come from the
-# nearest register on an ungated clock leaf, and they enter that register's
-# chain just ahead of it
+# nearest register on a leaf of their clock that no gate lies above, and
+# they enter that register's chain just ahead of it
 set flop_nets {}
 dict for {flop settings} $cone_flops {
   set inst [dict get $assigned "flop $flop"]
@@ -379,8 +417,7 @@ dict for {flop settings} $cone_flops {
       continue
     }
     set clock [[$other findITerm CLK] getNet]
-    set source [expr {$clock eq "NULL" ? "" : [driver $clock]}]
-    if {$source eq "" || ![regexp {^BUF} [[[$source getInst] getMaster] getName]]} {
+    if {$clock eq "NULL" || [clock_root $clock] ne [dict get $settings clock]} {
       continue
     }
     lassign [centre $other] ox oy
@@ -494,12 +531,14 @@ foreach {port binding} $cone_outputs {
 }
 
 # Long branches from a spare buffer. A net that the cone drives moves every
-# pin beyond the reach onto a spare BUFx4f beside its driver, and a net of
-# the base does so for the cone's pins alone, since the spares' own drives
-# are too weak for the strip's distances.
+# pin beyond the reach onto a spare BUFx4f beside its driver, since the
+# spares' own drives are too weak for the strip's distances. A net of the
+# base does so for the cone's pins alone, from a shorter reach, so that the
+# base's own paths see one buffer pin and a short stub.
 set taken [concat [dict values $placed] [lmap record [dict values $flop_nets] { lindex $record 0 }]]
 set buffers {}
 set buffer_reach [expr {$eco_buffer_reach * $dbu}]
+set tap_reach [expr {$eco_tap_reach * $dbu}]
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
   set source [driver $net]
@@ -522,7 +561,7 @@ foreach name [lsort [dict keys $touched]] {
       continue
     }
     lassign [centre $inst] x y
-    if {hypot($x - $sx, $y - $sy) > $buffer_reach} {
+    if {hypot($x - $sx, $y - $sy) > ($ours ? $buffer_reach : $tap_reach)} {
       lappend far $iterm
     }
   }
@@ -596,7 +635,7 @@ dict for {name inst} $placed {
   puts $channel "gate $name [$inst getName] [[$inst getMaster] getName]"
 }
 dict for {flop record} $flop_nets {
-  puts $channel "flop $flop [[lindex $record 0] getName]"
+  puts $channel "flop $flop [[lindex $record 0] getName] [dict get $cone_flops $flop register]"
 }
 foreach buffer $buffers {
   puts $channel "buffer - [$buffer getName]"

@@ -1,6 +1,8 @@
 # Spare cells of a routed level against its settings
 # Env: LEVEL, DB, optional NETLIST (the hand-off netlist, which must hold
-# every spare) and USED (spares that an ECO may have taken, default 0)
+# every spare), USED (spares that an ECO may have taken, default 0), and
+# PLACES_OUT or PLACES_IN (a file of each spare's master, place and
+# orientation, written from the base and compared on an ECO's layout)
 set level $::env(LEVEL)
 source flow/kit.tcl
 source flow/$level.settings.tcl
@@ -91,11 +93,21 @@ dict for {index insts} $clusters {
       }
     }
     if {!$tied || !$open} {
-      if {$tied == $open} {
+      # A spare taken by an ECO has every input on a net of the design
+      # and its output in use
+      set stray {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [$iterm getNet] eq $tie_net)} {
+          lappend stray [[$iterm getMTerm] getName]
+        }
+      }
+      if {$open} {
+        fail "$name drives nothing but has inputs off its tie net"
+      } elseif {[llength $stray]} {
+        fail "$name is taken but its inputs [join $stray {, }] are tied or open"
+      } else {
         incr used
         puts "used spare $name"
-      } else {
-        fail "$name is [expr {$tied ? "tied with its output connected" : "driving nothing from untied inputs"}]"
       }
     }
   }
@@ -103,6 +115,40 @@ dict for {index insts} $clusters {
 }
 if {$used > $allowed_used} {
   fail "$used spares are taken, $allowed_used allowed"
+}
+
+# Places against the base's
+set places {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    dict set places [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+}
+if {[info exists ::env(PLACES_OUT)]} {
+  set channel [open $::env(PLACES_OUT) w]
+  dict for {name place} $places {
+    puts $channel "$name $place"
+  }
+  close $channel
+}
+if {[info exists ::env(PLACES_IN)]} {
+  set channel [open $::env(PLACES_IN)]
+  set base {}
+  foreach line [split [string trim [read $channel]] "\n"] {
+    dict set base [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  if {[dict size $base] != [dict size $places]} {
+    fail "[dict size $places] spares, the base has [dict size $base]"
+  }
+  dict for {name place} $base {
+    if {![dict exists $places $name]} {
+      fail "$name of the base is gone"
+    } elseif {[dict get $places $name] ne $place} {
+      fail "$name is [dict get $places $name], in the base $place"
+    }
+  }
 }
 
 # Share of the placed cells, under 2%

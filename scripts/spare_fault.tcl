@@ -1,6 +1,7 @@
 # Faulty copies of a level's spares for the spare check
-# Env: DB, OUTPUT, FAULT = untied (one spare input cut from its tie net) or
-# sparse (every cluster but the first removed)
+# Env: DB, OUTPUT, FAULT = untied (one spare input cut from its tie net),
+# sparse (every cluster but the first removed) or moved (one spare a site
+# to the east)
 read_db $::env(DB)
 set block [ord::get_db_block]
 
@@ -31,6 +32,14 @@ switch $::env(FAULT) {
         odb::dbInst_destroy $inst
       }
     }
+  }
+  moved {
+    set inst [$block findInst spare_0_0]
+    if {$inst eq "NULL"} {
+      error "no spare_0_0"
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
   }
   default {
     error "unknown fault $::env(FAULT)"
