@@ -305,7 +305,7 @@ $(eval $(call handoff_rules,top,gce_top,$(BUILD)/gce_top))
 $(eval $(call handoff_rules,top-eco,gce_top,$(BUILD)/gce_top_eco))
 
 .PHONY: handoff
-handoff: tile-handoff top-handoff $(if $(ECO_PATCHES),top-eco-handoff)
+handoff: tile-handoff top-handoff $(if $(wildcard eco/*.patch),top-eco-handoff)
 
 # Bump feed points of the top for the drop analysis at sign-off, written
 # from its routed database into a file that the top's configuration includes

@@ -264,9 +264,9 @@ check-hold-buffers-fault:
 # SLVT checks and the ECO's slice check read the routed ones (ci.mk).
 CHECK_LIST := check-scan check-reset check-flat check-latency check-floorplan check-handoff \
   tile-slice-check top-slice-check tile-vt-check-final top-vt-check-final check-eq check-remaining-mutants \
-  check-gating check-result-pins check-hold-buffers \
-  $(if $(ECO_PATCHES),check-scan-eco check-reset-eco check-flat-eco check-latency-eco check-handoff-eco \
-  top-eco-slice-check-final top-eco-vt-check-final check-eq-eco)
+  check-gating check-result-pins check-hold-buffers check-spares \
+  $(if $(wildcard eco/*.patch),check-scan-eco check-reset-eco check-flat-eco check-latency-eco check-handoff-eco \
+  top-eco-slice-check-final top-eco-vt-check-final check-eq-eco check-dropped-mutants check-spares-eco check-masks)
 FAULT_LIST := $(addsuffix -fault,$(CHECK_LIST))
 KEEP_PLACED := $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/$(PLACED).odb)
 
@@ -291,3 +291,22 @@ check-remaining-mutants-fault:
 	  design["bench"]["plusargs"].remove("+test=remaining"); json.dump(design, open(path, "w"), indent=2)' \
 	  $(REMAINING_FAULT)/src/design.json
 	! scripts/remaining_mutants.sh $(REMAINING_FAULT)/src $(REMAINING_FAULT)/out
+
+# Mutants of the DROPPED register and its read term in the patched copy that
+# make eco-src leaves, each of which the bench must catch. The fault is a copy
+# whose design.json leaves out the dropped run, so that mutants survive; it
+# passes only if the unmutated bench passes there and a mutant survives.
+DROPPED_FAULT := $(CHECK_DIR)/dropped_fault
+.PHONY: check-dropped-mutants check-dropped-mutants-fault
+check-dropped-mutants:
+	scripts/dropped_mutants.sh $(ECO_SRC) $(CHECK_DIR)/dropped_mutants
+
+check-dropped-mutants-fault:
+	rm -rf $(DROPPED_FAULT) && mkdir -p $(DROPPED_FAULT)/src
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(DROPPED_FAULT)/src/
+	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  design["bench"]["plusargs"].remove("+test=dropped"); json.dump(design, open(path, "w"), indent=2)' \
+	  $(DROPPED_FAULT)/src/design.json
+	! scripts/dropped_mutants.sh $(DROPPED_FAULT)/src $(DROPPED_FAULT)/out
+	grep -q '^unmutated: every run passes' $(DROPPED_FAULT)/out/summary.txt
+	grep -q '^survived: ' $(DROPPED_FAULT)/out/summary.txt

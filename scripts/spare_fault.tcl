@@ -39,7 +39,11 @@ switch $::env(FAULT) {
       error "no spare_0_0"
     }
     lassign [$inst getLocation] x y
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
   }
   default {
     error "unknown fault $::env(FAULT)"

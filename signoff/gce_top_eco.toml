@@ -21,11 +21,14 @@ sdc = ["constraints/gce_top_shift.sdc"]
 # The start is release 1.4's routed top. The change is made in metal and
 # vias alone, on spare cells that the base layers already hold, so every
 # cell stays where it is and the base layers are held too. The spare flop
-# that the change takes joins the clock tree as a new sink.
+# that the change takes joins the clock tree as a new sink, and is listed
+# under except by the name that the ECO stage reports; make check-spares-eco
+# holds every spare, that one too, to release 1.4's place.
 [frozen]
 start = "build/gce_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-reason = "a metal-only change on the routed top keeps every cell and place, fill included, the die plan's ports, pins and outline and the clock tree"
+reason = "a metal-only change on the routed top keeps every cell and place, fill included, the die plan's ports, pins and outline and the clock tree; the one spare flip-flop that the change takes (spare_14_0 on release 1.4's layout, run eco-s13) leaves its tie cell for a leaf of the clock tree, a new sink whose cell and place stay release 1.4's"
+except = ["spare_14_0"]
 
 # Goals set from the cone's size before the ECO ran (record of the release
 # 1.4.1 ECO): no cell added or moved, and at most 290 nets routed anew. The
