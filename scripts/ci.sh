@@ -2,8 +2,8 @@
 # Landing checks: sign-off's lock, design, bench and mutants at both levels,
 # the flow at full size through detailed routing with its gate, sign-off's
 # early run on each placed level, and the project's own checks. With a patch
-# in eco/, also the patched copy's bench and model and the ECO on the routed
-# top. A failing
+# in eco/, also the patched copy's bench, model and DROPPED mutants and the
+# ECO on the routed top with its checks. A failing
 # step whose name stands as a row of signoff/pending is a listed miss; any
 # other failure fails the run.
 #
@@ -62,6 +62,7 @@ simulations() {
     step eco-src make eco-src eco-design
     step model-eco python3 -m pytest -q "$BUILD/eco/src/model"
     step bench-gce_top_eco signoff run signoff/gce_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top_eco"
+    step dropped-mutants scripts/dropped_mutants.sh "$BUILD/eco/src"
   fi
 }
 
@@ -78,6 +79,9 @@ if [ -n "$eco_patches" ]; then
 fi
 step gate-gce_tile scripts/flow_gate.sh gce_tile
 step gate-gce_top scripts/flow_gate.sh gce_top
+if [ -n "$eco_patches" ]; then
+  step gate-gce_top_eco scripts/flow_gate.sh gce_top_eco
+fi
 step gate-fault bash -c '! BUILD=tests/cases/flow_gate scripts/flow_gate.sh gce_bad'
 
 # Constraints and taps of each placed level
@@ -89,10 +93,10 @@ step handoff make handoff
 
 # The project's own checks on the routed databases
 own_checks="check-handoff check-floorplan tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final
-  check-latency check-scan check-reset check-flat check-eq check-hold-buffers"
+  check-latency check-scan check-reset check-flat check-eq check-hold-buffers check-spares"
 if [ -n "$eco_patches" ]; then
   own_checks="$own_checks check-handoff-eco top-eco-slice-check-final top-eco-vt-check-final
-    check-latency-eco check-scan-eco check-reset-eco check-flat-eco check-eq-eco"
+    check-latency-eco check-scan-eco check-reset-eco check-flat-eco check-eq-eco check-spares-eco check-masks"
 fi
 for check in $own_checks; do
   step "$check" make "$check" CHECK_STAGE=final

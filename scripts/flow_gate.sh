@@ -24,7 +24,7 @@ if [ -z "$setup" ] || [ -z "$hold" ]; then
   exit 1
 fi
 
-drc_report=$(ls -t "$build"/reports/1[24]_*.drc.rpt 2>/dev/null | head -1)
+drc_report=$(ls -t "$build"/reports/1[24]_*.drc.rpt "$build"/reports/2_spares.drc.rpt 2>/dev/null | head -1)
 if [ -z "$drc_report" ]; then
   echo "FLOW GATE FAIL $level: no detailed route violation report"
   exit 1
