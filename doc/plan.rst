@@ -413,10 +413,10 @@ kit's grid: 0.432 um across (eight placement sites, nine M5 tracks) and
      - Tile
      - Top
    * - outline (um)
-     - 62.64 x 71.82
+     - 62.64 x 72.63
      - 439.776 x 219.78
    * - in grid units
-     - 145 x 266 rows
+     - 145 x 269 rows
      - 1,018 x 814 rows
    * - core margin (um)
      - 0.54 south and north, 0.432 east and west
@@ -480,6 +480,10 @@ Release 1.3 stitches the tile's chains gate by gate (section "Release 1.3:
 routed tile then filled 68.0% of that core (run tile-r6). Seven rows less,
 145 sites by 266 rows (62.64 x 71.82 um, core 61.776 x 70.74 um), hold it
 at 70.18% (run tile-r11). The width, and with it the top's outline, stays.
+Release 1.4's spare cells and the hold buffers behind the tile's held scan
+enable repeaters need three rows of that back: 145 sites by 269 rows
+(62.64 x 72.63 um, core 61.776 x 71.55 um, 4,549.5 um2) at 70.13% (run
+tile-s7, section "Release 1.4: spare cells").
 
 The tile's aspect was chosen so that the two rows and their channels leave
 the strip tall enough for the crossbar's horizontal wires (section "Rows,
@@ -507,10 +511,11 @@ the rest. The channels are what the grid allows just under 10 um:
 Six tiles and five channels span 425.52 um. With 6.912 um at the west end
 and 7.344 um at the east end the die is 439.776 um wide, and at 2:1,
 rounded down to whole rows, 219.78 um tall (96,654 um2). The tiles sit on a
-pitch of 72.576 um across and 81.81 um up, from the lower left corner of
-tile 0 at (6.912, 65.07) um. The back row ends on the north core margin,
-and the strip takes the rest, 65.07 um or 241 rows from the die's south
-edge (release 1.2, with a tile of 273 rows: 61.29 um, 227 rows).
+pitch of 72.576 um across and 82.62 um up, from the lower left corner of
+tile 0 at (6.912, 63.45) um. The back row ends on the north core margin,
+and the strip takes the rest, 63.45 um or 235 rows from the die's south
+edge (release 1.3, with a tile of 266 rows: 65.07 um, 241 rows; release
+1.2, with 273 rows: 61.29 um, 227 rows).
 
 The strip's height has to carry the crossbar's horizontal wires. The worst
 cut is the die's vertical middle, between tile columns 2 and 3, which these
@@ -1005,6 +1010,9 @@ a bad input and passes only when the check fails. ``make checks`` and
    * - ``check-eq``
      - Each level's final netlist equal to its RTL, the tiles compared at their pins.
      - one gate changed in the tile's netlist
+   * - ``check-spares``
+     - Spare clusters of both levels (release 1.4): mix, fixed places, inputs tied, outputs open, under 2% of the placed cells, every register within reach, all in the hand-off netlist.
+     - a spare input cut from its tie net, a tile with one cluster left
 
 ``make ci`` runs the landing checks (``scripts/ci.sh``): sign-off's lock,
 design, bench and mutant checks at both levels, the model's tests, the flow
@@ -1053,9 +1061,9 @@ outline of the top (section "Rows, channels and strip"):
      - Area
      - Run
    * - ``gce_tile``
-     - 62.64 x 71.82 um (release 1.3; 62.64 x 73.71 um, 4,617 um2, up to release 1.2)
-     - 4,499 um2
-     - tile-r11 (tile-14 and rel-1 for release 1.0's outline)
+     - 62.64 x 72.63 um (release 1.4; 62.64 x 71.82 um, 4,499 um2, in release 1.3; 62.64 x 73.71 um, 4,617 um2, up to release 1.2)
+     - 4,550 um2
+     - tile-s7 (tile-r11 for release 1.3's outline, tile-14 and rel-1 for release 1.0's)
    * - ``gce_top``
      - 439.776 x 219.78 um (2.001 : 1)
      - 96,654 um2
@@ -1475,13 +1483,14 @@ the spares").
 Counts. Release 1.1's ECO, the REMAINING register, added 71 cells for 21
 read bits, about 3.4 gates a changed register bit, and needed no
 flip-flop. The DROPPED change of release 1.4.1 synthesizes onto the spare
-masters as 24 gates and one flip-flop (section "Release 1.4.1: the DROPPED
-bit"). A top cluster of 21 gates and two flip-flops therefore carries a
-one-bit control change by itself, and three or four clusters near the
-change carry one of release 1.1's size. Spares stay under 2% of each
-level's placed cells (measured below). The tile's likely changes are a
-requantizer rounding or clamp fix, a fix in one accumulator slot's control
-or in the operand and product control registers: a few gates in each slice
+masters as 23 gates and one flip-flop (section "Release 1.4.1: the DROPPED
+bit"), and its long branches take as many spare buffers again. A top
+cluster of 19 gates, four buffers and two flip-flops therefore carries a
+one-bit control change with a few of its neighbours (release 1.4.1 took 47
+spares from eight clusters). Spares stay under 2% of each level's placed
+cells (measured below). The tile's likely changes are a requantizer
+rounding or clamp fix, a fix in one accumulator slot's control or in the
+operand and product control registers: a few gates in each slice
 or one flip-flop and a handful of gates, so its cluster is smaller.
 
 Places. The clusters are spread by a query of the placement. A trial
@@ -1555,7 +1564,7 @@ no cluster near the change has left is taken from the next cluster out, at
 the cost of a longer wire and a buffer; where no cluster has one, the cone
 is synthesized again without that master.
 
-Measured on the routed levels of release 1.4 (runs tile-s3 and top-s9):
+Measured on the routed levels of release 1.4 (runs tile-s7 and top-s12):
 
 .. list-table::
    :header-rows: 1
@@ -1566,22 +1575,36 @@ Measured on the routed levels of release 1.4 (runs tile-s3 and top-s9):
      - Share of placed cells
      - Worst register to a cluster
    * - top
-     - 58
-     - 1,508
-     - 1.53%
-     - 30.5 um
+     - 55
+     - 1,430
+     - 1.48%
+     - 30.1 um
    * - tile
-     - 15
-     - 210
-     - 1.19%
-     - 17.2 um
+     - 14
+     - 196
+     - 1.10%
+     - 17.0 um
 
-The tile's 210 spares (16 um2) took its core from 70.18% to 70.50% in
-run tile-s1, at the edge of the floorplan band, so the tile is one row
-taller, 62.64 x 72.09 um (4,516 um2, die goal 4,700), at 70.38% (run
-tile-s3). Its width, the top's outline, the channels, the top's pins and
-their order stay release 1.3's. The back row of tiles moves down by
-0.27 um and the front row by 0.54 um, so the strip is two rows shorter.
+The tile's spares took its core of release 1.3 from 70.18% to 70.50%
+(run tile-s1), at the edge of the floorplan band. They also brought out a
+fault that release 1.3 hid: hold repair had sized the scan enable's
+repeaters down to delay cells, one of which drove ten pins at 361 ps of
+routed slew against 320 (run tile-s3). The repair stage now holds those
+repeaters from later sizing, and the hold buffers that then take their
+place, with the spares, need three more rows: 62.64 x 72.63 um (4,549.5
+um2, die goal 4,700), 70.13% (run tile-s7). Its width, the top's outline,
+the channels, the top's pins and their order stay release 1.3's. The back
+row of tiles moves down by 0.81 um and the front row by 1.62 um, so the
+strip is six rows shorter.
+
+A change of release 1.1's size costs more than the clusters near one
+unit hold: its 21-bit read term synthesized onto the spare masters is 59
+gates, most of them ``INVx1`` and ``OAI21``, about eleven top clusters and
+some 21 buffers, so it would draw on clusters up to about 70 um from the
+register port. Near the collector's east end even a change of
+``DROPPED``'s size reaches further than 70 um. A richer mix for the
+control units' clusters was tried and cost the top its hold buffer goal
+(run top-s11).
 
 Names
 -----

@@ -44,7 +44,7 @@
  
  Remaining writes
  ^^^^^^^^^^^^^^^^
-@@ -381,9 +387,78 @@
+@@ -381,9 +387,81 @@
    (section "Resets") returns undefined data, in practice the previous read's.
    For ``REMAINING`` that can be a non-zero count of a layer that ``rst_n``
    has abandoned, so software reads again after either reset.
@@ -66,7 +66,10 @@
 +
 +The core domain performs each access in one ``clk`` cycle, and a write takes
 +effect at the edge that ends that cycle. ``BUSY`` below is the value that a
-+read of ``STATUS`` performed in that same cycle would return.
++read of ``STATUS`` performed in that same cycle would return. A read and a
++write take the same path through the register port, so a request that
++rises at the same ``cfg_clk`` edge relative to ``clk`` is performed after
++the same number of ``clk`` edges, whichever it is.
 +
 +* A write performed in a cycle in which ``BUSY`` reads 1 is dropped. It
 +  changes no register but ``DROPPED``, which is 1 from the edge that ends

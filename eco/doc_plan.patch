@@ -1,8 +1,41 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -1583,6 +1583,39 @@
- their order stay release 1.3's. The back row of tiles moves down by
- 0.27 um and the front row by 0.54 um, so the strip is two rows shorter.
+@@ -963,11 +963,11 @@
+    * - ``requant``
+      - Requantizer extremes against hand-computed results, and the accumulator at full scale.
+    * - ``registers``
+-     - Reset values, field widths, unmapped addresses, writes while ``BUSY`` and starts of an empty volume.
+-   * - ``reset_core``
+-     - ``rst_n`` alone in mid-traffic, at each ``clk`` cycle of a write and a read access, and while ``reg_ack`` waits for the request to fall.
+-   * - ``reset_cfg``
+-     - ``cfg_rst_n`` alone at each ``cfg_clk`` cycle of an access at several phases, and a request high at the edge where the domain leaves reset.
++     - Reset values, field widths, unmapped addresses, writes while ``BUSY`` (``DROPPED`` set, and cleared by the next ``START``) and starts of an empty volume.
++   * - ``reset_core,reset_cfg``
++     - One run of two tests, each from its own power-up: ``rst_n`` alone in mid-traffic, at each ``clk`` cycle of a write and a read access, and while ``reg_ack`` waits for the request to fall; ``cfg_rst_n`` alone at each ``cfg_clk`` cycle of an access at several phases, and a request high at the edge where the domain leaves reset. The sign-off command takes twelve runs at most.
++   * - ``dropped``
++     - ``DROPPED`` (release 1.4.1): a write to each kind of register while busy, ``START`` while busy and the ``START`` that clears it, empty and oversize starts, each reset alone in mid-layer, and reads and writes aimed at the edge where ``BUSY`` falls.
+    * - ``resets_both``
+      - Both resets at their minimum lengths from a random start state, at each cycle of an access.
+    * - ``vectors``
+@@ -1013,6 +1013,15 @@
+    * - ``check-spares``
+      - Spare clusters of both levels (release 1.4): mix, fixed places, inputs tied, outputs open, under 2% of the placed cells, every register within reach, all in the hand-off netlist.
+      - a spare input cut from its tie net, a tile with one cluster left
++   * - ``check-spares-eco``
++     - The ECO's spares (release 1.4.1): each taken spare wired with no input on its tie net or open, every spare at release 1.4's place.
++     - a spare moved by one site
++   * - ``check-masks``
++     - The GDS layers that differ between release 1.4's top and the ECO's, by XOR: metal and via layers only.
++     - a shape added on the active layer
++   * - ``check-dropped-mutants``
++     - 69 mutants of ``DROPPED``'s set, clear, reset and read term in the patched copy, each caught by the bench.
++     - a copy of the bench without the ``dropped`` run
+ 
+ ``make ci`` runs the landing checks (``scripts/ci.sh``): sign-off's lock,
+ design, bench and mutant checks at both levels, the model's tests, the flow
+@@ -1606,6 +1615,48 @@
+ control units' clusters was tried and cost the top its hold buffer goal
+ (run top-s11).
  
 +Release 1.4.1: the DROPPED bit
 +------------------------------
@@ -32,7 +65,16 @@
 +  0x0008 with ``dropped_q``, one more input on bit 2's OR tree.
 +
 +The ECO therefore needs one spare flip-flop for ``dropped_q`` and a few
-+gates for its next state and the read term. Neither the latency of an
++gates for its next state and the read term. Over the routed top's own
++signals (``eco/dropped_cone.sv``) the decode of 0x0004 and 0x0008 comes
++from the address registers' outputs, so the cone synthesized onto the
++spare masters is 23 gates. The read term joins bit 2's tree below its hold
++multiplexer, on the input of the tree's last gate that keeps most slack,
++so that the late path of the read data gains nothing. In run eco-s13 it
++took 23 gates, 23 spare buffers on long branches and one spare flip-flop
++from eight clusters, and the top's worst paths stayed release 1.4's (setup
+++18.44 ps and hold +6.86 ps in the flow). The record "Release 1.4.1: the
++DROPPED ECO" has the runs. Neither the latency of an
 +access or a layer nor the period changes. The new flip-flop's next state
 +takes the same ``start`` term as the state machine, from flip-flops of the
 +same clock, and the read mux gains one term.
