@@ -155,7 +155,7 @@ eco-image: $(ECO_BUILD)/reports/taken.txt $(ECO_BUILD)/final.def
 	INPUT=$(ECO_BUILD)/final.def TAKEN=$< LIT='^spare_' AREA="$(ECO_IMAGE_AREA)" WIDTH=2000 MACRO_LEFS="$(MACRO_LEFS_gce_top)" \
 	  OUTPUT=$(ECO_BUILD)/reports/eco_spares.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/lit_image.tcl > $(ECO_LOGS)/eco_image.log 2>&1 || \
 	  { tail -20 $(ECO_LOGS)/eco_image.log; exit 1; }
-ECO_IMAGE_AREA ?= 0 0 220 110
+ECO_IMAGE_AREA ?= 40 0 260 80
 
 # Masks that the ECO changes: an XOR by layer of release 1.4's top and the
 # ECO's. Any base layer that differs fails it. The fault is a copy of the

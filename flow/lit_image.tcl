@@ -1,6 +1,6 @@
 # Picture of a routed level with some cells lit: every instance whose name
 # matches LIT in group 0, and those named in TAKEN (a file of names) in
-# group 1. AREA (um) limits the picture.
+# group 1. AREA (um) limits the picture to a part of the die.
 source flow/kit.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : {}}]] {
@@ -39,8 +39,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {!$lit} {
   error "no cell matches $::env(LIT)"
 }
+# The GUI draws nothing offscreen without an area: the die by default
 if {[info exists ::env(AREA)]} {
   lappend options -area $::env(AREA)
+} else {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lappend options -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
 }
 save_image {*}$options -width $::env(WIDTH) $::env(OUTPUT)
 exit

@@ -57,15 +57,20 @@ simulations() {
   step check-gating make check-gating
   step check-result-pins make check-result-pins
 
-  # A functional ECO in eco/: the patched copy's model and bench
+  # A functional ECO in eco/: the patched copy's model and bench, and the
+  # mutants of its new logic; the top's own mutants run on the base above
   if [ -n "$eco_patches" ]; then
-    step eco-src make eco-src eco-design
     step model-eco python3 -m pytest -q "$BUILD/eco/src/model"
-    step bench-gce_top_eco signoff run signoff/gce_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top_eco"
+    step bench-gce_top_eco signoff run signoff/gce_top_eco.toml --only lock,design,bench -j 4 --out "$BUILD/signoff/ci_gce_top_eco"
     step dropped-mutants scripts/dropped_mutants.sh "$BUILD/eco/src"
   fi
 }
 
+
+# The patched copy first, which both groups read
+if [ -n "$eco_patches" ]; then
+  step eco-src make eco-src eco-design
+fi
 
 # The simulations in the background, the flow here
 simulations > "$BUILD/ci/simulations.out" 2>&1 &
