@@ -57,12 +57,11 @@ simulations() {
   step check-gating make check-gating
   step check-result-pins make check-result-pins
 
-  # A functional ECO in eco/: the patched copy's model and bench, and the
-  # mutants of its new logic; the top's own mutants run on the base above
+  # A functional ECO in eco/: the patched copy's model and bench; the top's
+  # own mutants run on the base above
   if [ -n "$eco_patches" ]; then
     step model-eco python3 -m pytest -q "$BUILD/eco/src/model"
     step bench-gce_top_eco signoff run signoff/gce_top_eco.toml --only lock,design,bench -j 4 --out "$BUILD/signoff/ci_gce_top_eco"
-    step dropped-mutants scripts/dropped_mutants.sh "$BUILD/eco/src"
   fi
 }
 
@@ -106,6 +105,11 @@ fi
 for check in $own_checks; do
   step "$check" make "$check" CHECK_STAGE=final
 done
+
+# The mutants of the ECO's new logic, here to even out the two groups
+if [ -n "$eco_patches" ]; then
+  step dropped-mutants scripts/dropped_mutants.sh "$BUILD/eco/src"
+fi
 
 wait "$simulations_pid"
 echo
