@@ -69,3 +69,25 @@ tile-r11,gce_tile,final,20.6,0,10.2,0,,3067,17471,"tile-r6 on seven rows less (6
 top-r11,gce_top,final,26.3,,6.9,0,,67089,94677,"top-r4 with the chains gate by gate, on tile-r11's views: 3,607 hold buffers; sign-off's slack check setup +23.1 ps, hold +6.9 ps; flat timing setup +18.3 ps, hold +6.9 ps at FF; release 1.3's top"
 rel-1.3,gce_tile,final,30.4,0,10.1,0,0,3044,17471,"make signoff THREADS=8 SIGNOFF_JOBS=8 on a clean clone of 357beca (moved on to 38de415, the recorded figures, before the second call with SIGNOFF_FLAGS=--release): DEF identical to tile-r11; SIGNOFF PASS (28 passed; setup +30.4 ps, hold +10.1 ps at 666 ps, 2.105 mW, drop 0.12%, utilization 70.18%, worst slew 224.3 ps, mutants 96.7%); idle 0.649 mW, sustained layer 11.18 mW; 399 hold buffers"
 rel-1.3,gce_top,final,23.1,0,6.9,0,0,12800,94677,"same run: DEF identical to top-r11; SIGNOFF PASS (30 passed; setup +23.1 ps, hold +6.9 ps at 666 ps, 44.96 mW with the tiles against 98, drop 0.99%, worst slew 117.5 ps, control mutants 95%); idle 14.51 mW against 25, sustained layer 208.92 mW against 221.8 (goals check PASS); make checks 15 of 15; 3,607 hold buffers; router estimate: 11 pins past 108 ps, worst 124.6 ps"
+rebuild-1.3,all,final,,,,,,,,"make release-1.3 (THREADS=4, RELEASE_THREADS=4): commit 357beca built in build/release-1.3/src (tile, top, views, hand-off) in 6 min; make release-1.3-check: both DEFs equal rel-1.3's"
+tile-s1,gce_tile,final,18.4,0,10.5,0,0,3081,17685,"release 1.4's first spares: 12 clusters of 14 cells (168) in the 266-row tile: utilization 70.50%, at the band's edge; 497 hold buffers"
+tile-s3,gce_tile,final,10.6,0,10.1,0,0,3087,17733,"one row taller (267 rows), clusters by three-pass cover: 15 clusters, 210 spares, 70.38%; sign-off electrical FAIL: 11 pins of the scan enable tree at 361 ps against 320 (hold repair sized its repeaters down to HB1xp67); setup +21.9 ps, hold +9.8 ps, 2.19 mW"
+tile-s4,gce_tile,final,10.6,0,10.1,0,0,3087,17733,"tile-s3 with the routed repair round: the repair saw no slew over its limit (func mode holds scan_en constant), still 361 ps at sign-off; not taken"
+tile-s5,gce_tile,final,16.8,0,8.8,0,0,3094,,"tile-s3 with a 25% slew margin: 379 ps on 10 pins, an HB1xp67 at scan_en driving nine buffers; not taken"
+tile-s6,gce_tile,final,22.0,0,10.5,0,0,3103,,"scan enable repeaters held from later sizing: sign-off electrical and slack pass, but utilization 70.73%, out of band"
+tile-s7,gce_tile,final,6.9,0,10.4,0,0,3100,17758,"two rows taller, 62.64 x 72.63 um (269 rows): 70.13%, 14 clusters, 196 spares (1.10%), 404 hold buffers; sign-off setup +17.7 ps, hold +10.1 ps; release 1.4's tile"
+top-s1,gce_top,final,11.1,0,7.4,0,0,67498,96611,"first spares: 34 clusters, trial placement without timing, 30 um reach with 5 um margin: 32 registers beyond 30 um at the routed top (worst 33.8 um)"
+top-s2,gce_top,final,13.1,0,6.6,0,0,67585,97861,"8 um margin, 46 clusters: 42 registers beyond 30 um (34.9 um, crossbar columns in a channel)"
+top-s3,gce_top,final,-128.4,-14204,8.0,0,0,67548,100806,"trial placement with timing in the stage's session: global route first-pass overflow 145,262 tracks, setup -128 ps; not taken"
+top-s4,gce_top,final,21.7,0,6.9,0,0,67606,97987,"trial without timing in its own session, 35 um reach, 8 um margin, 35 clusters: 124 registers beyond 35 um (51.8 um, the weight FIFO between tiles 3 and 4)"
+top-s6,gce_top,final,12.1,0,7.2,0,0,67559,98303,"three-pass cover with the rows, 35 um: 51 clusters, 1,224 spares (1.25%), worst register 30.1 um; 4,913 hold buffers (top-s5, 30 um: 74 clusters, 1,776 spares, stopped)"
+top-s8,gce_top,final,13.3,0,5.8,0,0,67278,95795,"control units first (13 clusters within 20 um) and NOR2xp67: 58 clusters, 1,392 spares; 3,870 hold buffers"
+top-s9,gce_top,final,23.4,0,6.9,0,0,67765,,"four BUFx4f a cluster: 58 clusters, 1,508 spares (1.53%); base of eco-s10 to eco-s12"
+top-s11,gce_top,final,-6.1,,6.9,0,0,,99781,"on tile-s7, richer control-unit clusters (6 INVx1, 4 OAI21, 2 NAND3, 2 NOR3, 8 BUFx4f): 1,598 spares, 6,327 hold buffers over the goal of 6,000; not taken"
+top-s12,gce_top,final,18.4,0,6.9,0,0,,96754,"on tile-s7: 55 clusters, 1,430 spares (1.48%), worst register 30.1 um; 3,383 hold buffers; sign-off setup +20.3 ps, hold +6.8 ps; release 1.4's top"
+eco-s1,gce_top_eco,2_spares,-415.7,,7.2,0,0,,,"DROPPED cone (24 gates) on the spares nearest the bound registers' centre, on top-s6: 50 nets routed, no cell changed; NOR2xp33 spares driving long wires"
+eco-s6,gce_top_eco,2_spares,-74.5,,5.8,0,0,,,"on top-s8: gates at the mean of their nets, moves and swaps among free spares, spare buffers on branches over 25 um (eco-s2 to eco-s5 on top-s6: -352 to -763 ps)"
+eco-s9,gce_top_eco,2_spares,-45.5,,5.8,0,0,,,"the read merge on one AO22x1 after the hold multiplexer: the old read data keeps 53 ps, the merge costs 90 (eco-s7 -44.9, eco-s8 -35.1)"
+eco-s10,gce_top_eco,2_spares,0.4,0,6.9,0,0,,,"on top-s9: the STATUS term into the early leg of bit 2's NOR, found by query; worst path a base path slowed by a tap on access_addr[9]; reviewed"
+eco-s12,gce_top_eco,2_spares,-105.4,,6.9,0,0,,,"spare buffers on every branch over 12 um: more buffers on the cone's own path; not taken (eco-s11 with slack-priced taps: +0.4 ps)"
+eco-s13,gce_top_eco,final,18.4,0,6.9,0,0,,,"on top-s12 after review: flop on an ungated leaf, taps over 10 um through spare buffers, AND form of the leg: 47 spares (23 gates, 23 buffers, 1 flop), no cell changed, 0 router violations; sign-off frozen, electrical, slack pass; 355 nets rerouted (goal 290); release 1.4.1's top"
