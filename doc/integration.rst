@@ -82,6 +82,96 @@ them, are ``constraints/gce_top_func.sdc`` and
 Releases
 --------
 
+Release 1.4.1 is the block to integrate. It is release 1.4 with ``STATUS``
+bit 2, ``DROPPED``, made in metal and vias alone on release 1.4's routed
+top (interface specification, section "Dropped writes"). Release 1.4 is
+release 1.3 with spare cells in the base layers of both levels, so that
+such a change costs only the masks of the layers that it rewires.
+Function, latency, ports and port budgets are release 1.3's, and so is the
+1.5 GHz grade (666 ps).
+
+.. list-table:: Releases 1.3, 1.4 and 1.4.1
+   :header-rows: 1
+
+   * - 
+     - Release 1.3
+     - Release 1.4
+     - Release 1.4.1
+   * - ``STATUS``
+     - ``BUSY``, ``DONE``
+     - the same
+     - ``BUSY``, ``DONE``, ``DROPPED`` (bit 2)
+   * - spare cells, top and tile
+     - none
+     - 1,430 in 55 clusters (1.48% of the top's cells), 196 in 14 in each tile (1.10%)
+     - 47 of the top's taken (23 gates, 23 buffers, a flip-flop)
+   * - tile outline
+     - 62.64 x 71.82 um
+     - 62.64 x 72.63 um
+     - release 1.4's tile
+   * - top outline, pins, pin order
+     - 439.776 x 219.78 um
+     - release 1.3's, byte for byte
+     - release 1.4's, byte for byte
+   * - tile rows inside the top
+     - tile 0 at (6.912, 65.07) um
+     - tile 0 at (6.912, 63.45) um
+     - the same
+   * - block power at TT on the workload
+     - 45.0 mW (rel-1.3)
+     - 46.7 mW (rel-1.4)
+     - 46.7 mW (rel-1.4)
+   * - block power idle, sustained layer
+     - 14.5 mW, 208.9 mW (rel-1.3)
+     - 16.4 mW, 211.3 mW (rel-1.4)
+     - the same base layers; not run separately
+   * - masks changed against the release before
+     - all
+     - all (the spares are new cells)
+     - M2 to M7 and V1 to V6 (``make check-masks``)
+
+.. list-table:: Views of releases 1.4 and 1.4.1
+   :header-rows: 1
+
+   * - View
+     - Release 1.4 against 1.3
+     - Release 1.4.1 against 1.4
+   * - tile: abstract ``gce_tile.lef``
+     - new: 0.81 um taller, the pins where they were
+     - release 1.4's
+   * - tile: ``pins.txt``
+     - byte for byte release 1.3's
+     - release 1.4's
+   * - tile: layout, netlist, parasitics, timing models, SDCs
+     - new (spares, the held scan enable repeaters)
+     - release 1.4's
+   * - top: abstract ``gce_top.lef``, ``pins.txt``
+     - byte for byte release 1.3's
+     - byte for byte release 1.4's
+   * - top: layout, netlist, parasitics, timing models
+     - new
+     - new: the metal layers above, the netlist with the spares taken, the
+       parasitics, the timing models
+   * - top: SDCs
+     - the same constraints, written from the new layout
+     - byte for byte release 1.4's
+
+``make handoff`` writes release 1.4's views to ``build/gce_tile/handoff/``
+and ``build/gce_top/handoff/`` and release 1.4.1's top to
+``build/gce_top_eco/handoff/``. A chip takes the tile views of release 1.4
+with either top. The spare cells are ordinary cells of the netlists, every
+input tied low through a tie cell of their cluster and every output open;
+a netlist reader that removes unloaded cells must keep them, and the
+hand-off netlists hold them all. The taken spare flip-flop of release 1.4.1
+is on scan chain 5, which is one flop longer (1,366) with its inversion
+flipped after it; the chain table of the hand-off (``make check-scan-eco``)
+gives the order. A floorplan made for release 1.3 serves release 1.4,
+since the top's abstract and pins do not move; a chip that places the tile
+itself needs the new tile abstract.
+
+Release 1.3
+^^^^^^^^^^^
+
 Release 1.3 is the 1.5 GHz grade of the block: ``clk`` at 666 ps in the
 functional mode, with release 1.2's function, RTL and latency (four cycles
 from the return pins to the operand registers), and the same port budgets in

@@ -1,0 +1,163 @@
+Release 1.4.1: the DROPPED ECO
+==============================
+
+Release 1.4.1 adds ``STATUS`` bit 2, ``DROPPED`` (interface specification
+in ``eco/doc_interface.patch``, section "Dropped writes"), on release 1.4's
+routed top in metal and vias alone, from the spare cells that release 1.4
+placed. This record gives the change's size, the ECO runs that brought its
+timing in, the review's findings, and the masks that it costs.
+
+Size
+----
+
+The patched copy synthesized whole has ``dropped_q`` as its one new
+register; ``scripts/eco_cone_size.py`` on it gives the cones of
+``dropped_q`` and ``xfer_rdata[2]``, and the synthesis of the control
+registers alone grew from 2,453 to 2,465 cells. Synthesis rebuilds the
+read mux, so that is no measure of a metal change. The change's logic over
+the routed top's own signals (``eco/dropped_cone.sv``) synthesized onto
+the spare masters is 23 to 24 gates, NAND3 and NOR3 among them, and one
+flip-flop. The goals, set in ``signoff/gce_top_eco.toml`` before the first
+ECO run: no cell added, moved, removed or resized, and at most 290 nets
+rerouted (about 58 nets touched, four neighbours each).
+
+Runs
+----
+
+Every run holds every cell (the stage fails on any cell added, moved,
+resized or removed) and ended with no router violation. Setup is the
+flow's worst at SS on the ECO's top, hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - Change
+     - Setup, ps
+   * - eco-s1
+     - top-s6
+     - gates on the spares nearest the centre of the bound registers
+     - -415.7
+   * - eco-s2 to eco-s5
+     - top-s6
+     - gates placed at the mean of their nets; input arrivals as the cone's
+       constraints; spare buffers on branches over 15 um; twenty-fold pull
+       of the read path; cone on the masters that a cluster holds two of
+     - -352 to -763
+   * - eco-s6
+     - top-s8
+     - moves and swaps among free spares that shorten the nets; the top's
+       clusters with ``NOR2xp67`` and the control units' clusters
+     - -74.5
+   * - eco-s7 to eco-s9
+     - top-s8
+     - tighter constraints (-44.9), every master (-35.1), the merge on one
+       ``AO22x1`` (-45.5): the old read data keeps 53 ps and any merge
+       after the hold multiplexer costs 80 ps or more
+     - -35.1 best
+   * - eco-s10
+     - top-s9
+     - the STATUS term ORed into the early leg (+212 ps) of the NOR that
+       ends bit 2's tree, found by query; four ``BUFx4f`` a cluster
+     - +0.4
+   * - eco-s11, eco-s12
+     - top-s9
+     - taps priced by the slack of the copy they load; spare buffers on
+       every tap over 12 um (-105.4, more buffers on the cone's own path)
+     - +0.4 best
+   * - eco-s13
+     - top-s12
+     - after the review: the flop on a leaf with no clock gate above it,
+       buffers on taps over 10 um beside their drivers, the AND form of
+       the leg (the tree of top-s12 ends in an ``AND3``)
+     - +18.4
+
+Eco-s10's worst path was a base path, ``access_addr[9]`` to
+``xfer_rdata[22]``, which lost 58 ps to a cone input hung straight on the
+address register 24 um away. In eco-s13 every tap of a base net longer
+than 10 um starts at a spare ``BUFx4f``, and the top's worst paths are
+release 1.4's: setup +18.44 ps against +18.36 ps, hold +6.86 ps both.
+
+Eco-s13 took 47 spares: 23 gates, 23 ``BUFx4f`` and one flip-flop,
+``spare_14_0``, which stands for ``u_ctrl_regs.dropped_q``. Its clock comes
+from the leaf of ``u_req_queue.tag_column_q[33]`` (2.9 um away, no clock
+gate above it), and it enters that register's chain, which grows by one
+flop with its inversion flipped. The read term joins input C of the
+``AND3x2`` ``remap27166`` that ends bit 2's tree, 107.9 ps of setup slack
+before the change.
+
+Review
+------
+
+A review of the spare plan, the ECO method and the change (rows 24 to 33
+of the review table, in ``eco/doc_review.patch``) worked its cases on
+eco-s10. Two were high: the flop's leaf was behind a crossbar clock gate
+(the "ungated" test took any leaf driven by a buffer), which the
+equivalence run showed as a difference at ``reg_rdata[2]``, and a spare
+buffer at the far end of a 44 um branch gave 381 ps of slew. Both are
+fixed in eco-s13 (``electrical``, ``slack`` and ``frozen`` of sign-off pass
+on it), as are the taps (row 26), the frozen clock
+tree (row 28), the ECO's own spare check (row 31) and constants in a cone
+(row 32). Row 27 stands: sign-off counts 355 nets rerouted against the
+goal of 290, which did not count the buffers; it is listed in
+``signoff/pending``. Row 29 (the mix does not carry a change of release
+1.1's size near the collector) stands as a limitation; the richer mix that
+it asked for cost the top its hold buffer goal (top-s11).
+
+Checks on eco-s13
+-----------------
+
+* ``make check-spares-eco``: 47 spares taken, every spare at release
+  1.4's place, PASS; its fault (a spare moved by a site) fails.
+* ``make check-scan-eco``: 60 chains shift, chain 5 of 1,366 flops.
+* ``make check-eq-eco``: no answer. The equivalence tool finds no relation
+  between the patched RTL's registers and the ECO netlist's (INCONCLUSIVE),
+  with budgets of 300 to 3,600 s, with the synthesis stages of the patched
+  copy and of the base as hints, and with the resets named; it proves
+  release 1.4's own top in 36 s. The netlist is the base synthesis with a
+  cone built apart from it, so the patched synthesis's stages fit it less
+  than they fit release 1.1's ECO, which was a copy of that synthesis's
+  cones. Sign-off's ``equiv`` (against the patched synthesis) and ``rtl``
+  (against the patched RTL, by proof, no random runs noted) pass on the same
+  netlist. The check stays listed in ``signoff/pending``.
+* ``make check-masks``: M2 to M7 and V1 to V6 differ (12 masks), no base
+  layer and not M1 (eco-s13); the XOR of every layer and datatype took 7
+  minutes.
+  Its fault, a box added on the active layer of a copy, fails it.
+
+.. code-block:: text
+
+   20/0 M2 drawing: 4730 shapes differ, 6.562 um2 (metal)
+   21/0 V1 drawing: 517 shapes differ, 0.168 um2 (metal)
+   30/0 M3 drawing: 4537 shapes differ, 6.079 um2 (metal)
+   40/0 M4 drawing: 2010 shapes differ, 9.735 um2 (metal)
+   60/0 M6 drawing: 735 shapes differ, 13.019 um2 (metal)
+   70/0 M7 drawing: 338 shapes differ, 7.473 um2 (metal)
+   MASK DIFF PASS: 12 metal and via layers differ (...), 0 base layers (none)
+* ``make check-dropped-mutants``: 69 of 69 caught, the unmutated bench
+  passing every run; its fault (no ``dropped`` run) leaves 31.
+
+Sign-off of the ECO's top
+-------------------------
+
+Run rel-1.4 (the checkout, eco-s13, after ``--record`` runs of the
+recorded figures and of the power with the tiles counted):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        36 of 36 items passed
+   OPEN  goals        6 of 7 items passed
+           fail nets_rerouted: 355 (at most 290) [open: ...]
+   SIGNOFF OPEN gce_top_eco (not signed off): 30 passed; open: goals
+
+Setup +19.6 ps at SS, hold +6.8 ps at FF, worst slew 220.3 ps, IR drop
+0.90%, 46.73 mW with the tiles on the patched bench's workload; coverage
+99.8% and 99.5%, mutants 100% and 100%; cells added, moved, removed and
+resized 0. The bench, gate simulation and mutants ran the patched copy's
+bench, the ``dropped`` run among its twelve. Release 1.4.1 is not signed
+off while the goal on rerouted nets stands open.
