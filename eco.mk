@@ -127,11 +127,13 @@ $(ECO_BUILD)/handoff/pins.txt: $(ECO_BUILD)/final.odb scripts/pin_order.tcl
 	DB=$< OUTPUT=$@ $(PNR_RUN) scripts/pin_order.tcl > $(ECO_BUILD)/logs/pin_order.log 2>&1 || \
 	  { tail -5 $(ECO_BUILD)/logs/pin_order.log; exit 1; }
 
+# eco-gds also makes the patched copy's synthesis, which sign-off's
+# equivalence and the ECO's reset check read
 .PHONY: eco-cone eco-spares eco-final eco-gds eco-views
 eco-cone: $(ECO_BUILD)/cone.v
 eco-spares: $(ECO_BUILD)/2_spares.odb
 eco-final: $(ECO_BUILD)/final.odb
-eco-gds: $(ECO_BUILD)/final.gds
+eco-gds: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
 eco-views: $(foreach corner,$(CORNERS),$(ECO_BUILD)/views/gce_top_$(corner).lib)
 
 # The patched copy's design.json, whose sources and bench sign-off reads from
