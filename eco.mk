@@ -81,15 +81,25 @@ $(ECO_BUILD)/cone.v $(foreach variant,$(ECO_CONE_VARIANTS),$(ECO_BUILD)/cone_$(v
 	mv $@.part $@
 	@grep -E '^ *[A-Z]' $@ | awk '{print $$1}' | sort | uniq -c
 
+# The nets of the routed top that the cone reads by their function
+# (eco/*_taps.txt), proved over every state of the registers named there
+ECO_TAPS_SPEC := $(wildcard eco/*_taps.txt)
+$(ECO_BUILD)/taps.tcl: $(ECO_TAPS_SPEC) $(BUILD)/gce_top/final.v scripts/eco_taps.py | $(ECO_BUILD)/logs
+	@test -n "$(ECO_TAPS_SPEC)" || { echo "no taps in eco/"; exit 1; }
+	python3 scripts/eco_taps.py $(BUILD)/gce_top/final.v $(ECO_TAPS_SPEC) $@.part $(ECO_LIBS) > $(ECO_BUILD)/logs/taps.log 2>&1 || \
+	  { tail -5 $(ECO_BUILD)/logs/taps.log; exit 1; }
+	mv $@.part $@
+	@cat $(ECO_BUILD)/logs/taps.log
+
 # The cone built from spare cells on the routed top, then the final files
-$(ECO_BUILD)/2_spares.sha: $(ECO_BUILD)/cone.v $(foreach variant,$(ECO_CONE_VARIANTS),$(ECO_BUILD)/cone_$(variant).v) $(ECO_BINDING) $(ECO_START) flow/eco_spares.tcl tools/spare_route.tcl \
+$(ECO_BUILD)/2_spares.sha: $(ECO_BUILD)/cone.v $(foreach variant,$(ECO_CONE_VARIANTS),$(ECO_BUILD)/cone_$(variant).v) $(ECO_BUILD)/taps.tcl $(ECO_BINDING) $(ECO_START) flow/eco_spares.tcl tools/spare_route.tcl \
     flow/gce_top.settings.tcl $(SDC_gce_top) $(FLOW_COMMON) FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(ECO_BUILD)/2_spares.odb: $(ECO_BUILD)/2_spares.sha | $(ECO_RUN)/build/gce_top $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@test -n "$(ECO_BINDING)" || { echo "no binding in eco/"; exit 1; }
 	$(ECO_ENV) STAGE=2_spares INPUT=$(abspath $(ECO_START)) ECO_SPEF=$(abspath $(BUILD)/gce_top/final.spef) ECO_CONE=$(abspath $(ECO_BUILD)/cone.v) \
-	  ECO_BINDING=$(abspath $(ECO_BINDING)) $(PNR_RUN) flow/eco_spares.tcl > $(ECO_LOGS)/2_spares.log 2>&1 || \
+	  ECO_BINDING=$(abspath $(ECO_BINDING)) ECO_TAPS=$(abspath $(ECO_BUILD)/taps.tcl) $(PNR_RUN) flow/eco_spares.tcl > $(ECO_LOGS)/2_spares.log 2>&1 || \
 	  { tail -30 $(ECO_LOGS)/2_spares.log; exit 1; }
 	@test -f $@
 

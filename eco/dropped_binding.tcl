@@ -61,8 +61,15 @@ set cone_inputs {
   dropped_n {dropped QN}
 }
 lappend cone_inputs rdata2_old $read_leg
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend cone_inputs "addr_n\[$bit\]" [list "u_reg_port_core.access_addr\[$bit\]\$_DFFE_PP_" QN]
+
+# The address decodes that the cone reads: the nets of the routed top that
+# compute them, found by scripts/eco_taps.py from eco/dropped_taps.txt
+source $::env(ECO_TAPS)
+foreach name {settings_write status_n high_zero low_is_4 middle_nonzero} {
+  if {![dict exists $eco_taps $name]} {
+    error "no net for the cone input $name in $::env(ECO_TAPS)"
+  }
+  lappend cone_inputs $name [dict get $eco_taps $name]
 }
 
 set cone_outputs [list dropped_d {dropped D} rdata2_d $read_leg]

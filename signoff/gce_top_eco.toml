@@ -27,8 +27,8 @@ sdc = ["constraints/gce_top_shift.sdc"]
 [frozen]
 start = "build/gce_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-reason = "a metal-only change on the routed top keeps every cell and place, fill included, the die plan's ports, pins and outline and the clock tree; the one spare flip-flop that the change takes (spare_14_0 on release 1.4's layout, run eco-s13) leaves its tie cell for a leaf of the clock tree, a new sink whose cell and place stay release 1.4's"
-except = ["spare_14_0"]
+reason = "a metal-only change on the routed top keeps every cell and place, fill included, the die plan's ports, pins and outline and the clock tree; the one spare flip-flop that the change takes (spare_0_1 on release 1.4's layout, run eco-s14) leaves its tie cell for a leaf of the clock tree, a new sink whose cell and place stay release 1.4's"
+except = ["spare_0_1"]
 
 # Goals set from the cone's size before the ECO ran (record of the release
 # 1.4.1 ECO): no cell added or moved, and at most 290 nets routed anew. The
