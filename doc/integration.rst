@@ -104,7 +104,7 @@ Function, latency, ports and port budgets are release 1.3's, and so is the
    * - spare cells, top and tile
      - none
      - 1,430 in 55 clusters (1.48% of the top's cells), 196 in 14 in each tile (1.10%)
-     - 47 of the top's taken (23 gates, 23 buffers, a flip-flop)
+     - 19 of the top's taken (9 gates, 9 buffers, a flip-flop; run eco-s14)
    * - tile outline
      - 62.64 x 71.82 um
      - 62.64 x 72.63 um

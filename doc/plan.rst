@@ -1483,11 +1483,13 @@ the spares").
 Counts. Release 1.1's ECO, the REMAINING register, added 71 cells for 21
 read bits, about 3.4 gates a changed register bit, and needed no
 flip-flop. The DROPPED change of release 1.4.1 synthesizes onto the spare
-masters as 23 gates and one flip-flop (section "Release 1.4.1: the DROPPED
-bit"), and its long branches take as many spare buffers again. A top
-cluster of 19 gates, four buffers and two flip-flops therefore carries a
-one-bit control change with a few of its neighbours (release 1.4.1 took 47
-spares from eight clusters). Spares stay under 2% of each level's placed
+masters as 23 gates and one flip-flop where it decodes the address
+again, and as 9 gates where it reads the decodes that the routed top
+already has (section "Release 1.4.1: the DROPPED bit"); its long branches
+take as many spare buffers again. A top cluster of 19 gates, four buffers
+and two flip-flops therefore carries a one-bit control change with a few
+of its neighbours (release 1.4.1 took 19 spares from five clusters, run
+eco-s14). Spares stay under 2% of each level's placed
 cells (measured below). The tile's likely changes are a requantizer
 rounding or clamp fix, a fix in one accumulator slot's control or in the
 operand and product control registers: a few gates in each slice

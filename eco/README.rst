@@ -10,7 +10,10 @@ sign-off. The change's logic over the routed top's own signals
 (``*_cone.sv``, with its input arrivals in ``*_cone.sdc``) is synthesized
 onto the spare cells' masters, and the ECO stage builds it from spare cells
 by the ports' binding (``*_binding.tcl``) and routes it (``eco.mk``, plan
-section "Release 1.4: spare cells"). ``signoff/gce_top_eco.toml`` signs off
+section "Release 1.4: spare cells"). Terms that the routed top already
+computes are read, not built again: ``*_taps.txt`` gives each as a function
+of named registers, and ``scripts/eco_taps.py`` binds it to the net that
+computes it, proved on every state of those registers. ``signoff/gce_top_eco.toml`` signs off
 the result with release 1.4's routed top as its frozen start, base layers
 included.
 
@@ -19,5 +22,6 @@ specification, section "Dropped writes"). ``rtl.patch`` changes the control
 registers, ``tb.patch``, ``model.patch`` and ``design.patch`` the bench,
 the reference model and its runs, ``doc_*.patch`` the interface
 specification, the plan and the review table. ``dropped_cone.sv``,
-``dropped_cone.sdc`` and ``dropped_binding.tcl`` are the ECO's logic, its
-constraints and its binding.
+``dropped_cone.sdc``, ``dropped_taps.txt`` and ``dropped_binding.tcl`` are
+the ECO's logic, its constraints, the top's decodes that it reads and its
+binding.

@@ -33,7 +33,7 @@
  
  ``make ci`` runs the landing checks (``scripts/ci.sh``): sign-off's lock,
  design, bench and mutant checks at both levels, the model's tests, the flow
-@@ -1606,6 +1615,48 @@
+@@ -1608,6 +1617,56 @@
  control units' clusters was tried and cost the top its hold buffer goal
  (run top-s11).
  
@@ -65,15 +65,23 @@
 +  0x0008 with ``dropped_q``, one more input on bit 2's OR tree.
 +
 +The ECO therefore needs one spare flip-flop for ``dropped_q`` and a few
-+gates for its next state and the read term. Over the routed top's own
-+signals (``eco/dropped_cone.sv``) the decode of 0x0004 and 0x0008 comes
-+from the address registers' outputs, so the cone synthesized onto the
-+spare masters is 23 gates. The read term joins bit 2's tree below its hold
-+multiplexer, on the input of the tree's last gate that keeps most slack,
-+so that the late path of the read data gains nothing. In run eco-s13 it
-+took 23 gates, 23 spare buffers on long branches and one spare flip-flop
-+from eight clusters, and the top's worst paths stayed release 1.4's (setup
-++18.44 ps and hold +6.86 ps in the flow). The record "Release 1.4.1: the
++gates for its next state and the read term. The address decodes that it
++needs are in the routed top already: the write that is not ignored
++(``settings_write``), the decode of 0x0008 for the read mux, and the three
++parts of the decode of 0x0004 (bits 15:8 zero, bits 7:4 not all zero,
++bits 3:0 equal to 4). ``scripts/eco_taps.py`` finds the nets that compute
++them by their function, evaluated on every state of the access registers
++with the cells' Liberty functions (``eco/dropped_taps.txt``), so a match
++is a proof over those registers, and the cone over the routed top's
++signals (``eco/dropped_cone.sv``) reads those nets. Synthesized onto the
++spare masters it is 9 gates; decoding the address again from the
++registers' outputs took 23 (runs eco-s1 to eco-s13). The read term joins
++bit 2's tree below its hold multiplexer, on the input of the tree's last
++gate that keeps most slack, so that the late path of the read data gains
++nothing. In run eco-s14 it took 9 gates, 9 spare buffers on long branches
++and one spare flip-flop from five clusters, 180 nets were routed anew
++(goal 290), and the top's worst paths stayed release 1.4's (setup
+++18.37 ps and hold +6.86 ps in the flow). The record "Release 1.4.1: the
 +DROPPED ECO" has the runs. Neither the latency of an
 +access or a layer nor the period changes. The new flip-flop's next state
 +takes the same ``start`` term as the state machine, from flip-flops of the

@@ -1,6 +1,6 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -297,3 +297,100 @@
+@@ -297,3 +297,106 @@
         section; the rule is now that a gated register equals the ungated one
         in every cycle in which a later stage reads it.
       - Documents only.
@@ -14,8 +14,8 @@
 +     - serious
 +     - The ECO stage takes the leaf of the nearest register whose clock
 +       path, traced back to the port, holds buffers and inverters only,
-+       and of the cone's own clock (``clk``); in eco-s13 that is
-+       ``u_req_queue.tag_column_q[33]``'s, 2.9 um away.
++       and of the cone's own clock (``clk``); in eco-s14 that is
++       ``u_req_queue.tag_flags_q[36]``'s, 3.5 um away.
 +     - ``make check-eq-eco`` and sign-off's ``equiv``, ``rtl`` and
 +       ``gatesim`` (with the ``dropped`` run) on the ECO's top.
 +   * - 25
@@ -37,8 +37,9 @@
 +     - minor
 +     - Every tap of a base net longer than 10 um starts at a spare buffer
 +       beside the base driver, and a copy whose paths keep less than
-+       100 ps costs more in the choice. Eco-s13 keeps release 1.4's worst
-+       paths (+18.44 ps against +18.36 ps).
++       100 ps costs more in the choice. Eco-s13 kept release 1.4's worst
++       paths (+18.44 ps against +18.36 ps), and eco-s14, whose cone reads
++       the top's own decodes, does too (+18.37 ps).
 +     - Sign-off's ``slack`` on the ECO's top against release 1.4's.
 +   * - 27
 +     - Release 1.4.1: the goal of at most 290 nets rerouted counted about
@@ -46,10 +47,13 @@
 +       buffers on long branches too, and the router moved more neighbours.
 +       Sign-off counts 355 (eco-s13).
 +     - minor
-+     - None within this release: the goal was set before the ECO ran and
-+       stays; the miss is listed in ``signoff/pending``. A later ECO sets
-+       its bound with the buffers counted (about 5 nets rerouted for each
-+       net touched here).
++     - The goal, set before the ECO ran, stays. Holding the other nets
++       from the router and narrowing the ECO's layers moved more
++       neighbours, not fewer (runs eco-n1 to eco-n5). The cone now reads
++       the address decodes that the routed top already has, found and
++       proved by ``scripts/eco_taps.py``, in place of decoding the address
++       again: 9 gates and 9 spare buffers instead of 23 and 23, 38 nets
++       touched, 180 rerouted (eco-s14).
 +     - Sign-off's ``goals`` on the ECO's top.
 +   * - 28
 +     - Release 1.4.1: ``[frozen]`` kept the clock tree with no exception,
@@ -79,7 +83,8 @@
 +     - The stage stops when a master has no free spare; the cone's
 +       masters can be narrowed in ``eco.mk`` (as run eco-s5 did). Taken
 +       from farther clusters, a branch over 25 um gets a spare buffer.
-+     - Run eco-s13's report of the spares taken and their clusters.
++     - Runs eco-s13's and eco-s14's reports of the spares taken and their
++       clusters.
 +   * - 31
 +     - Release 1.4: ``scripts/check_spares.tcl`` did not hold an ECO's
 +       layout. A taken spare with an input left open or on its tie net, and
@@ -99,5 +104,6 @@
 +     - Counts in the documents disagreed with the layouts (tile spares,
 +       gates of a top cluster, the nets of the ECO's goal).
 +     - minor
-+     - Corrected to the layouts of tile-s7, top-s12 and eco-s13.
++     - Corrected to the layouts of tile-s7, top-s12 and eco-s13 (eco-s14
++       for the ECO since).
 +     - Documents only.

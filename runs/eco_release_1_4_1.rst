@@ -19,7 +19,10 @@ the routed top's own signals (``eco/dropped_cone.sv``) synthesized onto
 the spare masters is 23 to 24 gates, NAND3 and NOR3 among them, and one
 flip-flop. The goals, set in ``signoff/gce_top_eco.toml`` before the first
 ECO run: no cell added, moved, removed or resized, and at most 290 nets
-rerouted (about 58 nets touched, four neighbours each).
+rerouted (about 58 nets touched, four neighbours each). From run eco-s14
+the cone reads the address decodes that the routed top already computes
+(``eco/dropped_taps.txt``, ``scripts/eco_taps.py``) and is 9 gates; the
+goals stand as set.
 
 Runs
 ----
@@ -72,6 +75,21 @@ flow's worst at SS on the ECO's top, hold at FF.
        buffers on taps over 10 um beside their drivers, the AND form of
        the leg (the tree of top-s12 ends in an ``AND3``)
      - +18.4
+   * - eco-n1 to eco-n5
+     - top-s12
+     - eco-s13's stage with the router held off the other nets
+       (``dont_touch`` on every other signal net: 285 neighbours moved),
+       and with the ECO's nets kept to M4-M7 (621), M5-M7 (559), M2-M4
+       (386) and M2-M3 (460), against eco-s13's 273; scratch copies of the
+       stage, not kept
+     - +12.5 to +11.0 at the stage
+   * - eco-s14
+     - top-s12
+     - the cone reads the top's own decodes: a write that is not ignored,
+       the address not STATUS, and CTRL as bits 15:8 zero, bits 7:4 not
+       all zero and bits 3:0 equal to 4, each found by its function on all
+       2^19 states of the access registers; 9 gates, 9 spare buffers
+     - +18.37
 
 Eco-s10's worst path was a base path, ``access_addr[9]`` to
 ``xfer_rdata[22]``, which lost 58 ps to a cone input hung straight on the
@@ -87,6 +105,32 @@ flop with its inversion flipped. The read term joins input C of the
 ``AND3x2`` ``remap27166`` that ends bit 2's tree, 107.9 ps of setup slack
 before the change.
 
+Sign-off counted 355 nets rerouted on eco-s13 (goal 290): 82 nets whose
+pins changed (24 new nets of the cone and its flop, 23 branches behind
+spare buffers, 23 base nets tapped or cut, the read leg among them, the
+flop's clock, scan enable and chain, the tie nets of nine clusters) and 273 neighbours that the router moved to make way, 248
+of them with wires moved and 25 with a metal patch alone. Routing the same
+edits with the other nets held or with the ECO's nets kept to fewer layers
+moved more neighbours (eco-n1 to eco-n5), so the cure was fewer nets
+touched. Most of the cone rebuilt the decodes of 0x0004 and 0x0008 from
+sixteen address register outputs, which the control registers already
+compute. ``scripts/eco_taps.py`` evaluates every net of the routed top
+whose fan-in starts at the 19 access registers on all 2^19 of their
+states, with the cells' Liberty functions, and binds each term of
+``eco/dropped_taps.txt`` to a net that computes it: ``settings_write`` on
+``_029393_``, not-STATUS on ``_045689_`` (an ``OR4x1``), bits 15:8 zero on
+``net7715``, bits 3:0 equal to 4 on ``_029354_`` and bits 7:4 not all zero
+on ``net10150``. The cone then synthesizes to 9 gates (3 ``INVx1``, 2
+``NAND3xp33``, 2 ``OAI21xp5``, ``NOR3xp33``, ``AOI21xp5``).
+
+Eco-s14 took 19 spares from five clusters: 9 gates, 9 ``BUFx4f`` and the
+flip-flop ``spare_0_1`` for ``u_ctrl_regs.dropped_q``, clocked from the
+leaf of ``u_req_queue.tag_flags_q[36]`` (3.5 um away, no clock gate above
+it) and spliced into that register's chain (chain 6, 1,366 flops). The
+read term joins the same input of ``remap27166``. It touched 38 nets and
+sign-off counts 180 rerouted (142 neighbours); flow setup +18.37 ps and
+hold +6.86 ps, release 1.4's own.
+
 Review
 ------
 
@@ -99,9 +143,8 @@ buffer at the far end of a 44 um branch gave 381 ps of slew. Both are
 fixed in eco-s13 (``electrical``, ``slack`` and ``frozen`` of sign-off pass
 on it), as are the taps (row 26), the frozen clock
 tree (row 28), the ECO's own spare check (row 31) and constants in a cone
-(row 32). Row 27 stands: sign-off counts 355 nets rerouted against the
-goal of 290, which did not count the buffers; it is listed in
-``signoff/pending``. Row 29 (the mix does not carry a change of release
+(row 32). Row 27 (355 nets rerouted against the goal of 290 on eco-s13)
+is met by eco-s14's cone, which reads the top's own decodes (180). Row 29 (the mix does not carry a change of release
 1.1's size near the collector) stands as a limitation; the richer mix that
 it asked for cost the top its hold buffer goal (top-s11).
 
