@@ -30,13 +30,17 @@ check-eq-fault:
 # the ECO's netlist into an AND gate
 # The ECO's netlist with the spare flops named as the patched RTL's
 # registers (eco.mk), so that eqcheck pairs them by name as it pairs every
-# other register
+# other register. It is release 1.4's synthesis with the cone built apart,
+# not the patched copy's synthesis, whose stages as hints left eqcheck
+# without an answer (INCONCLUSIVE, runs eco-s13 and eco-s14); it runs
+# without hints, and with a budget of 1,800 s, under which the search
+# proved it in 19 s where a budget of 300 s ended with no answer.
 check-eq-eco:
 	mkdir -p $(EQUIV_DIR)
-	$(call equiv_level,gce_top,$(ECO_NAMED),gce_top_eco,$(ECO_RTL))
+	EQUIV_HINTS=none EQUIV_BUDGET_S=1800 $(call equiv_level,gce_top,$(ECO_NAMED),gce_top_eco,$(ECO_RTL))
 
 check-eq-eco-fault:
 	mkdir -p $(EQUIV_DIR)
 	sed '0,/^ NAND2xp33_ASAP7_75t_L /s//  AND2x2_ASAP7_75t_L /' $(ECO_NAMED) > $(EQUIV_DIR)/eco_fault.v
 	grep -q '^  AND2x2_ASAP7_75t_L ' $(EQUIV_DIR)/eco_fault.v
-	! $(call equiv_level,gce_top,$(EQUIV_DIR)/eco_fault.v,eco_fault,$(ECO_RTL))
+	! EQUIV_HINTS=none EQUIV_BUDGET_S=1800 $(call equiv_level,gce_top,$(EQUIV_DIR)/eco_fault.v,eco_fault,$(ECO_RTL))

@@ -30,14 +30,25 @@ TCL
 )
 
 # Synthesis again, writing its stages as hints: the same inputs give the
-# same netlist, which is checked against the flow's own
-THREADS=$threads MACROS="$MACROS" MACRO_LIBS="$MACRO_LIBS" gatesyn tools/equiv_synth.tcl "$level" "$folder/in/synth.v" "$folder/in/reports" \
-  "$folder/in/stages" > "$folder/synth.log" 2>&1 || fail "synthesis with stages, see $folder/synth.log"
-if [ -f "build/$level/1_synth.sha" ] && ! grep ' rtl/' "build/$level/1_synth.sha" | sha256sum -c --quiet > /dev/null 2>&1; then
-  echo "note: the RTL has changed since the flow synthesized build/$level/1_synth.v"
-fi
-if ! cmp -s "$folder/in/synth.v" "build/$level/1_synth.v"; then
-  echo "note: the netlist of this synthesis differs from build/$level/1_synth.v, so the hints fit it less"
+# same netlist, which is checked against the flow's own. EQUIV_HINTS=none
+# leaves them out, for a netlist that is not this synthesis's own (a
+# metal-only ECO: release 1.4's synthesis with a cone built apart), where
+# the stages mislead the search for a relation between the registers.
+hints=${EQUIV_HINTS:-stages}
+case "$hints" in
+  stages) hints_line="hints: ['in/stages']" ;;
+  none) hints_line="" ;;
+  *) fail "EQUIV_HINTS is stages or none, not $hints" ;;
+esac
+if [ "$hints" = stages ]; then
+  THREADS=$threads MACROS="$MACROS" MACRO_LIBS="$MACRO_LIBS" gatesyn tools/equiv_synth.tcl "$level" "$folder/in/synth.v" "$folder/in/reports" \
+    "$folder/in/stages" > "$folder/synth.log" 2>&1 || fail "synthesis with stages, see $folder/synth.log"
+  if [ -f "build/$level/1_synth.sha" ] && ! grep ' rtl/' "build/$level/1_synth.sha" | sha256sum -c --quiet > /dev/null 2>&1; then
+    echo "note: the RTL has changed since the flow synthesized build/$level/1_synth.v"
+  fi
+  if ! cmp -s "$folder/in/synth.v" "build/$level/1_synth.v"; then
+    echo "note: the netlist of this synthesis differs from build/$level/1_synth.v, so the hints fit it less"
+  fi
 fi
 
 # Reference without the scan outputs, which the RTL ties low
@@ -80,7 +91,7 @@ golden_x: free
 coarse_cells: true
 clock: $clocks
 constants: {scan_en: 0}
-hints: ['in/stages']
+$hints_line
 $control
 threads: $threads
 budget_wall_s: $budget
