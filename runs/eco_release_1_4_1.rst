@@ -148,38 +148,45 @@ is met by eco-s14's cone, which reads the top's own decodes (180). Row 29 (the m
 1.1's size near the collector) stands as a limitation; the richer mix that
 it asked for cost the top its hold buffer goal (top-s11).
 
-Checks on eco-s13
+Checks on eco-s14
 -----------------
 
-* ``make check-spares-eco``: 47 spares taken, every spare at release
-  1.4's place, PASS; its fault (a spare moved by a site) fails.
-* ``make check-scan-eco``: 60 chains shift, chain 5 of 1,366 flops.
-* ``make check-eq-eco``: no answer. The equivalence tool finds no relation
-  between the patched RTL's registers and the ECO netlist's (INCONCLUSIVE),
-  with budgets of 300 to 3,600 s, with the synthesis stages of the patched
-  copy and of the base as hints, and with the resets named; it proves
-  release 1.4's own top in 36 s. The netlist is the base synthesis with a
-  cone built apart from it, so the patched synthesis's stages fit it less
-  than they fit release 1.1's ECO, which was a copy of that synthesis's
-  cones. Sign-off's ``equiv`` (against the patched synthesis) and ``rtl``
-  (against the patched RTL, by proof, no random runs noted) pass on the same
-  netlist. The check stays listed in ``signoff/pending``.
+Run in the checkout on eco-s14, one at a time:
+
+* ``make check-spares-eco``: 19 spares taken, every spare at release
+  1.4's place, PASS; its fault (a spare moved by a site) fails (eco-s13).
+* ``make check-scan-eco``: 60 chains shift, chain 6 of 1,366 flops.
+* ``make check-reset-eco``, ``check-latency-eco`` (4 cycles),
+  ``check-handoff-eco``, ``check-flat-eco`` (setup and hold, func and
+  shift, SS and FF; hold +6.9 ps in shift at FF), ``top-eco-slice-check-final``,
+  ``top-eco-vt-check-final`` and ``scripts/flow_gate.sh gce_top_eco``
+  (+18.37 ps, +6.86 ps, 0 router violations): PASS.
+* ``make check-eq-eco``: PASS in about 16 s, three runs. On eco-s13 and
+  at first on eco-s14 the equivalence tool found no relation between the
+  patched RTL's registers and the netlist's (INCONCLUSIVE), with budgets
+  of 300 to 3,600 s, with the synthesis stages of the patched copy or of
+  the base as hints, and with the resets named. The netlist is the base
+  synthesis with a cone built apart from it, which neither synthesis's
+  stages lead to. Without hints and with a budget of 1,800 s it proves the
+  netlist (a budget of 300 s ended with no answer after 254 s); the check
+  now runs so. Its fault, one NAND of the netlist made an AND, ends
+  NOT-EQUIVALENT. Sign-off's ``equiv`` and ``rtl`` pass on the same netlist.
 * ``make check-masks``: M2 to M7 and V1 to V6 differ (12 masks), no base
-  layer and not M1 (eco-s13); the XOR of every layer and datatype took 7
-  minutes.
-  Its fault, a box added on the active layer of a copy, fails it.
+  layer and not M1 (eco-s14); its fault, a box added on the active layer
+  of a copy, fails it (eco-s13).
 
 .. code-block:: text
 
-   20/0 M2 drawing: 4730 shapes differ, 6.562 um2 (metal)
-   21/0 V1 drawing: 517 shapes differ, 0.168 um2 (metal)
-   30/0 M3 drawing: 4537 shapes differ, 6.079 um2 (metal)
-   40/0 M4 drawing: 2010 shapes differ, 9.735 um2 (metal)
-   60/0 M6 drawing: 735 shapes differ, 13.019 um2 (metal)
-   70/0 M7 drawing: 338 shapes differ, 7.473 um2 (metal)
+   20/0 M2 drawing: 2231 shapes differ, 2.998 um2 (metal)
+   21/0 V1 drawing: 219 shapes differ, 0.071 um2 (metal)
+   30/0 M3 drawing: 1900 shapes differ, 2.949 um2 (metal)
+   40/0 M4 drawing: 892 shapes differ, 3.746 um2 (metal)
+   60/0 M6 drawing: 461 shapes differ, 7.931 um2 (metal)
+   70/0 M7 drawing: 212 shapes differ, 4.204 um2 (metal)
    MASK DIFF PASS: 12 metal and via layers differ (...), 0 base layers (none)
 * ``make check-dropped-mutants``: 69 of 69 caught, the unmutated bench
-  passing every run; its fault (no ``dropped`` run) leaves 31.
+  passing every run; its fault (no ``dropped`` run) leaves 31 (on the
+  patched RTL and bench, which eco-s14 does not change; run with eco-s13).
 
 Sign-off of the ECO's top
 -------------------------

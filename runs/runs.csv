@@ -91,6 +91,12 @@ eco-s9,gce_top_eco,2_spares,-45.5,,5.8,0,0,,,"the read merge on one AO22x1 after
 eco-s10,gce_top_eco,2_spares,0.4,0,6.9,0,0,,,"on top-s9: the STATUS term into the early leg of bit 2's NOR, found by query; worst path a base path slowed by a tap on access_addr[9]; reviewed"
 eco-s12,gce_top_eco,2_spares,-105.4,,6.9,0,0,,,"spare buffers on every branch over 12 um: more buffers on the cone's own path; not taken (eco-s11 with slack-priced taps: +0.4 ps)"
 eco-s13,gce_top_eco,final,18.4,0,6.9,0,0,,,"on top-s12 after review: flop on an ungated leaf, taps over 10 um through spare buffers, AND form of the leg: 47 spares (23 gates, 23 buffers, 1 flop), no cell changed, 0 router violations; sign-off frozen, electrical, slack pass; 355 nets rerouted (goal 290); release 1.4.1's top"
+eco-n1,gce_top_eco,2_spares,12.5,0,6.9,0,0,,,"eco-s13's stage with dont_touch on every other signal net during the route: 82 nets changed, 285 neighbours moved (eco-s13: 273); scratch copy of the stage, not kept"
+eco-n2,gce_top_eco,2_spares,12.6,0,6.9,0,0,,,"eco-s13's stage with the ECO's nets on M4-M7: 621 neighbours moved; not kept"
+eco-n3,gce_top_eco,2_spares,11.0,0,6.9,0,0,,,"the same on M5-M7: 559 neighbours moved; not kept"
+eco-n4,gce_top_eco,2_spares,12.5,0,6.9,0,0,,,"the same on M2-M4: 386 neighbours moved; not kept"
+eco-n5,gce_top_eco,2_spares,12.5,0,6.9,0,0,,,"the same on M2-M3: 460 neighbours moved; not kept"
+eco-s14,gce_top_eco,final,18.37,0,6.86,0,0,,,"on top-s12: the cone reads the top's own decodes (scripts/eco_taps.py, proved on all 2^19 states of the access registers): 9 gates, 9 buffers, 1 flop (spare_0_1) from five clusters, no cell changed, 0 router violations; sign-off frozen (180 nets rerouted, goal 290), equiv, rtl, slack, electrical pass; own ECO checks pass, check-eq-eco without hints in 16 s; release 1.4.1's top"
 rel-1.4,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off in the checkout on tile-s7 after the --record runs: SIGNOFF PASS (28 passed; setup +17.7 ps, hold +10.1 ps at 666 ps, 2.247 mW, drop 0.14%, utilization 70.13%, worst slew 194.1 ps, coverage 100/100%, mutants 100/100%); idle 0.783 mW, sustained layer 11.37 mW; not a clean-checkout release run"
 rel-1.4,gce_top,final,20.3,0,6.8,0,0,13078,96754,"same runs on top-s12: SIGNOFF PASS (30 passed; setup +20.3 ps, hold +6.8 ps, 46.73 mW with the tiles against 98, drop 0.90%, worst slew 100.4 ps, coverage 99.8/99.5%, mutants 100/95%); idle 16.35 mW against 25, sustained layer 211.34 mW against 221.8 (goals PASS); own checks one by one pass; flat timing +6.9 ps setup, +6.9 ps hold"
 rel-1.4,gce_top_eco,final,19.6,0,6.8,0,0,13078,96754,"same runs on eco-s13: SIGNOFF OPEN (30 passed; open goals: nets_rerouted 355 against 290); frozen (base layers, placement, clock tree), equiv, rtl, gatesim, slack, electrical, drc, lvs pass; 0 cells added/moved/removed/resized; worst slew 220.3 ps; masks M2-M7, V1-V6; check-eq-eco no answer (listed)"
