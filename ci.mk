@@ -31,10 +31,10 @@ signoff: $(SIGNOFF_INPUTS)
 
 # Recorded figures, written into runs/signoff.csv for a commit of their own
 # ahead of the release's `make signoff`, because the sign-off command refuses
-# --record beside --release. Each level's recorded checks run first. The
-# top's power counts each tile at the power of the tile's whole run in
-# build/signoff/gce_tile, so that run comes next and the top's power is
-# recorded again after it. A top whose report does not name the tiles'
+# --record beside --release. The tile's recorded checks run first, then the
+# tile's whole run in build/signoff/gce_tile, whose power the tops' power
+# counts for each tile (a top's power check fails without that report), then
+# the tops' recorded checks. A top whose report does not name the tiles'
 # power fails the target.
 RECORD_CHECKS := bench,size,placement,routing,slack,power,constrained,exceptions
 RECORD_OUT := $(BUILD)/signoff/records
@@ -44,13 +44,11 @@ tiles_counted = grep -q '"each gce_tile counts with' $(RECORD_OUT)/$(1)/report.j
 
 records: $(SIGNOFF_INPUTS)
 	$(call record_run,gce_tile,$(RECORD_CHECKS),gce_tile)
-	$(call record_run,gce_top,$(RECORD_CHECKS),gce_top)
-	$(if $(SIGNOFF_ECO),$(call record_run,gce_top_eco,$(RECORD_CHECKS),gce_top_eco))
 	signoff run signoff/gce_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(call record_run,gce_top,power,gce_top_power)
-	$(call tiles_counted,gce_top_power)
-	$(if $(SIGNOFF_ECO),$(call record_run,gce_top_eco,power,gce_top_eco_power))
-	$(if $(SIGNOFF_ECO),$(call tiles_counted,gce_top_eco_power))
+	$(call record_run,gce_top,$(RECORD_CHECKS),gce_top)
+	$(call tiles_counted,gce_top)
+	$(if $(SIGNOFF_ECO),$(call record_run,gce_top_eco,$(RECORD_CHECKS),gce_top_eco))
+	$(if $(SIGNOFF_ECO),$(call tiles_counted,gce_top_eco))
 	@echo "RECORDS DONE: runs/signoff.csv holds the figures of $(RECORD_OUT)"
 
 # $(1) short name, $(2) level, $(3) its routed database. The faults are a
