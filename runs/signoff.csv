@@ -38,8 +38,8 @@ gce_top_eco,exceptions,16
 gce_top_eco,hold_slack_ns,0.00681
 gce_top_eco,max_delays_ns,0.666
 gce_top_eco,period_ns,0.666
-gce_top_eco,power_mw,46.7316
-gce_top_eco,setup_slack_ns,0.019577
-gce_top_eco,synth_cells,59275
+gce_top_eco,power_mw,46.731
+gce_top_eco,setup_slack_ns,0.019691
+gce_top_eco,synth_cells,59193
 gce_top_eco,timed_endpoints,67446
-gce_top_eco,wire_length_um,964402
+gce_top_eco,wire_length_um,963491
