@@ -119,11 +119,11 @@ Function, latency, ports and port budgets are release 1.3's, and so is the
      - the same
    * - block power at TT on the workload
      - 45.0 mW (rel-1.3)
-     - 46.7 mW (rel-1.4)
-     - 46.7 mW (rel-1.4)
+     - 46.7 mW (rel-1.4.1)
+     - 46.7 mW (rel-1.4.1)
    * - block power idle, sustained layer
      - 14.5 mW, 208.9 mW (rel-1.3)
-     - 16.4 mW, 211.3 mW (rel-1.4)
+     - 16.4 mW, 211.3 mW (rel-1.4.1)
      - the same base layers; not run separately
    * - masks changed against the release before
      - all

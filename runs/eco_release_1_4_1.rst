@@ -191,23 +191,30 @@ Run in the checkout on eco-s14, one at a time:
 Sign-off of the ECO's top
 -------------------------
 
-Run rel-1.4 (the checkout, eco-s13, after ``--record`` runs of the
-recorded figures and of the power with the tiles counted):
+Release run rel-1.4.1: ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`` on a clean clone at 3264240, whose recorded
+figures ``make records`` wrote on the same clone (README, section "Release
+records"); the ECO's top is eco-s14, byte for byte:
 
 .. code-block:: text
 
-   PASS  frozen       8 of 8 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  rtl          6 of 6 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  slack        36 of 36 items passed
-   OPEN  goals        6 of 7 items passed
-           fail nets_rerouted: 355 (at most 290) [open: ...]
-   SIGNOFF OPEN gce_top_eco (not signed off): 30 passed; open: goals
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  frozen       8 of 8 items passed, 346 s
+   PASS  rtl          6 of 6 items passed, 396 s
+   PASS  lvs          7 of 7 items passed, 615 s
+   PASS  slack        36 of 36 items passed, 683 s
+   PASS  gatesim      24 of 24 items passed, 1456 s
+   PASS  drc          3 of 3 items passed, 2292 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS gce_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Setup +19.6 ps at SS, hold +6.8 ps at FF, worst slew 220.3 ps, IR drop
-0.90%, 46.73 mW with the tiles on the patched bench's workload; coverage
-99.8% and 99.5%, mutants 100% and 100%; cells added, moved, removed and
-resized 0. The bench, gate simulation and mutants ran the patched copy's
-bench, the ``dropped`` run among its twelve. Release 1.4.1 is not signed
-off while the goal on rerouted nets stands open.
+Setup +19.7 ps at SS, hold +6.8 ps at FF, worst slew 135.2 ps (a spare
+gate's input), IR drop 0.90%, 46.73 mW with the tiles on the patched
+bench's workload; coverage 99.8% and 99.5%, mutants 100% and 100%; cells
+added, moved, removed and resized 0, nets rerouted 180 against 290. The
+bench, gate simulation and mutants ran the patched copy's bench, the
+``dropped`` run among its twelve.
+
+Run rel-1.4 (the checkout, eco-s13) had left the goal on rerouted nets
+open at 355 (SIGNOFF OPEN, 30 passed; setup +19.6 ps, worst slew
+220.3 ps).

@@ -116,8 +116,8 @@ The sign-off command ran in the checkout on tile-s7 and top-s12 (commit
 in the order that ``make records`` now writes down: the recorded figures of
 each level with ``--record``, the tile's whole run, the top's power again
 so that it counts the tiles, then the top's whole run. These are runs
-without ``--release``; a release run on a clean checkout was not made
-this time (section "Not run" below).
+without ``--release``; the release run on a clean checkout followed
+(section "Release run rel-1.4.1" below).
 
 .. code-block:: text
 
@@ -176,10 +176,28 @@ at SS, hold +6.9 ps at FF, with the router's extraction), latency 4,
 floorplan, slice sites, SLVT share (26.8% tile, 18.0% top), equivalence
 of both levels, hand-off read back at SS, TT and FF, hold buffers, spares.
 
-Not run
--------
+Release run rel-1.4.1
+---------------------
 
-``make signoff`` on a clean checkout with ``--release`` (about two and a
-half hours with the ECO's top) did not fit beside this release's layout
-work; the figures above are the checkout's runs on the same layouts, and
-``make records`` followed by ``make signoff`` is the way to repeat them.
+``make records THREADS=8 SIGNOFF_JOBS=8`` on a clean clone of 0f657d6
+(75 minutes; it rebuilt both levels, the hand-off and the ECO's top, whose
+DEFs equal tile-s7's, top-s12's and eco-s14's byte for byte), its record
+committed as 3264240, then ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`` in that clone at 3264240, which rebuilt nothing:
+
+.. code-block:: text
+
+   SIGNOFF PASS gce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS gce_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   gce_tile_idle: power_mw 0.78251; gce_tile_layer: power_mw 11.3706
+   gce_top_idle: PASS goals 1 of 1 (power_mw 16.354, at most 25)
+   gce_top_layer: PASS goals 1 of 1 (power_mw 211.34, at most 221.8)
+   make checks: 27 passed, 0 failed (2 hours 13 minutes in all)
+
+The tile's and the top's figures are rel-1.4's (same layouts), but for
+the tile's mutants: 96.7% (29 of 30), the lost ``res_valid`` reset of
+lane 0's requantizer surviving as in release 1.3, where rel-1.4's draw had
+not included it. The ECO's top: setup +19.7 ps, hold +6.8 ps, worst slew
+135.2 ps, 46.73 mW, 180 nets rerouted (record "Release 1.4.1: the DROPPED
+ECO").

@@ -100,3 +100,6 @@ eco-s14,gce_top_eco,final,18.37,0,6.86,0,0,,,"on top-s12: the cone reads the top
 rel-1.4,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off in the checkout on tile-s7 after the --record runs: SIGNOFF PASS (28 passed; setup +17.7 ps, hold +10.1 ps at 666 ps, 2.247 mW, drop 0.14%, utilization 70.13%, worst slew 194.1 ps, coverage 100/100%, mutants 100/100%); idle 0.783 mW, sustained layer 11.37 mW; not a clean-checkout release run"
 rel-1.4,gce_top,final,20.3,0,6.8,0,0,13078,96754,"same runs on top-s12: SIGNOFF PASS (30 passed; setup +20.3 ps, hold +6.8 ps, 46.73 mW with the tiles against 98, drop 0.90%, worst slew 100.4 ps, coverage 99.8/99.5%, mutants 100/95%); idle 16.35 mW against 25, sustained layer 211.34 mW against 221.8 (goals PASS); own checks one by one pass; flat timing +6.9 ps setup, +6.9 ps hold"
 rel-1.4,gce_top_eco,final,19.6,0,6.8,0,0,13078,96754,"same runs on eco-s13: SIGNOFF OPEN (30 passed; open goals: nets_rerouted 355 against 290); frozen (base layers, placement, clock tree), equiv, rtl, gatesim, slack, electrical, drc, lvs pass; 0 cells added/moved/removed/resized; worst slew 220.3 ps; masks M2-M7, V1-V6; check-eq-eco no answer (listed)"
+rel-1.4.1,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"release run: make records on a clean clone of 0f657d6, record committed as 3264240, make signoff --release at 3264240 (THREADS=8, SIGNOFF_JOBS=8): SIGNOFF PASS (28 passed; setup +17.7 ps, hold +10.1 ps, 2.247 mW, drop 0.14%, 70.13%, worst slew 194.1 ps, coverage 100/100%, mutants 96.7/100%); idle 0.783 mW, sustained layer 11.37 mW; DEF equal to tile-s7"
+rel-1.4.1,gce_top,final,20.3,0,6.8,0,0,13078,96754,"same release run on top-s12 (release 1.4): SIGNOFF PASS (30 passed; setup +20.3 ps, hold +6.8 ps, 46.73 mW with the tiles against 98, drop 0.90%, worst slew 100.4 ps, coverage 99.8/99.5%, mutants 100/95%); idle 16.354 mW against 25, sustained layer 211.34 mW against 221.8 (goals PASS)"
+rel-1.4.1,gce_top_eco,final,19.7,0,6.8,0,0,13078,96754,"same release run on eco-s14 (release 1.4.1): SIGNOFF PASS (31 passed; frozen with base layers, placement and clock tree, equiv, rtl, gatesim, goals: 0 cells added/moved/removed/resized, 180 nets rerouted against 290; setup +19.7 ps, hold +6.8 ps, 46.73 mW, worst slew 135.2 ps, mutants 100/100%)"
