@@ -1,6 +1,6 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -297,3 +297,106 @@
+@@ -297,3 +297,108 @@
         section; the rule is now that a gated register equals the ungated one
         in every cycle in which a later stage reads it.
       - Documents only.
@@ -28,7 +28,8 @@
 +       weighed four times the detour), four ``BUFx4f`` a top cluster; the
 +       flow gate reads the ECO's final report like any level's.
 +     - Sign-off's ``electrical`` and ``slack`` on the ECO's top (pass on
-+       eco-s13); ``scripts/flow_gate.sh gce_top_eco`` in CI.
++       eco-s13, and on eco-s14 in the release run rel-1.4.1);
++       ``scripts/flow_gate.sh gce_top_eco`` in CI.
 +   * - 26
 +     - Release 1.4.1: cone inputs hung straight on base registers' outputs
 +       slowed paths outside the change. A tap 24 um from
@@ -54,14 +55,15 @@
 +       proved by ``scripts/eco_taps.py``, in place of decoding the address
 +       again: 9 gates and 9 spare buffers instead of 23 and 23, 38 nets
 +       touched, 180 rerouted (eco-s14).
-+     - Sign-off's ``goals`` on the ECO's top.
++     - Sign-off's ``goals`` on the ECO's top (pass in rel-1.4.1).
 +   * - 28
 +     - Release 1.4.1: ``[frozen]`` kept the clock tree with no exception,
 +       while the taken spare flop becomes a new sink of a leaf.
 +     - minor
 +     - The taken flop is listed under ``except``, with the reason; its
 +       place is held by ``make check-spares-eco``.
-+     - Sign-off's ``frozen`` on the ECO's top (pass on eco-s13).
++     - Sign-off's ``frozen`` on the ECO's top (pass on eco-s13, and in
++       rel-1.4.1 with ``spare_0_1`` listed).
 +   * - 29
 +     - Release 1.4: the clusters do not carry a change of release 1.1's
 +       size everywhere. The 21-bit read term synthesized onto the spare
