@@ -215,6 +215,3 @@ check-spares-eco-fault:
 	DB=$(ECO_BUILD)/final.odb OUTPUT=$(BUILD)/checks/spares/eco_moved.odb FAULT=moved $(PNR_RUN) scripts/spare_fault.tcl
 	! LEVEL=gce_top DB=$(BUILD)/checks/spares/eco_moved.odb USED=$(ECO_TAKEN) \
 	  PLACES_IN=$(BUILD)/gce_top/reports/spares.places $(PNR_RUN) scripts/check_spares.tcl
-
-# The patched copy that the DROPPED mutants run on (checks.mk)
-check-dropped-mutants check-dropped-mutants-fault: $(ECO_SRC)/.applied

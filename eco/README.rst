@@ -17,11 +17,14 @@ computes it, proved on every state of those registers. ``signoff/gce_top_eco.tom
 the result with release 1.4's routed top as its frozen start, base layers
 included.
 
-Release 1.4.1's change is here: ``STATUS`` bit 2, ``DROPPED`` (interface
-specification, section "Dropped writes"). ``rtl.patch`` changes the control
-registers, ``tb.patch``, ``model.patch`` and ``design.patch`` the bench,
-the reference model and its runs, ``doc_*.patch`` the interface
-specification, the plan and the review table. ``dropped_cone.sv``,
-``dropped_cone.sdc``, ``dropped_taps.txt`` and ``dropped_binding.tcl`` are
-the ECO's logic, its constraints, the top's decodes that it reads and its
-binding.
+While this folder holds no patch, the flow, the hand-off, CI, ``make
+checks`` and ``make signoff`` build and check the tile and the top alone,
+and the ECO's targets are left out.
+
+Release 1.4.1's change, ``STATUS`` bit 2 ``DROPPED`` (interface
+specification, section "Dropped writes"), now stands in the sources: the
+control registers, the bench, the reference model and its runs, the
+interface specification, the plan and the review table. Its ECO files (the
+patches, ``dropped_cone.sv``, ``dropped_cone.sdc``, ``dropped_taps.txt``
+and ``dropped_binding.tcl``) are kept in release 1.4.1's commit, and ``make
+release-1.4.1`` rebuilds its ECO top from them there.

@@ -1,4 +1,4 @@
-"""Bit-exact reference model of one Manduria-GCE layer."""
+"""Bit-exact reference model of one Manduria-GCE layer, and the register map that runs it."""
 
 from dataclasses import dataclass, field
 
@@ -17,6 +17,27 @@ ACC_BITS = 24
 MAX_VOXELS = 1 << 20
 REMAINING_ADDRESS = 0x0024
 REMAINING_BITS = 21
+
+# Register map
+REG_ID = 0x0000
+REG_CTRL = 0x0004
+REG_STATUS = 0x0008
+REG_CONFIG = 0x000C
+REG_SHAPE_X = 0x0010
+REG_SHAPE_Y = 0x0014
+REG_SHAPE_Z = 0x0018
+REG_IN_BASE = 0x001C
+REG_OUT_BASE = 0x0020
+REG_SHUFFLE = 0x0100
+REG_BIAS = 0x0200
+REG_SCALE = 0x0300
+REG_SHIFT = 0x0400
+BUSY = 1
+DONE = 2
+DROPPED = 4
+SETTING_BITS = {REG_CONFIG: 1, REG_SHAPE_X: 10, REG_SHAPE_Y: 10, REG_SHAPE_Z: 10, REG_IN_BASE: 20, REG_OUT_BASE: 20}
+SETTING_RESET = {REG_CONFIG: 0, REG_SHAPE_X: 1, REG_SHAPE_Y: 1, REG_SHAPE_Z: 1, REG_IN_BASE: 0, REG_OUT_BASE: 0}
+PARAMETER_BITS = {REG_BIAS: BIAS_BITS, REG_SCALE: 16, REG_SHIFT: 5}
 
 
 def signed(value, bits):
@@ -220,3 +241,104 @@ class Layer:
         writes += [(0x0300 + 4 * c, self.scale[c]) for c in range(CHANNELS)]
         writes += [(0x0400 + 4 * c, self.shift[c]) for c in range(CHANNELS)]
         return writes
+
+
+class Registers:
+    """The register map as the core domain performs accesses, one at a time.
+
+    finish() stands for the edge after the layer's last result write, where BUSY falls. An access made after
+    result_written() of the last result and before finish() is one performed in the cycle that ends at that edge,
+    so it still sees BUSY.
+    """
+
+    def __init__(self, lanes=LANES):
+        self.lanes = lanes
+        # No reset value: None until written
+        self.parameters = {page: [None] * CHANNELS for page in PARAMETER_BITS}
+        self.reset()
+
+    def reset(self):
+        """rst_n: every register with a reset value returns to it, and a running layer is abandoned."""
+        self.settings = dict(SETTING_RESET)
+        self.shuffle = list(range(CHANNELS))
+        self.busy = False
+        self.done = False
+        self.dropped = False
+        self.writes_left = 0
+
+    @property
+    def status(self):
+        return BUSY * self.busy | DONE * self.done | DROPPED * self.dropped
+
+    @property
+    def shape(self):
+        return tuple(self.settings[address] for address in (REG_SHAPE_X, REG_SHAPE_Y, REG_SHAPE_Z))
+
+    @staticmethod
+    def entry(address, page):
+        """Channel or operand of an address in a 48-entry page, or None."""
+        if address & 3 or address >> 8 != page >> 8 or (address & 0xFF) >> 2 >= CHANNELS:
+            return None
+        return (address & 0xFF) >> 2
+
+    def read(self, address):
+        if address == REG_ID:
+            return 0x474345 << 8 | self.lanes
+        if address == REG_STATUS:
+            return self.status
+        if address == REMAINING_ADDRESS:
+            return self.writes_left
+        if address in self.settings:
+            return self.settings[address]
+        if self.entry(address, REG_SHUFFLE) is not None:
+            return self.shuffle[self.entry(address, REG_SHUFFLE)]
+        return 0
+
+    def write(self, address, value):
+        """Performs a write; returns False for one dropped because BUSY reads 1, which sets DROPPED."""
+        if self.busy:
+            self.dropped = True
+            return False
+        if address == REG_CTRL:
+            if value & 1:
+                self.start()
+        elif address in self.settings:
+            self.settings[address] = value & ((1 << SETTING_BITS[address]) - 1)
+        elif self.entry(address, REG_SHUFFLE) is not None:
+            self.shuffle[self.entry(address, REG_SHUFFLE)] = value & 0x3F
+        else:
+            for page, bits in PARAMETER_BITS.items():
+                if self.entry(address, page) is not None:
+                    self.parameters[page][self.entry(address, page)] = value & ((1 << bits) - 1)
+        return True
+
+    def start(self):
+        """A START taken while idle clears DONE and DROPPED. A zero dimension or a volume over 2^20 voxels finishes
+        at once with DONE set."""
+        width, height, depth = self.shape
+        voxels = width * height * depth
+        self.dropped = False
+        if 0 < voxels <= MAX_VOXELS:
+            self.busy = True
+            self.done = False
+            self.writes_left = voxels
+        else:
+            self.busy = False
+            self.done = True
+            self.writes_left = 0
+
+    def result_written(self):
+        if not self.busy or self.writes_left == 0:
+            raise ValueError("a result write with no result to come")
+        self.writes_left -= 1
+
+    def finish(self):
+        """The edge after the layer's last result write: BUSY falls and DONE rises."""
+        if not self.busy or self.writes_left:
+            raise ValueError("the layer has results to come")
+        self.busy = False
+        self.done = True
+
+    def configure(self, layer):
+        """Writes of the layer's settings, each taken or dropped as it would be."""
+        return [self.write(address, value) for address, value in layer.register_writes()]

@@ -218,3 +218,33 @@ bench, gate simulation and mutants ran the patched copy's bench, the
 Run rel-1.4 (the checkout, eco-s13) had left the goal on rerouted nets
 open at 355 (SIGNOFF OPEN, 30 passed; setup +19.6 ps, worst slew
 220.3 ps).
+
+Rebuild of release 1.4.1
+------------------------
+
+Release 2.0 takes the DROPPED bit into the sources, so ``eco/`` no longer
+holds release 1.4.1's patches and cone. Release 1.4.1 is rebuilt from its
+own commit instead (run rebuild-1.4.1). ``make release-1.4.1`` took commit
+3264240 into ``build/release-1.4.1/src`` and built there, on 8 threads and
+beside a 4-job simulation, the tile, release 1.4's top, the ECO on that
+top, and the views and hand-off of both tops:
+
+.. code-block:: text
+
+   /usr/bin/time make release-1.4.1
+   real 491.04 s, user 1350.26 s, sys 67.88 s, max RSS 4368684 kB
+
+The ECO starts from the top that the same build has just routed, and the
+targets read nothing outside the extracted folder but the installed tools
+and the kit. ``make release-1.4.1-check`` then printed:
+
+.. code-block:: text
+
+   RELEASE 1.4.1 DEFS EQUAL
+
+The tile's, the top's and the ECO top's DEFs equal those of rel-1.4.1
+(``2e23e5f9...``, ``54de3b27...`` and ``b382ef89...``,
+``runs/release_1_4_1_defs.sha256``). With one digit of the ECO top's sum
+changed in the rebuilt list, the check printed ``RELEASE 1.4.1 DEFS
+DIFFER`` and failed. Sign-off was not run on the rebuild. It stands in the
+section "Sign-off of the ECO's top" above.

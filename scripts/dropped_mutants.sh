@@ -1,10 +1,10 @@
 #!/bin/bash
-# Mutants of the DROPPED register and its read term against the bench of the patched copy
-# Usage: scripts/dropped_mutants.sh [PATCHED_COPY [OUTPUT]], by default build/eco/src and build/checks/dropped_mutants
+# Mutants of the DROPPED register and its read term against the bench
+# Usage: scripts/dropped_mutants.sh [SOURCES [OUTPUT]], by default the project's root and build/checks/dropped_mutants
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-src=$(realpath "${1:-$root/build/eco/src}")
+src=$(realpath "${1:-$root}")
 out=$(realpath -m "${2:-$root/build/checks/dropped_mutants}")
 work=$out/work
 runs_timeout=120

@@ -83,7 +83,8 @@ figure = "bench_cycles_per_voxel"
 max = 27.0
 
 # Outline at RTL freeze: the 2:1 die that twelve tiles at 70% utilization,
-# 10 um channels and the top's strip give
+# 10 um channels and the top's strip give in two rows of six. The outline
+# of three rows of four is held to the same area.
 [[goal]]
 figure = "die_area_um2"
 max = 98500

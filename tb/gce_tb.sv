@@ -128,6 +128,7 @@ module gce_tb;
   realtime last_cfg_rise = 0;
   bit layer_active = 1'b0;
   bit layer_abandoned = 1'b0;
+  bit dropped_expected = 1'b0;
 
   // ---------------------------------------------------------------------------------------------------------------
   // Verdict
@@ -135,6 +136,7 @@ module gce_tb;
   int errors = 0;
   string test_name;
   longint watchdog_cycles = 200000;
+  longint test_start_edge = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -156,7 +158,8 @@ module gce_tb;
     wait (clocks_set);
     forever begin
       #(clk_period * 1000);
-      if (edge_count > watchdog_cycles) fail_now($sformatf(" watchdog: no verdict after %0d clk cycles", edge_count));
+      if (edge_count - test_start_edge > watchdog_cycles)
+        fail_now($sformatf(" watchdog: no verdict after %0d clk cycles", edge_count - test_start_edge));
     end
   end
 
@@ -168,6 +171,7 @@ module gce_tb;
         core_in_reset = 1'b1;
         core_reset_seen = 1'b1;
         core_enter_edge = edge_count;
+        dropped_expected = 1'b0;
         if (layer_active) begin
           layer_active = 1'b0;
           layer_abandoned = 1'b1;
@@ -528,9 +532,7 @@ module gce_tb;
     cfg_rst_n = 1'b1;
   endtask
 
-  // Both resets fall together, clear of both clocks' rising edges, and each rises after its own minimum length or
-  // both after the longer one
-  task automatic both_resets_pulse(bit rise_together);
+  task automatic wait_clear_of_rising_edges();
     realtime to_clk;
     realtime to_cfg;
     forever begin
@@ -539,6 +541,12 @@ module gce_tb;
       if (to_clk > 0.05 && to_clk < clk_period - 0.05 && to_cfg > 0.05 && to_cfg < CFG_PERIOD - 0.05) break;
       #(0.01);
     end
+  endtask
+
+  // Both resets fall together, clear of both clocks' rising edges, and each rises after its own minimum length or
+  // both after the longer one
+  task automatic both_resets_pulse(bit rise_together);
+    wait_clear_of_rising_edges();
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     fork
@@ -584,9 +592,10 @@ module gce_tb;
     clk_fall();
   endtask
 
-  // Configure, then open the layer's window and write START. The weights are queued unless they already are. With
-  // read_count, a read of REMAINING follows START as closely as the processor allows.
-  task automatic start_layer(bit weights_queued, bit read_count = 1'b0);
+  // Configure, then open the layer's window and post START, which is taken because the engine is idle, so it clears
+  // DROPPED. The weights are queued unless they already are. An access posted next follows START as closely as the
+  // processor allows.
+  task automatic begin_layer(bit weights_queued);
     port.configure(layer);
     sync_processor();
     layer.prepare();
@@ -597,14 +606,21 @@ module gce_tb;
     clk_fall();
     layer_abandoned = 1'b0;
     layer_active = 1'b1;
+    dropped_expected = 1'b0;
     port.post_write(REG_CTRL, 1);
+  endtask
+
+  // With read_count, a read of REMAINING follows START
+  task automatic start_layer(bit weights_queued, bit read_count = 1'b0);
+    begin_layer(weights_queued);
     if (read_count)
       port.post_expect(REMAINING_ADDRESS, expected_remaining(layer.width, layer.height, layer.depth, 0),
                        "REMAINING in the first access after START");
     sync_processor();
   endtask
 
-  // Poll STATUS, which reads BUSY until the last result has been written and then DONE, never both or neither
+  // Poll STATUS, which reads BUSY until the last result has been written and then DONE, never both or neither.
+  // DROPPED holds through the poll, since reads leave it as it is.
   task automatic finish_layer(bit poll);
     logic [31:0] status;
     longint start_edge;
@@ -622,8 +638,15 @@ module gce_tb;
                            layer.width, layer.height, layer.depth, timeout, layer.results_seen, layer.voxels(),
                            beats_accepted, beats_expected, layer.request_lanes.size()));
       reg_read32(REG_STATUS, status);
-      if (status == 32'h2) break;
-      if (status != 32'h1) fail($sformatf(" STATUS reads %h during a layer", status));
+      if (status[1:0] === 2'b10) begin
+        if (status !== status_value(1'b0, 1'b1, dropped_expected))
+          fail($sformatf(" STATUS reads %h once the layer is done, expected %h", status,
+                         status_value(1'b0, 1'b1, dropped_expected)));
+        break;
+      end
+      if (status !== status_value(1'b1, 1'b0, dropped_expected))
+        fail($sformatf(" STATUS reads %h during a layer, expected %h or %h", status,
+                       status_value(1'b1, 1'b0, dropped_expected), status_value(1'b0, 1'b1, dropped_expected)));
       if (layer.complete()) late_reads++;
       if (late_reads > 4) fail_now(" STATUS still reads BUSY after the last result was written");
     end
@@ -712,31 +735,63 @@ module gce_tb;
 
   `include "gce_tb_tests.svh"
 
+  // Each test's numbers depend on its own name, so that it draws the same in a run of several tests
+  function automatic longint test_seed(string name, int seed);
+    return seed * 1000 + name.len() * 7 + int'(name[0]) + int'(name[name.len() - 1]) * 131;
+  endfunction
+
+  // +test= names one test or several, separated by commas. Each test starts from power-up with the numbers of a run of
+  // its own; only the phase of cfg_clk differs.
   initial begin
+    string tests [$];
     int seed;
+    int from;
+    longint number;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     $timeformat(-9, 3, " ns", 0);
-    rng = new(seed * 1000 + test_name.len() * 7 + int'(test_name[0]) + int'(test_name[test_name.len() - 1]) * 131);
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        tests.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    // Seeds go through a variable: Verilator 5.046 passes 0 for a function call among the arguments of new.
+    number = test_seed(tests[0], seed);
+    rng = new(number);
     cfg_phase = 0.05 + (rng.next() % 4900) / 1000.0;
     phase_set = 1'b1;
     wait (clocks_set);
     $display("test %s, seed %0d, clk period %0.3f ns, cfg_clk phase %0.3f ns", test_name, seed, clk_period, cfg_phase);
-    power_up(test_name == "resets_both");
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "review": test_review();
-      "requant": test_requant();
-      "registers": test_registers();
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "resets_both": test_resets_both();
-      "vectors": test_vectors();
-      "weight_hold": test_weight_hold();
-      "remaining": test_remaining();
-      default: fail_now($sformatf(" unknown test %s", test_name));
-    endcase
+    foreach (tests[n]) begin
+      if (n > 0) begin
+        sync_processor();
+        flush_weights();
+        repeat (20) clk_fall();
+        number = test_seed(tests[n], seed);
+        rng = new(number);
+        void'(rng.next());
+        test_start_edge = edge_count;
+        $display("test %s", tests[n]);
+        wait_clear_of_rising_edges();
+      end
+      power_up(tests[n] == "resets_both");
+      case (tests[n])
+        "workload": test_workload();
+        "random": test_random();
+        "review": test_review();
+        "requant": test_requant();
+        "registers": test_registers();
+        "reset_core": test_reset_core();
+        "reset_cfg": test_reset_cfg();
+        "resets_both": test_resets_both();
+        "vectors": test_vectors();
+        "weight_hold": test_weight_hold();
+        "remaining": test_remaining();
+        "dropped": test_dropped();
+        default: fail_now($sformatf(" unknown test %s", tests[n]));
+      endcase
+    end
     repeat (20) clk_fall();
     $display("%s: %0d register accesses, %0d clk cycles", test_name, access_count, edge_count);
     if (errors != 0) begin

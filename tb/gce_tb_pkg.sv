@@ -37,6 +37,11 @@ package gce_tb_pkg;
     return int'(volume) - writes;
   endfunction
 
+  // STATUS from its three bits
+  function automatic logic [31:0] status_value(bit busy, bit done, bit dropped);
+    return {29'b0, dropped, done, busy};
+  endfunction
+
   function automatic logic [7:0] requantize(int acc, logic [15:0] scale, logic [4:0] shift, bit relu);
     longint product;
     longint magnitude;

@@ -8,7 +8,7 @@ module gce_tile_tb;
   import gce_pkg::*;
 
   localparam int RESET_CYCLES = 36;
-  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int WATCHDOG_CYCLES = 120000;
   localparam int HISTORY = 64;
   localparam int MAX_REPORTED = 20;
 
@@ -125,6 +125,7 @@ module gce_tile_tb;
   // Expected output, by cycle
   bit expected_valid [HISTORY];
   logic [7:0] expected_data [HISTORY];
+  int expected_lane [HISTORY];
   string expected_name [HISTORY];
 
   typedef struct {
@@ -175,6 +176,9 @@ module gce_tile_tb;
   int layers_completed = 0;
   int drain_channel_index = 0;
   bit rst_n_was_high = 1'b1;
+
+  // Results that a reset edge flushed, by lane and by the number of edges still to go before their res_valid edge
+  int flushed_by_stage [LANES][REQUANT_LATENCY];
 
   // One cycle of inputs. A cycle driven with the reset low still carries its traffic, because the tile's neighbours
   // go into reset at the same edge as the tile, and the model then drops it.
@@ -233,7 +237,10 @@ module gce_tile_tb;
       // Whatever is in flight is lost at the reset edge
       flushed = 0;
       for (int delay = 1; delay < RESULT_DELAY; delay++) begin
-        if (expected_valid[(now + delay) % HISTORY]) flushed++;
+        if (expected_valid[(now + delay) % HISTORY]) begin
+          flushed++;
+          if (rst_n_was_high) flushed_by_stage[expected_lane[(now + delay) % HISTORY]][delay - 1]++;
+        end
         expected_valid[(now + delay) % HISTORY] = 1'b0;
       end
       if (rst_n_was_high) begin
@@ -289,6 +296,7 @@ module gce_tile_tb;
         if (!drain_known[read_lane][read_slot]) error($sformatf("bench read lane %0d slot %0d before its drain write",
                                                                read_lane, read_slot));
         expected_valid[(now + RESULT_DELAY) % HISTORY] = 1'b1;
+        expected_lane[(now + RESULT_DELAY) % HISTORY] = read_lane;
         expected_data[(now + RESULT_DELAY) % HISTORY] =
             requantize(drain_model[read_lane][read_slot][read_channel], scale_model[read_channel],
                        shift_model[read_channel], relu_model);
@@ -499,10 +507,15 @@ module gce_tile_tb;
   // first bank load to the first token, 26 taps of 8 slots, then four cycles to the drain entry
   localparam int FIRST_DRAIN_CYCLE = 12 + 4 + (TAPS - 1) * SLOTS + 4;
 
+  // A whole batch drains in one burst of reads, four for each lane and slot
+  localparam int DRAIN_BURST_CYCLES = 4 * LANES * SLOTS;
+
   initial begin
     int seed;
     int results_before;
     int random_resets;
+    int burst_errors;
+    int burst_resets;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     for (int index = 0; index < HISTORY; index++) expected_valid[index] = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -548,6 +561,32 @@ module gce_tile_tb;
       run_layer(LAYER_RANDOM, 1, 1'b0, -1);
     end
 
+    // Reset at each cycle of a whole drain burst and of the requantizer's tail after it, while the next batch's tokens
+    // run, then a whole layer from the first cycle after the release. Every read of the burst is taken before one of
+    // these reset edges, so each of its results is flushed once from every stage, the last one included.
+    burst_errors = errors;
+    burst_resets = DRAIN_BURST_CYCLES + REQUANT_LATENCY;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int stage = 0; stage < REQUANT_LATENCY; stage++) flushed_by_stage[lane][stage] = 0;
+    end
+    for (int offset = 0; offset < burst_resets; offset++) begin
+      results_before = results_checked;
+      run_layer(LAYER_RANDOM, 2, offset[0], FIRST_DRAIN_CYCLE + offset);
+      if (!aborted) error("a reset in the drain burst did not happen");
+      if (offset > RESULT_DELAY && results_checked == results_before) error("no result before the reset");
+      run_layer(offset[1] ? LAYER_SMALL : LAYER_RANDOM, 1, offset[1], -1);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int stage = 0; stage < REQUANT_LATENCY; stage++) begin
+        if (flushed_by_stage[lane][stage] != 4 * SLOTS) begin
+          error($sformatf("drain burst: %0d of %0d results of lane %0d flushed %0d edges before their res_valid edge",
+                          flushed_by_stage[lane][stage], 4 * SLOTS, lane, stage));
+        end
+      end
+    end
+    $display("tile: drain burst of %0d reads, resets at %0d offsets, %0d errors", DRAIN_BURST_CYCLES, burst_resets,
+             errors - burst_errors);
+
     // A reset from idle, then one more layer
     reset_tile();
     run_layer(LAYER_RANDOM, 1, 1'b0, -1);
@@ -556,7 +595,9 @@ module gce_tile_tb;
     $display("tile: %0d layers completed, %0d results checked", layers_completed, results_checked);
     $display("tile: %0d resets of %0d cycles, %0d with results in the requantizer (%0d flushed), %0d cycles in reset checked",
              resets, RESET_CYCLES, resets_with_results_due, results_flushed, reset_cycles_checked);
-    if (layers_completed != 5 + (REQUANT_LATENCY + 7) + random_resets + 1) error("not every layer completed");
+    if (layers_completed != 5 + (REQUANT_LATENCY + 7) + random_resets + burst_resets + 1) begin
+      error("not every layer completed");
+    end
     if (resets_with_results_due < REQUANT_LATENCY + 6) error("too few resets with results in the requantizer");
     if (results_checked < 1000) error("too few results checked");
     if (errors == 0) begin
