@@ -10,7 +10,17 @@ export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
 
 BUILD := build
-LEVELS := gce_tile gce_top
+LEVELS := gce_tile gce_top gce_top_3x4
+
+# Each level lays out a module: the top's two outlines, two rows of six
+# (gce_top) and three rows of four (gce_top_3x4), share the top module, its
+# synthesis, constraints and layout scripts, and differ in their settings
+DESIGN_gce_tile := gce_tile
+DESIGN_gce_top := gce_top
+DESIGN_gce_top_3x4 := gce_top
+SETTINGS_gce_tile := flow/gce_tile.settings.tcl
+SETTINGS_gce_top := flow/gce_top.settings.tcl
+SETTINGS_gce_top_3x4 := flow/gce_top_3x4.settings.tcl flow/gce_top.settings.tcl
 
 RTL_LIB := rtl/gce_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 RTL_gce_tile := $(RTL_LIB) $(sort $(wildcard rtl/tile/*.sv)) rtl/gce_tile.sv
@@ -18,6 +28,7 @@ RTL_gce_top := $(RTL_LIB) $(sort $(wildcard rtl/top/*.sv)) rtl/gce_top.sv
 
 SDC_gce_tile := constraints/gce_tile_func.sdc constraints/gce_tile_shift.sdc
 SDC_gce_top := constraints/gce_top_func.sdc constraints/gce_top_shift.sdc
+SDC_gce_top_3x4 := $(SDC_gce_top)
 
 # The top places the routed tile as a macro. Layout sessions are given its
 # slow view and take the others by the corner's name.
@@ -29,6 +40,7 @@ MACRO_LEFS_gce_top := $(BUILD)/gce_tile/views/gce_tile.lef
 MACRO_GDS_gce_top := $(BUILD)/gce_tile/final.gds
 VIEWS_gce_tile :=
 VIEWS_gce_top := $(TILE_VIEWS)
+$(foreach name,MACROS MACRO_LIBS MACRO_LEFS MACRO_GDS VIEWS,$(eval $(name)_gce_top_3x4 := $($(name)_gce_top)))
 
 FLOW_COMMON := flow/common.tcl flow/kit.tcl tools/tools.mk
 
@@ -50,12 +62,12 @@ SCRIPT_11_global_route := flow/global_route.tcl
 SCRIPT_12_detail_route := flow/detail_route.tcl
 SCRIPT_13_fill := flow/fill.tcl
 SCRIPT_14_eco := flow/eco.tcl
-EXTRA_2_floorplan = flow/$(1)_pins.tcl $(wildcard flow/$(1)_macros.tcl) $(VIEWS_$(1))
-EXTRA_3_pdn = flow/$(1)_grid.tcl
+EXTRA_2_floorplan = flow/$(DESIGN_$(1))_pins.tcl $(wildcard flow/$(DESIGN_$(1))_macros.tcl) $(VIEWS_$(1))
+EXTRA_3_pdn = flow/$(DESIGN_$(1))_grid.tcl
 EXTRA_5_slices = scripts/slices.tcl
 EXTRA_5_spares = flow/spare_trial.tcl
 EXTRA_7_scan_stitch = rtl/gce_pkg.sv
-EXTRA_11_global_route = $(wildcard flow/$(1)_drivers.tcl)
+EXTRA_11_global_route = $(wildcard flow/$(DESIGN_$(1))_drivers.tcl)
 EXTRA_14_eco = tools/routed_repair.tcl
 
 .PHONY: all tile top FORCE
@@ -81,11 +93,15 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha | $(BUILD)/$(1)/logs $(BUILD)
 	mv $$@.part $$@
 	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/1_synth.log || true
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,gce_tile gce_top,$(eval $(call synth_rules,$(level))))
+
+# The top's second outline lays out the same netlist
+$(BUILD)/gce_top_3x4/1_synth.v: $(BUILD)/gce_top/1_synth.v | $(BUILD)/gce_top_3x4/logs $(BUILD)/gce_top_3x4/reports
+	cp $< $@
 
 # Layout stages: $(1) level, $(2) stage, $(3) checkpoint before it
 define stage_rules
-$(BUILD)/$(1)/$(2).sha: $(3) $(SCRIPT_$(2)) $(call EXTRA_$(2),$(1)) flow/$(1).settings.tcl $(SDC_$(1)) $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/$(2).sha: $(3) $(SCRIPT_$(2)) $(call EXTRA_$(2),$(1)) $(SETTINGS_$(1)) $(SDC_$(1)) $(FLOW_COMMON) FORCE
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -115,8 +131,8 @@ PLACED := 9_detail_place
 # at FF after detailed routing.
 ECO_gce_tile ?=
 ECO_gce_top ?= 1
-LAST_gce_tile := $(if $(ECO_gce_tile),14_eco,13_fill)
-LAST_gce_top := $(if $(ECO_gce_top),14_eco,13_fill)
+ECO_gce_top_3x4 ?= 1
+$(foreach level,$(LEVELS),$(eval LAST_$(level) := $(if $(ECO_$(level)),14_eco,13_fill)))
 
 $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),2_floorplan,$(BUILD)/$(level)/1_synth.v))\
@@ -126,7 +142,7 @@ $(foreach level,$(LEVELS),\
 # Final database, DEF, netlist, parasitics and constraints, from the last
 # stage run
 define final_rules
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/$(LAST_$(1)).odb flow/final.tcl flow/$(1).settings.tcl $(SDC_$(1)) $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/$(LAST_$(1)).odb flow/final.tcl $(SETTINGS_$(1)) $(SDC_$(1)) $(FLOW_COMMON) FORCE
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha | $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -141,7 +157,7 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/
 # cells' own GDS (and the tiles') in place of their LEF views. It runs in the
 # DEF's folder, which the platform's technology file counts LEF paths from.
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def flow/gds.py $(MACRO_GDS_$(1))
-	cd $(BUILD)/$(1) && klayout -zz -rd design=$(1) -rd def_file=final.def -rd output=final.gds.part \
+	cd $(BUILD)/$(1) && klayout -zz -rd design=$(DESIGN_$(1)) -rd def_file=final.def -rd output=final.gds.part \
 	  -rd kit=$(FLOW_HOME)/platforms/asap7 -rd lefs="$(abspath $(MACRO_LEFS_$(1)))" \
 	  -rd gds="$(abspath $(MACRO_GDS_$(1)))" -r $(abspath flow/gds.py) > logs/gds.log 2>&1 || \
 	  { tail -20 logs/gds.log; exit 1; }
@@ -164,8 +180,10 @@ $(1)-gds: $(BUILD)/$(2)/final.gds
 endef
 $(eval $(call short_names,tile,gce_tile))
 $(eval $(call short_names,top,gce_top))
+$(eval $(call short_names,top3x4,gce_top_3x4))
 tile: tile-gds
 top: top-gds
+top3x4: top3x4-gds
 
 # Slice check on a level's placed database, and once on a database with one
 # register moved, where it must fail
@@ -180,6 +198,7 @@ $(1)-slice-check-fault: $(BUILD)/$(2)/$(PLACED).odb
 endef
 $(eval $(call slice_check,tile,gce_tile))
 $(eval $(call slice_check,top,gce_top))
+$(eval $(call slice_check,top3x4,gce_top_3x4))
 
 # SLVT share of a level's cells, and once on a database made all SLVT, where
 # it must fail
@@ -194,14 +213,17 @@ $(1)-vt-check-fault: $(BUILD)/$(2)/$(PLACED).odb
 endef
 $(eval $(call vt_check,tile,gce_tile))
 $(eval $(call vt_check,top,gce_top))
+$(eval $(call vt_check,top3x4,gce_top_3x4))
 
 # Congestion of a placed level by a trial global route, and its picture
 # (OpenROAD's own GUI renders it offscreen)
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 IMAGE_WIDTH_gce_tile := 1000
 IMAGE_WIDTH_gce_top := 2000
+IMAGE_WIDTH_gce_top_3x4 := 1400
 IMAGE_LAYERS_gce_tile := M1 M2 M3 M4 M5
 IMAGE_LAYERS_gce_top := M1 M2 M3 M4 M5 M6 M7
+IMAGE_LAYERS_gce_top_3x4 := $(IMAGE_LAYERS_gce_top)
 define placed_reports
 .PHONY: $(1)-congestion $(1)-image
 $(1)-congestion: $(BUILD)/$(2)/$(PLACED).odb
@@ -227,6 +249,7 @@ $(1)-spare-image: $(BUILD)/$(2)/final.def
 endef
 $(eval $(call placed_reports,tile,gce_tile))
 $(eval $(call placed_reports,top,gce_top))
+$(eval $(call placed_reports,top3x4,gce_top_3x4))
 
 # Spare cells of the routed levels against their settings, and the check
 # seen to fail on a copy with one spare input cut from its tie net and on a
@@ -236,6 +259,8 @@ check-spares:
 	LEVEL=gce_tile DB=$(BUILD)/gce_tile/final.odb NETLIST=$(BUILD)/gce_tile/final.v $(PNR_RUN) scripts/check_spares.tcl
 	LEVEL=gce_top DB=$(BUILD)/gce_top/final.odb NETLIST=$(BUILD)/gce_top/final.v PLACES_OUT=$(BUILD)/gce_top/reports/spares.places \
 	  $(PNR_RUN) scripts/check_spares.tcl
+	LEVEL=gce_top_3x4 DB=$(BUILD)/gce_top_3x4/final.odb NETLIST=$(BUILD)/gce_top_3x4/final.v \
+	  PLACES_OUT=$(BUILD)/gce_top_3x4/reports/spares.places $(PNR_RUN) scripts/check_spares.tcl
 
 check-spares-fault:
 	mkdir -p $(BUILD)/checks/spares
@@ -247,7 +272,7 @@ check-spares-fault:
 # Views of a level from its routed database: abstract and timing model,
 # each corner in a session of its own. The tile's are the top's macro views.
 define view_rules
-$(BUILD)/$(1)/views/$(1)_$(2).sha: $(BUILD)/$(1)/final.odb flow/views.tcl constraints/$(1)_func.sdc $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/views/$(1)_$(2).sha: $(BUILD)/$(1)/final.odb flow/views.tcl constraints/$(DESIGN_$(1))_func.sdc $(SETTINGS_$(1)) $(FLOW_COMMON) FORCE
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views/$(1)_$(2).sha | $(BUILD)/$(1)/logs
@@ -259,9 +284,10 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).lef: $(BUILD)/$(level)/views/$(level)_SS.lib))
 
-.PHONY: tile-views top-views
+.PHONY: tile-views top-views top3x4-views
 tile-views: $(foreach corner,$(CORNERS),$(BUILD)/gce_tile/views/gce_tile_$(corner).lib)
 top-views: $(foreach corner,$(CORNERS),$(BUILD)/gce_top/views/gce_top_$(corner).lib)
+top3x4-views: $(foreach corner,$(CORNERS),$(BUILD)/gce_top_3x4/views/gce_top_3x4_$(corner).lib)
 
 # Hand-off: GDS, abstract, timing models, netlist, parasitics, the
 # constraints as the final timing read them, the pin order and the slice
@@ -283,7 +309,8 @@ $(foreach corner,$(CORNERS),$(3)/handoff/$(2)_$(corner).lib: $(3)/views/$(2)_$(c
 )
 $(3)/handoff/slices.tcl: scripts/slices.tcl
 $(3)/handoff/$(2).settings.tcl: flow/$(2).settings.tcl
-HANDOFF_$(1) := $(foreach name,$(2).gds $(2).v $(2).spef $(2).lef $(foreach corner,$(CORNERS),$(2)_$(corner).lib) slices.tcl $(2).settings.tcl,$(3)/handoff/$(name))
+$(if $(filter gce_top_3x4,$(2)),$(3)/handoff/gce_top.settings.tcl: flow/gce_top.settings.tcl)
+HANDOFF_$(1) := $(foreach name,$(2).gds $(2).v $(2).spef $(2).lef $(foreach corner,$(CORNERS),$(2)_$(corner).lib) slices.tcl $(2).settings.tcl $(if $(filter gce_top_3x4,$(2)),gce_top.settings.tcl),$(3)/handoff/$(name))
 $$(HANDOFF_$(1)):
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -299,21 +326,25 @@ $(1)-handoff: $$(HANDOFF_$(1)) $(3)/handoff/$(2)_func.sdc $(3)/handoff/$(2)_shif
 endef
 $(eval $(call handoff_rules,tile,gce_tile,$(BUILD)/gce_tile))
 $(eval $(call handoff_rules,top,gce_top,$(BUILD)/gce_top))
+$(eval $(call handoff_rules,top3x4,gce_top_3x4,$(BUILD)/gce_top_3x4))
 
 # The ECO's top, from a patch in eco/ on the routed top, under the same
 # module name
 $(eval $(call handoff_rules,top-eco,gce_top,$(BUILD)/gce_top_eco))
 
 .PHONY: handoff
-handoff: tile-handoff top-handoff $(if $(wildcard eco/*.patch),top-eco-handoff)
+handoff: tile-handoff top-handoff top3x4-handoff $(if $(wildcard eco/*.patch),top-eco-handoff)
 
 # Bump feed points of the top for the drop analysis at sign-off, written
 # from its routed database into a file that the top's configuration includes
 signoff/gce_top.power.toml: $(BUILD)/gce_top/final.odb scripts/bump_sources.tcl
 	DB=$< OUTPUT=$@ $(PNR_RUN) scripts/bump_sources.tcl
 
+signoff/gce_top_3x4.power.toml: $(BUILD)/gce_top_3x4/final.odb scripts/bump_sources.tcl
+	DB=$< OUTPUT=$@ $(PNR_RUN) scripts/bump_sources.tcl
+
 .PHONY: top-power-sources
-top-power-sources: signoff/gce_top.power.toml
+top-power-sources: signoff/gce_top.power.toml signoff/gce_top_3x4.power.toml
 
 include checks.mk
 include ci.mk

@@ -246,11 +246,13 @@ check-handoff-eco-fault:
 # netlist with one more hold buffer than its goal allows.
 HOLD_BUFFER_GOAL_gce_tile := 1554
 HOLD_BUFFER_GOAL_gce_top := 6000
+HOLD_BUFFER_GOAL_gce_top_3x4 := 6000
 HOLD_FAULT := $(CHECK_DIR)/hold_buffers_fault
 .PHONY: check-hold-buffers check-hold-buffers-fault
 check-hold-buffers:
 	scripts/hold_buffer_count.sh $(BUILD)/gce_tile/final.v $(HOLD_BUFFER_GOAL_gce_tile)
 	scripts/hold_buffer_count.sh $(BUILD)/gce_top/final.v $(HOLD_BUFFER_GOAL_gce_top)
+	scripts/hold_buffer_count.sh $(BUILD)/gce_top_3x4/final.v $(HOLD_BUFFER_GOAL_gce_top_3x4)
 
 check-hold-buffers-fault:
 	mkdir -p $(HOLD_FAULT)
@@ -264,9 +266,11 @@ check-hold-buffers-fault:
 # SLVT checks and the ECO's slice check read the routed ones (ci.mk).
 CHECK_LIST := check-scan check-reset check-flat check-latency check-floorplan check-handoff \
   tile-slice-check top-slice-check tile-vt-check-final top-vt-check-final check-eq check-remaining-mutants \
-  check-gating check-result-pins check-hold-buffers check-spares \
+  check-dropped-mutants check-gating check-result-pins check-hold-buffers check-spares \
+  check-scan-3x4 check-flat-3x4 check-latency-3x4 check-floorplan-3x4 check-handoff-3x4 top3x4-slice-check \
+  top3x4-vt-check-final \
   $(if $(wildcard eco/*.patch),check-scan-eco check-reset-eco check-flat-eco check-latency-eco check-handoff-eco \
-  top-eco-slice-check-final top-eco-vt-check-final check-eq-eco check-dropped-mutants check-spares-eco check-masks)
+  top-eco-slice-check-final top-eco-vt-check-final check-eq-eco check-spares-eco check-masks)
 FAULT_LIST := $(addsuffix -fault,$(CHECK_LIST))
 KEEP_PLACED := $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/$(PLACED).odb)
 
@@ -292,21 +296,100 @@ check-remaining-mutants-fault:
 	  $(REMAINING_FAULT)/src/design.json
 	! scripts/remaining_mutants.sh $(REMAINING_FAULT)/src $(REMAINING_FAULT)/out
 
-# Mutants of the DROPPED register and its read term in the patched copy that
-# make eco-src leaves, each of which the bench must catch. The fault is a copy
-# whose design.json leaves out the dropped run, so that mutants survive; it
-# passes only if the unmutated bench passes there and a mutant survives.
+# Mutants of the DROPPED register and its read term, each of which the bench
+# must catch. The fault is a copy whose design.json leaves out the dropped
+# run, so that mutants survive; it passes only if the unmutated bench passes
+# there and a mutant survives.
 DROPPED_FAULT := $(CHECK_DIR)/dropped_fault
 .PHONY: check-dropped-mutants check-dropped-mutants-fault
 check-dropped-mutants:
-	scripts/dropped_mutants.sh $(ECO_SRC) $(CHECK_DIR)/dropped_mutants
+	scripts/dropped_mutants.sh . $(CHECK_DIR)/dropped_mutants
 
 check-dropped-mutants-fault:
 	rm -rf $(DROPPED_FAULT) && mkdir -p $(DROPPED_FAULT)/src
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(DROPPED_FAULT)/src/
+	cp -r rtl tb design.json $(DROPPED_FAULT)/src/
 	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
 	  design["bench"]["plusargs"].remove("+test=dropped"); json.dump(design, open(path, "w"), indent=2)' \
 	  $(DROPPED_FAULT)/src/design.json
 	! scripts/dropped_mutants.sh $(DROPPED_FAULT)/src $(DROPPED_FAULT)/out
 	grep -q '^unmutated: every run passes' $(DROPPED_FAULT)/out/summary.txt
 	grep -q '^survived: ' $(DROPPED_FAULT)/out/summary.txt
+
+# The top's second outline, three rows of four: its own layout takes every
+# check of the top that reads a layout, with the tile's chains and netlist.
+# Its synthesis is the top's, so the reset check on the RTL and the
+# synthesized netlist serves both outlines.
+TOP3X4 := gce_top_3x4
+TOP3X4_SCAN := $(CHECK_DIR)/scan/3x4
+.PHONY: check-scan-3x4 check-scan-3x4-fault check-flat-3x4 check-flat-3x4-fault check-latency-3x4 check-latency-3x4-fault
+.PHONY: check-floorplan-3x4 check-floorplan-3x4-fault check-handoff-3x4 check-handoff-3x4-fault
+
+check-scan-3x4: $(CELL_MODELS)
+	$(call scan_table,gce_tile,$(call CHECK_DB,gce_tile),$(TOP3X4_SCAN)/gce_tile)
+	$(call scan_netlist,$(call CHECK_DB,gce_tile),$(TOP3X4_SCAN)/gce_tile)
+	$(call scan_table,$(TOP3X4),$(call CHECK_DB,$(TOP3X4)),$(TOP3X4_SCAN)/gce_top,$(TOP3X4_SCAN)/gce_tile/chains.rpt)
+	$(call scan_netlist,$(call CHECK_DB,$(TOP3X4)),$(TOP3X4_SCAN)/gce_top)
+	$(call scan_shift,$(TOP3X4_SCAN)/gce_top,$(TOP3X4_SCAN)/gce_tile/netlist.v)
+
+# The fault ties low the scan enable of one flop in the top's own chain 1
+check-scan-3x4-fault: $(CELL_MODELS)
+	$(call scan_table,gce_tile,$(call CHECK_DB,gce_tile),$(TOP3X4_SCAN)/gce_tile)
+	$(call scan_netlist,$(call CHECK_DB,gce_tile),$(TOP3X4_SCAN)/gce_tile)
+	mkdir -p $(TOP3X4_SCAN)/fault
+	DB=$(call CHECK_DB,$(TOP3X4)) TILE_CHAINS=$(TOP3X4_SCAN)/gce_tile/chains.rpt OUTPUT=$(TOP3X4_SCAN)/fault/top.odb \
+	  $(CHECK_PNR) scripts/break_top_scan_chain.tcl
+	$(call scan_table,$(TOP3X4),$(TOP3X4_SCAN)/fault/top.odb,$(TOP3X4_SCAN)/fault,$(TOP3X4_SCAN)/gce_tile/chains.rpt)
+	$(call scan_netlist,$(TOP3X4_SCAN)/fault/top.odb,$(TOP3X4_SCAN)/fault)
+	! $(call scan_shift,$(TOP3X4_SCAN)/fault,$(TOP3X4_SCAN)/gce_tile/netlist.v)
+
+check-flat-3x4:
+	$(call flat_check,$(FLAT)/3x4,$(BUILD)/$(TOP3X4))
+
+check-flat-3x4-fault:
+	$(call flat_fault,$(FLAT)/3x4,$(BUILD)/$(TOP3X4))
+
+TOP3X4_LATENCY := $(CHECK_DIR)/latency/3x4
+
+check-latency-3x4:
+	mkdir -p $(TOP3X4_LATENCY)
+	LEVEL=gce_tile DB=$(call CHECK_DB,gce_tile) TABLE=$(TOP3X4_LATENCY)/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
+	LEVEL=$(TOP3X4) DB=$(call CHECK_DB,$(TOP3X4)) TABLE=$(TOP3X4_LATENCY)/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
+
+check-latency-3x4-fault:
+	mkdir -p $(TOP3X4_LATENCY)
+	LEVEL=gce_tile DB=$(call CHECK_DB,gce_tile) TABLE=$(TOP3X4_LATENCY)/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
+	DB=$(call CHECK_DB,$(TOP3X4)) OUTPUT=$(TOP3X4_LATENCY)/fault.odb $(CHECK_PNR) scripts/delay_tile_operand.tcl
+	! LEVEL=$(TOP3X4) DB=$(TOP3X4_LATENCY)/fault.odb TABLE=$(TOP3X4_LATENCY)/gce_tile.stages $(CHECK_PNR) scripts/check_latency.tcl
+
+# Floorplan of the new arrangement; the faults are a rotated tile, a moved
+# return pin and a row-3 tile moved a column east, which the arrangement of
+# the settings no longer holds
+FLOORPLAN_3X4 = LEVEL=$(TOP3X4) TILE_CHAINS=$(CHECK_DIR)/floorplan/gce_tile/chains.rpt $(CHECK_PNR) scripts/check_floorplan.tcl
+
+check-floorplan-3x4:
+	LEVEL=gce_tile DB=$(call CHECK_DB,gce_tile) OUTPUT=$(CHECK_DIR)/floorplan/gce_tile $(CHECK_PNR) scripts/scan_table.tcl
+	DB=$(call CHECK_DB,$(TOP3X4)) $(FLOORPLAN_3X4)
+
+check-floorplan-3x4-fault:
+	LEVEL=gce_tile DB=$(call CHECK_DB,gce_tile) OUTPUT=$(CHECK_DIR)/floorplan/gce_tile $(CHECK_PNR) scripts/scan_table.tcl
+	for fault in rotate pin column; do \
+	  DB=$(call CHECK_DB,$(TOP3X4)) OUTPUT=$(CHECK_DIR)/floorplan/3x4_$$fault.odb FAULT=$$fault $(CHECK_PNR) scripts/floorplan_fault.tcl || exit 1; \
+	  ! DB=$(CHECK_DIR)/floorplan/3x4_$$fault.odb $(FLOORPLAN_3X4) || exit 1; \
+	done
+
+# Hand-off views of the new outline, whose files carry the level's name and
+# whose cell is the top module; the fault is its abstract without the pin
+# act_ret_data[5]
+TOP3X4_HANDOFF := $(BUILD)/$(TOP3X4)/handoff
+TOP3X4_HANDOFF_VIEWS := $(addprefix $(TOP3X4_HANDOFF)/$(TOP3X4),.v _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib)
+TOP3X4_HANDOFF_CHECK = MODULE=gce_top $(call handoff_check,$(TOP3X4),$(1),$(call CHECK_DB,$(TOP3X4)))
+
+check-handoff-3x4:
+	$(call TOP3X4_HANDOFF_CHECK,$(TOP3X4_HANDOFF))
+
+check-handoff-3x4-fault:
+	$(call handoff_links,$(HANDOFF_FAULT)/3x4,$(TOP3X4).lef,$(TOP3X4_HANDOFF_VIEWS))
+	sed '/^  PIN act_ret_data\[5\]$$/,/^  END act_ret_data\[5\]$$/d' $(TOP3X4_HANDOFF)/$(TOP3X4).lef > $(HANDOFF_FAULT)/3x4/$(TOP3X4).lef
+	! cmp -s $(TOP3X4_HANDOFF)/$(TOP3X4).lef $(HANDOFF_FAULT)/3x4/$(TOP3X4).lef
+	! $(call TOP3X4_HANDOFF_CHECK,$(HANDOFF_FAULT)/3x4) > $(HANDOFF_FAULT)/3x4.log 2>&1
+	@grep 'HANDOFF FAIL: LEF lacks port act_ret_data\[5\] ' $(HANDOFF_FAULT)/3x4.log

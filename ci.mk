@@ -8,10 +8,9 @@ ci:
 
 # Whole sign-off: every level rebuilt to GDS (the ECO round included where a
 # level's settings ask for it) with the hand-off, the sign-off command on the
-# tile and on the top with the tile's views, on the ECO's top too when eco/
-# holds a patch, the idle and sustained-layer power of both levels against
-# their goals, and
-# the project's own checks. One whole
+# tile and on both outlines of the top with the tile's views, on the ECO's
+# top too when eco/ holds a patch, the idle and sustained-layer power of
+# both outlines against their goals, and the project's own checks. One whole
 # sign-off runs at a time, since the top's takes most of the machine's memory.
 # SIGNOFF_FLAGS = --release applies the release bars.
 SIGNOFF_JOBS ?= 4
@@ -19,11 +18,13 @@ SIGNOFF_FLAGS ?=
 
 # The ECO's patches are looked up here, since eco.mk is read after this file
 SIGNOFF_ECO := $(wildcard eco/*.patch)
-SIGNOFF_INPUTS := tile-gds tile-views top-gds $(if $(SIGNOFF_ECO),eco-gds eco-design) handoff signoff/gce_top.power.toml
+SIGNOFF_INPUTS := tile-gds tile-views top-gds top3x4-gds $(if $(SIGNOFF_ECO),eco-gds eco-design) handoff \
+  signoff/gce_top.power.toml signoff/gce_top_3x4.power.toml
 
 signoff: $(SIGNOFF_INPUTS)
 	signoff run signoff/gce_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/gce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/gce_top_3x4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(if $(SIGNOFF_ECO),signoff run signoff/gce_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(MAKE) idle-power
 	$(MAKE) layer-power
@@ -47,6 +48,8 @@ records: $(SIGNOFF_INPUTS)
 	signoff run signoff/gce_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(call record_run,gce_top,$(RECORD_CHECKS),gce_top)
 	$(call tiles_counted,gce_top)
+	$(call record_run,gce_top_3x4,$(RECORD_CHECKS),gce_top_3x4)
+	$(call tiles_counted,gce_top_3x4)
 	$(if $(SIGNOFF_ECO),$(call record_run,gce_top_eco,$(RECORD_CHECKS),gce_top_eco))
 	$(if $(SIGNOFF_ECO),$(call tiles_counted,gce_top_eco))
 	@echo "RECORDS DONE: runs/signoff.csv holds the figures of $(RECORD_OUT)"
@@ -75,4 +78,5 @@ $(1)-vt-check-final-fault:
 endef
 $(eval $(call final_checks,tile,gce_tile,$(BUILD)/gce_tile/final.odb))
 $(eval $(call final_checks,top,gce_top,$(BUILD)/gce_top/final.odb))
+$(eval $(call final_checks,top3x4,gce_top_3x4,$(BUILD)/gce_top_3x4/final.odb))
 $(eval $(call final_checks,top-eco,gce_top,$(BUILD)/gce_top_eco/final.odb))

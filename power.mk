@@ -33,15 +33,18 @@ power-breakdown-fault:
 	! $(POWER_BREAKDOWN) $(POWER_FAULT) --output $(POWER_FAULT)/gce_tile.rst
 
 # Idle and layer power. The tile's run comes first, and each of the top's
-# twelve tiles takes its power through the generated include. The top's run
-# then judges its goal, and a verdict other than a pass fails the target.
+# twelve tiles takes its power through the generated include. The runs of
+# both outlines then judge their goals, and a verdict other than a pass
+# fails the target.
 .PHONY: idle-power layer-power
 idle-power:
 	signoff run signoff/gce_tile_idle.toml --only power -j 4 --out $(BUILD)/signoff/gce_tile_idle
 	python3 scripts/tile_power_toml.py $(BUILD)/signoff/gce_tile_idle/report.json signoff/gce_top_idle.tiles.toml
 	signoff run signoff/gce_top_idle.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_idle
+	signoff run signoff/gce_top_3x4_idle.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_3x4_idle
 
 layer-power:
 	signoff run signoff/gce_tile_layer.toml --only power -j 4 --out $(BUILD)/signoff/gce_tile_layer
 	python3 scripts/tile_power_toml.py $(BUILD)/signoff/gce_tile_layer/report.json signoff/gce_top_layer.tiles.toml
 	signoff run signoff/gce_top_layer.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_layer
+	signoff run signoff/gce_top_3x4_layer.toml --only power,goals -j 4 --out $(BUILD)/signoff/gce_top_3x4_layer

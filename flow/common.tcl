@@ -72,9 +72,9 @@ proc tree_built {} {
 }
 
 proc read_constraints {} {
-  global level kit_dir
+  global design kit_dir
   set ::clock_tree_built [tree_built]
-  read_sdc -mode func constraints/${level}_func.sdc
+  read_sdc -mode func constraints/${design}_func.sdc
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
@@ -83,7 +83,7 @@ proc read_constraints {} {
   # every corner, so that hold repair covers the scan ports and chains
   if {$::clock_tree_built && [info exists ::session_corners]
       && ![llength [get_modes shift]]} {
-    read_sdc -mode shift constraints/${level}_shift.sdc
+    read_sdc -mode shift constraints/${design}_shift.sdc
     foreach corner $::session_corners {
       define_scene shift_$corner -mode shift -liberty [concat [kit_libs $corner] [macro_libs $corner]]
     }
@@ -93,6 +93,23 @@ proc read_constraints {} {
   set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
   if {$::clock_tree_built} {
     set_clock_wires
+  }
+}
+
+# The port budgets count from a register near the tree's mean arrival, which
+# the timer only knows once the wires are estimated or extracted. A level
+# with constraints_on_wires set reads its constraints again at that point,
+# before its repairs.
+proc constraints_on_wires {} {
+  global design
+  if {![info exists ::constraints_on_wires] || !$::constraints_on_wires || ![tree_built]} {
+    return
+  }
+  read_sdc -mode func constraints/${design}_func.sdc
+  set_propagated_clock [all_clocks]
+  if {[llength [get_modes shift]]} {
+    read_sdc -mode shift constraints/${design}_shift.sdc
+    set_mode func
   }
 }
 

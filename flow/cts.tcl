@@ -12,6 +12,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 odb::dbBoolProperty_create [ord::get_db_block] clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+constraints_on_wires
 report_clock_skew
 report_clock_latency -include_internal_latency
 

@@ -3,6 +3,7 @@
 source flow/common.tcl
 open_stage {SS FF}
 extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules] -for_timing
+constraints_on_wires
 report_stage
 
 # Routed repair

@@ -21,9 +21,9 @@ set_mode func
 # reads them on extracted wires, and so do the reports below. Setup still
 # reads 5 to 10 ps below sign-off's, whose extraction gives 8 to 11% less wire
 # capacitance (record "Timing correlation with sign-off").
-read_sdc -mode func constraints/${level}_func.sdc
+read_sdc -mode func constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
-read_sdc -mode shift constraints/${level}_shift.sdc
+read_sdc -mode shift constraints/${design}_shift.sdc
 
 report_stage
 set channel [open [file join $reports $stage.rpt] a]

@@ -4,7 +4,7 @@ source flow/common.tcl
 read_views
 read_timing
 read_verilog [file join $build 1_synth.v]
-link_design $level
+link_design $design
 read_constraints
 
 # A level whose outline follows its macros reads their sizes here
@@ -19,13 +19,13 @@ initialize_floorplan -site $site \
 source [file join $kit_dir openRoad make_tracks.tcl]
 
 # Macros before the taps, which cut the rows around them
-if {[file exists flow/${level}_macros.tcl]} {
-  source flow/${level}_macros.tcl
+if {[file exists flow/${design}_macros.tcl]} {
+  source flow/${design}_macros.tcl
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-source flow/${level}_pins.tcl
+source flow/${design}_pins.tcl
 
 report_stage
 save_stage

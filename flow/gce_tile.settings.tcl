@@ -1,5 +1,7 @@
 # Layout settings of the group tile, by stage
 
+set design gce_tile
+
 # Floorplan
 # 145 x 0.432 um (sites and M5 tracks alike) by 269 rows. The core keeps two
 # rows free at the south and north edges and eight sites at the sides, which
@@ -75,6 +77,9 @@ set scan_columns 8
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # Repair
+# The tile stays as release 1.4 laid it out, so its repairs read the
+# constraints before the wires (constraints_on_wires is not set). Its port
+# paths are signed off on extracted wires all the same.
 set port_buffer BUFx2_ASAP7_75t_L
 set repair_slew_margin 10
 set repair_cap_margin 10

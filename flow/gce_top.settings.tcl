@@ -1,23 +1,31 @@
 # Layout settings of the engine top level, by stage
 
+set design gce_top
+
 # Floorplan
-# The outline follows the routed tile, whose size the floorplan reads from
-# its abstract (top_outline below). Six tiles stand in a row with channels of
-# 23 x 0.432 = 9.936 um between them, 16 sites (6.912 um) at the west end and
-# 17 (7.344 um) at the east end; the back row stands 37 rows (9.99 um) above
-# the front row and 4 rows (1.08 um, the core margin) under the north edge.
-# The die is 2:1 with its height rounded down to whole rows, and the strip
-# takes the rest, south of the front row.
+# Tiles stand in rows and columns, column c holding tiles c * rows to
+# c * rows + rows - 1 from the south, with the strip of the top's own logic
+# under the first row. The outline follows the routed tile, whose size the
+# floorplan reads from its abstract (top_outline below). Here six tiles
+# stand in a row with channels of 23 x 0.432 = 9.936 um between them, 16
+# sites (6.912 um) at the west end and 17 (7.344 um) at the east end; the
+# back row stands 37 rows (9.99 um) above the front row and 4 rows (1.08 um,
+# the core margin) under the north edge. The die is 2:1 with its height
+# rounded down to whole rows, and the strip takes the rest.
+set tile_rows 2
+set tile_columns 6
 set tile_channel {9.936 9.99}
 set tile_ends {6.912 7.344 1.08}
+set die_aspect 2.0
 set core_margin {1.08 1.08 1.08 1.08}
 set tap_distance 25
 set macro_halo 0.54
 
 # Die size, tile origin and tile pitch from the tile's size in the loaded
-# views, on the kit's grid of 0.432 um across and 0.27 um rows
+# views, on the kit's grid of 0.432 um across and 0.27 um rows. A level
+# without die_aspect gives the strip's height (strip_height) instead.
 proc top_outline {} {
-  global tile_channel tile_ends die_size tile_origin tile_pitch
+  global tile_rows tile_columns tile_channel tile_ends die_size tile_origin tile_pitch
   set master [[ord::get_db] findMaster gce_tile]
   if {$master eq "NULL"} {
     error "no gce_tile view is loaded"
@@ -26,16 +34,20 @@ proc top_outline {} {
   set tile_height [ord::dbu_to_microns [$master getHeight]]
   lassign $tile_channel channel_x channel_y
   lassign $tile_ends west east north
-  set width [expr {$west + 6 * $tile_width + 5 * $channel_x + $east}]
-  set height [expr {0.27 * floor($width / 2.0 / 0.27 + 1e-6)}]
-  set back [expr {$height - $north - $tile_height}]
-  set front [expr {$back - $channel_y - $tile_height}]
+  set width [expr {$west + $tile_columns * $tile_width + ($tile_columns - 1) * $channel_x + $east}]
+  set tiles_height [expr {$tile_rows * $tile_height + ($tile_rows - 1) * $channel_y}]
+  if {[info exists ::die_aspect]} {
+    set height [expr {0.27 * floor($width / $::die_aspect / 0.27 + 1e-6)}]
+  } else {
+    set height [expr {$::strip_height + $tiles_height + $north}]
+  }
+  set front [expr {$height - $north - $tiles_height}]
   foreach value [list $width $west $channel_x] {
     if {abs($value / 0.432 - round($value / 0.432)) > 1e-6} {
       error "$value um is off the 0.432 um grid"
     }
   }
-  foreach value [list $front $channel_y] {
+  foreach value [list $height $front $channel_y] {
     if {abs($value / 0.27 - round($value / 0.27)) > 1e-6} {
       error "$value um is off the 0.27 um rows"
     }
@@ -43,7 +55,7 @@ proc top_outline {} {
   set die_size [list [format %.3f $width] [format %.3f $height]]
   set tile_origin [list $west [format %.3f $front]]
   set tile_pitch [list [format %.3f [expr {$tile_width + $channel_x}]] [format %.3f [expr {$tile_height + $channel_y}]]]
-  puts "outline $die_size um, tiles from $tile_origin on a pitch of $tile_pitch um"
+  puts "outline $die_size um, $tile_rows rows of $tile_columns tiles from $tile_origin on a pitch of $tile_pitch um"
 }
 
 # Pins
@@ -79,11 +91,11 @@ set scan_exclude {
 }
 
 # Slices: input registers in rows north of their pins, output registers in a
-# band for the front row and one for the back, at the top of the strip. Each
-# output band ends the given number of rows under the strip's north edge
-# (the front row's south edge).
+# band for each row of tiles, at the top of the strip. Each output band ends
+# the given number of rows under the strip's north edge (the first row's
+# south edge).
 set input_band_row 4
-set output_band_clearance {front 4 back 26}
+set output_band_clearance {0 4 1 26}
 set band_depth 20
 
 
@@ -121,6 +133,11 @@ set scan_columns 4
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # Repair
+# The constraints are read again on the wires of the tree, the global
+# routes and the extraction before each repair. Read before the wires, a
+# port budget counted from another register, which moved a port path by up
+# to 8 ps in the ECO round of release 1.4.1.
+set constraints_on_wires 1
 set port_buffer BUFx2_ASAP7_75t_L
 set repair_slew_margin 10
 set repair_cap_margin 10

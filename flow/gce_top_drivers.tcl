@@ -18,7 +18,7 @@ proc back_row_loads {} {
   set loads {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "gce_tile"
-        || ![regexp {tile\\?\[(\d+)\\?\]} [$inst getName] -> tile] || $tile % 2 == 0} {
+        || ![regexp {tile\\?\[(\d+)\\?\]} [$inst getName] -> tile] || $tile % $::tile_rows == 0} {
       continue
     }
     foreach iterm [$inst getITerms] {

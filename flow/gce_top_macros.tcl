@@ -1,4 +1,5 @@
-# The twelve tiles, all R0: column c holds tile 2c in front and 2c + 1 behind
+# The tiles, all R0: column c holds tiles c * rows to c * rows + rows - 1
+# from the south
 
 lassign $tile_origin tile_x tile_y
 lassign $tile_pitch pitch_x pitch_y
@@ -11,8 +12,8 @@ foreach inst [$block getInsts] {
   if {![regexp {tile\\?\[(\d+)\\?\]} [$inst getName] -> tile]} {
     error "tile instance [$inst getName] has no index"
   }
-  set column [expr {$tile / 2}]
-  set row [expr {$tile % 2}]
+  set column [expr {$tile / $tile_rows}]
+  set row [expr {$tile % $tile_rows}]
   set x [expr {$tile_x + $column * $pitch_x}]
   set y [expr {$tile_y + $row * $pitch_y}]
   $inst setOrient R0
@@ -20,6 +21,6 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
   incr placed
 }
-if {$placed != 12} {
-  error "placed $placed tiles, not 12"
+if {$placed != $tile_rows * $tile_columns} {
+  error "placed $placed tiles, not [expr {$tile_rows * $tile_columns}]"
 }

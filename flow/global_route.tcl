@@ -10,6 +10,7 @@ foreach {layers adjustment} $route_adjustments {
 # No -allow_congestion: a route that ends with overflow stops the flow here
 global_route -congestion_report_file [file join $reports $stage.overflow.rpt] -verbose
 estimate_parasitics -global_routing
+constraints_on_wires
 report_stage
 
 # Repair on the routes, which are then updated where cells changed
@@ -17,8 +18,8 @@ global_route -start_incremental
 repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # A level's drivers of long nets over its macros, held to its plan
-if {[file exists flow/${level}_drivers.tcl]} {
-  source flow/${level}_drivers.tcl
+if {[file exists flow/${design}_drivers.tcl]} {
+  source flow/${design}_drivers.tcl
 }
 repair_timing -setup -setup_margin $repair_setup_margin
 hold_cells

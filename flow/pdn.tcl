@@ -2,7 +2,7 @@
 source flow/common.tcl
 read_db $::env(INPUT)
 
-source flow/${level}_grid.tcl
+source flow/${design}_grid.tcl
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -14,7 +14,7 @@ set ::clock_tree_built [tree_built]
 # scan_out) beside the functional ones, and the top's own mode picks between
 # them. The top drives the clock pin itself: a driving cell here would be
 # counted into every arc of the view.
-set channel [open constraints/${level}_func.sdc]
+set channel [open constraints/${design}_func.sdc]
 set lines [split [read $channel] \n]
 close $channel
 set sdc [file join $views ${level}_views.sdc]
@@ -25,7 +25,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-write_timing_model -library_name ${level}_$corner -cell_name $level [file join $views ${level}_$corner.lib]
+write_timing_model -library_name ${level}_$corner -cell_name $design [file join $views ${level}_$corner.lib]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]
 }

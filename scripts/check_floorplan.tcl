@@ -19,8 +19,8 @@ proc um {value} {
 
 # Layer limits of the specification: signals up to M5 in the tile and M7 in
 # the top, and M8 and M9 for the top's supply alone
-set signal_top [dict get {gce_tile M5 gce_top M7} $level]
-set supply_top [dict get {gce_tile M5 gce_top M9} $level]
+set signal_top [dict get {gce_tile M5 gce_top M7} $design]
+set supply_top [dict get {gce_tile M5 gce_top M9} $design]
 proc level_of {name} {
   set layer [$::tech findLayer $name]
   if {$layer eq "NULL"} {
@@ -172,7 +172,7 @@ proc expect_order {groups axis} {
   }
 }
 
-if {$level eq "gce_tile"} {
+if {$design eq "gce_tile"} {
   # Every signal pin on the south edge on the settings' layer
   expect_side [dict keys $placements] south $pin_layer
 
@@ -222,7 +222,8 @@ if {$level eq "gce_tile"} {
   }
   expect_order $south x
 
-  # Tiles: twelve, R0, column c holding tile 2c in front and 2c + 1 behind
+  # Tiles: rows of columns, R0, column c holding tiles c * rows to
+  # c * rows + rows - 1 from the south
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "gce_tile"} {
@@ -241,28 +242,32 @@ if {$level eq "gce_tile"} {
     set box [$inst getBBox]
     dict set boxes $tile [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  if {[dict size $boxes] != 12} {
-    fail "[dict size $boxes] tiles, expected 12"
+  set tiles [expr {$tile_rows * $tile_columns}]
+  if {[dict size $boxes] != $tiles} {
+    fail "[dict size $boxes] tiles, expected $tiles"
   } else {
     set channels {}
-    for {set c 0} {$c < 6} {incr c} {
-      lassign [dict get $boxes [expr {2 * $c}]] fx0 fy0 fx1 fy1
-      lassign [dict get $boxes [expr {2 * $c + 1}]] bx0 by0 bx1 by1
-      if {$bx0 != $fx0} {
-        fail "tiles [expr {2 * $c}] and [expr {2 * $c + 1}] do not share column $c"
-      }
-      lappend channels [list "row channel of column $c" [expr {$by0 - $fy1}]]
-      if {$c > 0} {
-        foreach row {0 1} {
-          lassign [dict get $boxes [expr {2 * ($c - 1) + $row}]] - - west_x1
-          lassign [dict get $boxes [expr {2 * $c + $row}]] east_x0 east_y0
-          lappend channels [list "channel west of tile [expr {2 * $c + $row}]" [expr {$east_x0 - $west_x1}]]
+    for {set c 0} {$c < $tile_columns} {incr c} {
+      for {set row 0} {$row < $tile_rows} {incr row} {
+        set tile [expr {$tile_rows * $c + $row}]
+        lassign [dict get $boxes $tile] x0 y0 x1 y1
+        if {$row > 0} {
+          set below [expr {$tile - 1}]
+          lassign [dict get $boxes $below] bx0 by0 bx1 by1
+          if {$x0 != $bx0} {
+            fail "tiles $below and $tile do not share column $c"
+          }
+          if {$y0 <= $by0} {
+            fail "tile $tile is not north of tile $below"
+          }
+          lappend channels [list "row channel under tile $tile" [expr {$y0 - $by1}]]
         }
-        foreach row {0 1} {
-          set y [lindex [dict get $boxes [expr {2 * $c + $row}]] 1]
-          set first [lindex [dict get $boxes $row] 1]
-          if {$y != $first} {
-            fail "tile [expr {2 * $c + $row}] is not in the row of tile $row"
+        if {$c > 0} {
+          set west [expr {$tile - $tile_rows}]
+          lassign [dict get $boxes $west] - - west_x1
+          lappend channels [list "channel west of tile $tile" [expr {$x0 - $west_x1}]]
+          if {$y0 != [lindex [dict get $boxes $row] 1]} {
+            fail "tile $tile is not in the row of tile $row"
           }
         }
       }
@@ -278,7 +283,7 @@ if {$level eq "gce_tile"} {
       }
       set widest [expr {max($widest, $width)}]
     }
-    puts [format "tiles: 12, channels up to %.3f um (limit 10 um)" $widest]
+    puts [format "tiles: %d in %d rows, channels up to %.3f um (limit 10 um)" $tiles $tile_rows $widest]
 
     # Keep-out: no standard cell within the halo of a tile
     set halo [ord::microns_to_dbu $macro_halo]
@@ -318,7 +323,7 @@ set chain_count [llength [bus_names scan_in]]
 if {[catch {trace_chains $chain_count $block_chains} chains]} {
   fail "scan: $chains"
 } else {
-  foreach failure [chain_failures $level $chains] {
+  foreach failure [chain_failures $design $chains] {
     fail "scan: $failure"
   }
   set lengths [lsort -integer [lmap {chain entry} $chains { lindex $entry 1 }]]

@@ -1,7 +1,9 @@
 # Hand-off views of a level read back against its routed database (DESIGN,
-# HANDOFF, DB, MACRO_LEFS and MACRO_LIBS in the environment)
+# HANDOFF, DB, MACRO_LEFS, MACRO_LIBS and, where the views hold a module of
+# another name, MODULE in the environment)
 source flow/kit.tcl
 set design $::env(DESIGN)
+set module [expr {[info exists ::env(MODULE)] ? $::env(MODULE) : $design}]
 set folder $::env(HANDOFF)
 set corners {SS TT FF}
 set netlist [file join $folder $design.v]
@@ -238,7 +240,7 @@ foreach corner $corners {
     }
   }
   if {![quietly "netlist at $corner" [list read_verilog $netlist]] ||
-      ![quietly "netlist at $corner" [list link_design $design]]} {
+      ![quietly "netlist at $corner" [list link_design $module]]} {
     continue
   }
   if {$corner eq [lindex $corners 0]} {
@@ -271,9 +273,9 @@ if {$linked} {
 }
 
 if {[quietly LEF [list read_lef $lef]]} {
-  set master [[ord::get_db] findMaster $design]
+  set master [[ord::get_db] findMaster $module]
   if {$master eq "NULL"} {
-    fail "LEF has no macro $design"
+    fail "LEF has no macro $module"
   } else {
     set width [$master getWidth]
     set height [$master getHeight]

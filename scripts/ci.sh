@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's lock, design, bench and mutants at both levels,
-# the flow at full size through detailed routing with its gate, sign-off's
-# early run on each placed level, and the project's own checks. With a patch
+# Landing checks: sign-off's lock, design, bench and mutants of the tile and
+# the top, the flow at full size through detailed routing with its gate for
+# the tile and both outlines of the top, sign-off's early run on each placed
+# level, and the project's own checks. With a patch
 # in eco/, also the patched copy's bench, model and DROPPED mutants and the
 # ECO on the routed top with its checks. A failing
 # step whose name stands as a row of signoff/pending is a listed miss; any
@@ -78,11 +79,13 @@ simulations_pid=$!
 # The flow at full size, the tile first since the top places its views
 step flow-gce_tile make tile-gds tile-views
 step flow-gce_top make top-gds
+step flow-gce_top_3x4 make top3x4-gds
 if [ -n "$eco_patches" ]; then
   step flow-gce_top_eco make eco-gds
 fi
 step gate-gce_tile scripts/flow_gate.sh gce_tile
 step gate-gce_top scripts/flow_gate.sh gce_top
+step gate-gce_top_3x4 scripts/flow_gate.sh gce_top_3x4
 if [ -n "$eco_patches" ]; then
   step gate-gce_top_eco scripts/flow_gate.sh gce_top_eco
 fi
@@ -91,13 +94,16 @@ step gate-fault bash -c '! BUILD=tests/cases/flow_gate scripts/flow_gate.sh gce_
 # Constraints and taps of each placed level
 step early-gce_tile signoff run signoff/gce_tile.toml --early "$BUILD/gce_tile/9_detail_place.def"
 step early-gce_top signoff run signoff/gce_top.toml --early "$BUILD/gce_top/9_detail_place.def"
+step early-gce_top_3x4 signoff run signoff/gce_top_3x4.toml --early "$BUILD/gce_top_3x4/9_detail_place.def"
 
-# Hand-off views of both levels
+# Hand-off views of every level
 step handoff make handoff
 
 # The project's own checks on the routed databases
 own_checks="check-handoff check-floorplan tile-slice-check-final top-slice-check-final tile-vt-check-final top-vt-check-final
-  check-latency check-scan check-reset check-flat check-eq check-hold-buffers check-spares"
+  check-latency check-scan check-reset check-flat check-eq check-hold-buffers check-spares
+  check-handoff-3x4 check-floorplan-3x4 top3x4-slice-check-final top3x4-vt-check-final check-latency-3x4 check-scan-3x4
+  check-flat-3x4"
 if [ -n "$eco_patches" ]; then
   own_checks="$own_checks check-handoff-eco top-eco-slice-check-final top-eco-vt-check-final
     check-latency-eco check-scan-eco check-reset-eco check-flat-eco check-eq-eco check-spares-eco check-masks"
@@ -106,10 +112,9 @@ for check in $own_checks; do
   step "$check" make "$check" CHECK_STAGE=final
 done
 
-# The mutants of the ECO's new logic, here to even out the two groups
-if [ -n "$eco_patches" ]; then
-  step dropped-mutants scripts/dropped_mutants.sh "$BUILD/eco/src"
-fi
+# The mutants of the DROPPED register and its read term, here to even out
+# the two groups
+step dropped-mutants make check-dropped-mutants
 
 wait "$simulations_pid"
 echo

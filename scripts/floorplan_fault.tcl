@@ -1,6 +1,7 @@
 # Bad inputs for the floorplan check: the top's database with one tile
-# mirrored (FAULT=rotate) or with the return bus's first pin moved to the
-# east end of the south edge (FAULT=pin), and the tile's database with logic
+# mirrored (FAULT=rotate), with the return bus's first pin moved to the
+# east end of the south edge (FAULT=pin) or with tiles 2 and 5 swapped
+# (FAULT=column), and the tile's database with logic
 # cells removed until its utilization is 65% (FAULT=sparse); DB, OUTPUT in
 # the environment
 read_db $::env(DB)
@@ -56,6 +57,28 @@ switch $::env(FAULT) {
         puts "tile 3 mirrored"
       }
     }
+  }
+  column {
+    set places {}
+    foreach tile {2 5} {
+      set inst [$block findInst "tile\\\[$tile\\\].u_tile"]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst "tile\[$tile\].u_tile"]
+      }
+      if {$inst eq "NULL"} {
+        error "no instance of tile $tile"
+      }
+      dict set places $tile [list $inst [$inst getLocation]]
+    }
+    lassign [dict get $places 2] inst2 location2
+    lassign [dict get $places 5] inst5 location5
+    foreach {inst location} [list $inst2 $location5 $inst5 $location2] {
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation {*}$location
+      $inst setPlacementStatus $status
+    }
+    puts "tiles 2 and 5 swapped"
   }
   pin {
     set pin [lindex [[$block findBTerm act_ret_data\[0\]] getBPins] 0]

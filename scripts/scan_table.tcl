@@ -48,7 +48,7 @@ puts $table "localparam bit CONFIG_CLOCK \[CHAINS\] = '{[join $configuration {, 
 close $table
 
 lassign [unchained_flops $scan_exclude] kept stray
-set failures [chain_failures $level $chains]
+set failures [chain_failures $design $chains]
 if {[llength $stray]} {
   lappend failures "[llength $stray] plain flops outside the synchronizers, such as [lindex $stray 0]"
 }

@@ -270,7 +270,7 @@ proc unchained_flops {exclude} {
 # Failures of the chains against the package and the level's settings: the
 # chain count, the length limit and the clock of each chain. A tile's chains
 # in the top must be those of the interface specification, section Scan.
-proc chain_failures {level chains} {
+proc chain_failures {design chains} {
   global scan_domains scan_max_length
   set failures {}
   set clocks {}
@@ -287,7 +287,7 @@ proc chain_failures {level chains} {
   set own [dict size $clocks]
   set tile_chains [package_value TILE_SCAN_CHAINS]
   set expected $own
-  if {$level eq "gce_top"} {
+  if {$design eq "gce_top"} {
     incr expected [expr {[package_value TILES] * $tile_chains}]
   }
   if {[dict size $chains] != $expected} {

@@ -100,10 +100,10 @@ proc gce_tile_expected {} {
 
 # {instance x y} of every listed register of the block
 proc slice_sites {} {
-  global level
+  global design
   slice_layout
-  set sites [${level}_sites]
-  set expected [${level}_expected]
+  set sites [${design}_sites]
+  set expected [${design}_expected]
   if {[llength $sites] != $expected} {
     error "found [llength $sites] slice registers, expected $expected"
   }
@@ -132,8 +132,8 @@ proc gce_tile_sites {} {
 }
 
 # Top: the crossbar's input registers sit north of their return pins, its
-# output registers under the tile pin that they drive, in one band for the
-# front row and one for the back. Where registers would overlap, the later
+# output registers under the tile pin that they drive, in a band for each
+# row of tiles. Where registers would overlap, the later
 # one (by pin position, then name) takes the next row of its band.
 
 # {pin tile} that a crossbar register serves, or {} for any other instance
@@ -173,7 +173,7 @@ proc gce_top_sites {} {
       dict set tiles $t $inst
     }
   }
-  # The strip's rows end at the front row's south edge
+  # The strip's rows end at the first row's south edge
   set strip_top [[[dict get $tiles 0] getBBox] yMin]
   set strip_rows [expr {($strip_top - [dict get $slice_layout bottom]) / [dict get $slice_layout row_height]}]
   dict for {band clearance} $output_band_clearance {
@@ -194,7 +194,7 @@ proc gce_top_sites {} {
       set first $input_band_row
     } else {
       set box [[[dict get $tiles $tile] findITerm $pin] getBBox]
-      set band [expr {$tile % 2 ? "back" : "front"}]
+      set band [expr {$tile % $::tile_rows}]
       set first [dict get $output_band_rows $band]
     }
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
