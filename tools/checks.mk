@@ -6,7 +6,7 @@ CHECK_THREADS ?= 4
 SIM_CHECK = $(SIM) sim --threads $(CHECK_THREADS) --seed 1 -nospecify --top
 
 # Equivalence of each level's last netlist to its RTL, the top with its
-# tiles compared at their pins; every level is tried, and the check fails
+# tiles compared at their pins, in both outlines; every level is tried, and the check fails
 # if one does. $(4) replaces the level's RTL files.
 EQUIV_DIR := $(BUILD)/checks/equiv
 equiv_level = RTL_FILES="$(or $(4),$(RTL_$(1)))" MACROS="$(MACROS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
@@ -17,6 +17,7 @@ check-eq:
 	@rm -f $(EQUIV_DIR)/failed; mkdir -p $(EQUIV_DIR)
 	$(call equiv_level,gce_tile,$(BUILD)/gce_tile/final.v,gce_tile) || touch $(EQUIV_DIR)/failed
 	$(call equiv_level,gce_top,$(BUILD)/gce_top/final.v,gce_top) || touch $(EQUIV_DIR)/failed
+	$(call equiv_level,gce_top,$(BUILD)/gce_top_3x4/final.v,gce_top_3x4) || touch $(EQUIV_DIR)/failed
 	@test ! -f $(EQUIV_DIR)/failed
 
 # The fault turns one NAND gate of the tile's netlist into an AND gate
