@@ -2,8 +2,8 @@
 # target that feeds it a bad input and succeeds only when the check fails.
 # They read what the flow has built and never build it: a missing input
 # fails the check. `make checks` runs them all and counts the results.
-# Release 1.1's top, built by the ECO on release 1.0's routed top, takes
-# the top's checks again, all but the floorplan's, under names with -eco.
+# A top built by a metal-only ECO (eco/ with a patch) takes the top's checks
+# again, all but the floorplan's, under names with -eco.
 
 include tools/checks.mk
 

@@ -1,4 +1,5 @@
-# Metal-only ECO on the present release's routed top
+# Metal-only ECO on the present release's routed top, made when eco/ holds
+# a patch
 #
 # The RTL, bench, model and documents stay as they are. The patches in eco/
 # are applied to a copy of them in $(ECO_SRC), which is synthesized for the

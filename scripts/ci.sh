@@ -2,9 +2,9 @@
 # Landing checks: sign-off's lock, design, bench and mutants of the tile and
 # the top, the flow at full size through detailed routing with its gate for
 # the tile and both outlines of the top, sign-off's early run on each placed
-# level, and the project's own checks. With a patch
-# in eco/, also the patched copy's bench, model and DROPPED mutants and the
-# ECO on the routed top with its checks. A failing
+# level, and the project's own checks. With a patch in eco/, also the
+# patched copy's bench and model and the ECO on the routed top with its
+# checks. A failing
 # step whose name stands as a row of signoff/pending is a listed miss; any
 # other failure fails the run.
 #

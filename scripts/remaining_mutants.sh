@@ -1,10 +1,10 @@
 #!/bin/bash
-# Mutants of the REMAINING read path against the bench of release 1.1's patched copy
-# Usage: scripts/remaining_mutants.sh [PATCHED_COPY [OUTPUT]], by default build/eco/src and build/checks/remaining_mutants
+# Mutants of the REMAINING read path against the bench
+# Usage: scripts/remaining_mutants.sh [SOURCES [OUTPUT]], by default the project's root and build/checks/remaining_mutants
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-src=$(realpath "${1:-$root/build/eco/src}")
+src=$(realpath "${1:-$root}")
 out=$(realpath -m "${2:-$root/build/checks/remaining_mutants}")
 work=$out/work
 runs_timeout=120
