@@ -1651,9 +1651,9 @@ needs are in the routed top already: the write that is not ignored
 parts of the decode of 0x0004 (bits 15:8 zero, bits 7:4 not all zero,
 bits 3:0 equal to 4). ``scripts/eco_taps.py`` finds the nets that compute
 them by their function, evaluated on every state of the access registers
-with the cells' Liberty functions (``eco/dropped_taps.txt``), so a match
-is a proof over those registers, and the cone over the routed top's
-signals (``eco/dropped_cone.sv``) reads those nets. Synthesized onto the
+with the cells' Liberty functions (the taps file of release 1.4.1's
+commit), so a match is a proof over those registers, and the cone over the
+routed top's signals reads those nets. Synthesized onto the
 spare masters it is 9 gates; decoding the address again from the
 registers' outputs took 23 (runs eco-s1 to eco-s13). The read term joins
 bit 2's tree below its hold multiplexer, on the input of the tree's last
@@ -1667,6 +1667,637 @@ access or a layer nor the period changes. The new flip-flop's next state
 takes the same ``start`` term as the state machine, from flip-flops of the
 same clock, and the read mux gains one term.
 
+Release 2.0: three rows of four
+-------------------------------
+
+Release 2.0 is one RTL, release 1.4.1's function, laid out in two outlines
+from one set of scripts. ``DROPPED`` moves from the ECO into the RTL, so
+synthesis builds ``dropped_q`` and its terms in the base layers of both
+outlines, and the spare clusters keep release 1.4's plan. The top in two
+rows of six (``gce_top``) is built with release 1.4's settings, and the tile
+is release 1.4's. The scripts take the arrangement from each level's
+settings (``tile_rows``, ``tile_columns``, and the die's aspect or the
+strip's height), find the tiles and pins by query, and read the tile's size
+from its abstract. Both tops' repairs read the constraints again once the
+tree, the global routes or the extraction give the wires (setting
+``constraints_on_wires``), because read before the wires a port budget
+counted from another register than sign-off's, which moved a port path by
+up to 8 ps in release 1.4.1's ECO round. The tile keeps its release 1.4
+layout and so its repairs read them as before.
+
+Release 2.0 lays the same top module out a second time, as ``gce_top_3x4``.
+The twelve tiles stand in three rows of four, all R0 with their pins to the
+south, and tile column c holds tiles 3c, 3c + 1 and 3c + 2 from the south.
+The strip of the top's own logic runs along the south edge against the
+buffer partition, and the south edge keeps the buffer's frozen pin order
+(section "Pins of the top"). The register port and scan stay on the west
+edge. The channels keep today's widths, and the die may take at most 98,500
+um2. The middle cut of the crossbar, tiles 0 to 5 to the west and 6 to 11 to
+the east, now falls between tile columns 1 and 2.
+
+The figures below were derived before the first layout of this outline. They
+come from release 1.4's routed top (run top-s12, as the release run
+rel-1.4.1 signed it off), from sign-off's reports of that run, and from a
+scratch design of a few cells and wires timed in OpenSTA. Nothing here was
+placed or routed in the new outline, so every figure for it is an estimate.
+The scripts are ``scripts/outline_*.tcl``. The ones that open the routed top
+take its DEF (``DEF``) or a database (``DB``), and the timing ones take the
+parasitics that ``scripts/outline_extract.tcl`` writes (``SPEF``) and the
+strip height (``STRIP``, 94.50 um by default).
+
+Outline and strip
+^^^^^^^^^^^^^^^^^
+
+Four tiles of 62.64 um and three channels of 9.936 um, with 6.912 um at the
+west end and 7.344 um at the east end, give a width of 294.624 um (682 x
+0.432 um). Above the strip stand three tiles of 72.63 um, two channels of
+9.99 um and the north margin of 1.08 um, 238.95 um in all, so the die is
+238.95 um plus the strip tall.
+
+The strip is sized from the top's own cell area at the density of today's
+strip (``scripts/outline_area.tcl``). Cells outside the tiles, without fill
+and taps, take 12,091 um2 in the strip and 987 um2 in the channels. The
+strip's core is 437.616 x 62.37 um (27,294 um2), so today's strip is 44.3%
+full. The new strip's core rows are then::
+
+    rows = ceil(12,091 um2 / 0.443 / 292.464 um / 0.27 um) = 346
+
+and with the four margin rows the strip is 94.50 um tall. The channels of
+the new outline hold about as much area as today's (5 x 155.25 x 9.936 plus
+6 x 62.64 x 9.99 um2 today, 3 x 237.87 x 9.936 plus 8 x 62.64 x 9.99 um2
+then), so the cells in today's channels stay in channels.
+
+The register bands share their rows with other cells. Today the input band
+takes rows 4 to 15 of the strip and its rows are 57% full, and the two
+output bands take 16 rows of their 20 each, at 45% and 49%. In three rows
+there are three output bands, each ending 4, 26 and 48 rows under the
+strip's north edge, and each holds the 288 registers of its four tiles at
+the same x as today, so each still takes 16 rows. The third band therefore
+costs no area as long as other cells may fill its rows as they fill the two
+bands of today. Kept free of other cells, it would take 22 rows more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Strip
+     - Die (um)
+     - Die area
+     - Against 98,500 um2
+   * - strip cells at today's density
+     - 350 rows, 94.50 um
+     - 294.624 x 333.45
+     - 98,242 um2
+     - 258 um2 under
+   * - the same, with the third band's rows kept free
+     - 372 rows, 100.44 um
+     - 294.624 x 339.39
+     - 99,992 um2
+     - 1,492 um2 over
+   * - every cell of the top in the strip
+     - 378 rows, 102.06 um
+     - 294.624 x 341.01
+     - 100,470 um2
+     - 1,970 um2 over
+   * - largest strip within the goal
+     - 353 rows, 95.31 um
+     - 294.624 x 334.26
+     - 98,481 um2
+     - 19 um2 under
+
+The goal leaves three rows (0.81 um) above the strip of today's density,
+which is 0.3% of the die. We take them: the strip is 353 rows (95.31 um)
+and the die 294.624 x 334.26 um, 98,481 um2.
+
+The input band is tighter than the area. The return pins come 0.144 um apart
+on the new edge instead of 0.24 um (section "South pins" below), so more
+input registers of 1.35 um overlap one another. Packed as the slice script
+packs them, later registers in the next row and around the taps (one every
+49.9 um a row, staggered), the 768 registers take 12 rows at 0.24 um, which
+is what the routed top shows, and exactly 20 rows at 0.144 um. The band of
+20 rows is then full, and one more register or one more tap in its way stops
+the slice script. We plan the input band 24 rows deep, which costs no area
+because its rows hold other cells too.
+
+Crossbar wires across the middle cut
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Today's vertical middle (x = 219.888 um) separates tiles 0 to 5 from 6 to
+11, their band registers and the strip logic under each half, as the new cut
+does. The strip's units stand under their pins in both outlines: the return
+bus, its input registers, the column bus copies and the selects in the west
+half, the weight prefetch, the request queue and the collector in the east
+half. The nets of the routed top with ends on both sides of that line are
+therefore the nets that cross the new cut (``scripts/outline_cut.tcl``). A
+net is counted once, and it is classed by the tile pins, ports or named
+registers at the ends of its repeater chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets
+   * - column bus copies, selects and input registers, all near the return pins
+     - 851
+   * - operands and tokens to the band registers of tiles 6 to 11
+     - 361
+   * - weights, from the prefetch to tiles 0 to 5
+     - 318
+   * - control (register port, control registers, sequencer)
+     - 88
+   * - parameters, results, drain, request, reset
+     - 57, 66, 6, 17, 3
+   * - scan, clock
+     - 53, 30
+   * - gates whose ends are unnamed within four levels
+     - 120
+   * - total
+     - 1,970
+
+The router crosses the line 2,139 times today: 1,656 times in the strip (517
+on M2, 665 on M4, 474 on M6) and 483 times in the channel between tile
+columns 2 and 3. Only the horizontal layers cross a vertical cut. With the
+pitches of the technology LEF and the router's 25% adjustment on M2 to M7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks a um, adjusted
+     - Today, 62.37 um of strip core
+     - 3x4, 93.42 um of strip core
+   * - M2
+     - 0.036
+     - 20.83
+     - 1,299
+     - 1,946
+   * - M4
+     - 0.048
+     - 15.62
+     - 974
+     - 1,460
+   * - M6
+     - 0.064
+     - 11.72
+     - 731
+     - 1,095
+   * - all three
+     -
+     - 48.18
+     - 3,005
+     - 4,501
+   * - M4 and M6 alone
+     -
+     - 27.34
+     - 1,705
+     - 2,554
+
+The 1,970 nets need 44% of the new strip's adjusted tracks across the cut,
+or 77% of M4 and M6 alone, against 55% of today's tracks that the routed
+crossings take. The cut is not the limit of the new strip. Note that one M2
+track in seven lies on a row's rail.
+
+South pins
+^^^^^^^^^^
+
+The south edge has 1,479 pins: 769 of the return bus and its valid, ``clk``
+and ``rst_n``, and 708 of the weight, request and write buses. The pin
+script spreads each group over whole M5 tracks (0.048 um) from 2 um inside
+the corner to 2 um short of the middle, and from 2 um past the middle to 2
+um short of the east corner, with at least two tracks between pins
+(``scripts/outline_tracks.tcl``, which applies the script's rule to both
+edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Today: pitch, x (um)
+     - 3x4: pitch, x (um)
+     - Span at the 2-track minimum
+   * - return bus and valid
+     - 769
+     - 0.240 (5 tracks), 2.028 to 186.348
+     - 0.144 (3 tracks), 2.028 to 112.620
+     - 73.7 um
+   * - ``clk``, ``rst_n``
+     - 2
+     - 219.420, 220.380
+     - 146.844, 147.804
+     -
+   * - weight, request and write buses
+     - 708
+     - 0.288 (6 tracks), 221.916 to 425.532
+     - 0.192 (4 tracks), 149.340 to 285.084
+     - 67.9 um
+
+Both groups fit with one or two tracks to spare between pins. The return bus
+still lies over tile columns 0 and 1, the columns of tiles 0 to 5.
+
+The west edge grows from 219.78 to 333.45 um, and the pin script spreads its
+206 pins over the whole edge, 1.584 um apart instead of 1.008 um. The
+register port's 83 pins then reach up to 131.9 um and the scan pins stand
+from 138.3 to 326.8 um, beside the tiles instead of beside the strip, with
+their wires down the west end's 6.912 um. We spread the register port
+over the strip's height instead (from 2 to 93 um), and the configuration
+clock, reset and scan over the rest of the edge.
+
+Buses of rows 2 and 3 over row 1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A tile has 254 signal pins besides ``clk`` (241 inputs, 13 outputs), and in
+the routed top every one of them has a net of its own. Over the row-1 tile
+of column c run the buses of tiles 3c + 1 and 3c + 2, 508 nets. Many of the
+inputs share a source behind their repeaters (the weight halves, the
+parameters, drain, reset and scan enable), and such a source can cross the
+first row once and fan out in the channels. Traced back through the
+repeaters of the routed top (``scripts/outline_tracks.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles
+     - Sources and outputs
+   * - the six back tiles of today
+     - 709
+   * - the eight tiles of rows 2 and 3
+     - 1,017
+   * - tiles 3c + 1 and 3c + 2 of one column
+     - 472 or 473
+
+Today 761 wires cross the middle of the front row: 446 on M7 over the tiles,
+and 108 on M7, 148 on M5, 58 on M3 and 1 on M4 in the channels. This is
+close to the 709 sources, so each shared source crosses about once. Every
+one of the 1,446 back-row inputs is driven from a channel (1,263 from the
+channel between the rows, 183 from the channels beside the front row), none
+straight from the strip.
+
+The tracks over a row-1 tile are M7's, less those that the supply's stacked
+vias block. Each stack from an M8 strap down to one of the tile's M5 straps
+has a pad of 0.032 x 0.6 um on M7 and of 0.054 x 0.578 um on M6, and a track
+is blocked where a wire on it would come within the layer's spacing (0.032
+um) of a pad. Counted from the stacks over tile 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Blocked by the stacks
+     - Free
+     - After the 25% adjustment
+   * - M7, vertical, over the tile's 62.64 um
+     - 979
+     - 96
+     - 883
+     - 662
+   * - M6, horizontal, over the tile's 72.63 um
+     - 1,134
+     - 129
+     - 1,005
+     - 754
+
+A column needs 473 M7 tracks at most if it carries its own copy of every
+shared source (71% of 662), and about 254 if each shared source crosses once
+(38%). Today's front tiles carry 74 M7 wires each. The weight pins are the
+densest group: 128 pins over 26.2 um of a tile, under 409 M7 tracks, and the
+two tiles behind need 256 of them. Row 1 has room for the buses of rows 2
+and 3, and M6 keeps 754 tracks for jogs.
+
+Long wires to rows 2 and 3
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A row-3 tile's pins lie 2 x (72.63 + 9.99) = 165.24 um north of the strip,
+and a row-2 tile's 82.62 um. Each row's band has its middle 3.78, 9.72 and
+15.66 um under the strip's edge, so a band register's wire to its pin is 3.8
+um for row 1, 92.3 um for row 2 and 180.9 um for row 3. The scratch design
+(``scripts/outline_wires.tcl``) gives each wire as an RC ladder of 5 um
+sections with the layer values of the kit's ``setRC.tcl``: 1 um of M2, a via
+stack of 83.4 ohm up to M7, the length on M7 (12.5 ohm and 0.147 fF a um), a
+stack of 20.0 ohm down to M5, 2 um of M6 and 0.4 um of M5. A row-3 wire is
+then 2.45 kohm and 27.2 fF with its ends. The load is the tile's pin from
+its SS view (``op_data``, 0.44 fF). Timing is at SS with the 5% derate, and
+the clock is ideal at the registers' mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leg
+     - Driver
+     - Register clock to output
+     - Driver and wire
+     - Slew at the far end
+   * - band register to a row-3 pin
+     - ``BUFx4f``
+     - 55.3 ps
+     - 73.1 ps
+     - 132.5 ps
+   * - the same
+     - ``BUFx8``
+     - 53.9 ps
+     - 71.6 ps
+     - 105.0 ps
+   * - the same
+     - ``BUFx12f``
+     - 65.4 ps
+     - 60.3 ps
+     - 95.5 ps
+   * - the same, with a ``BUFx4f`` repeater in the channel between rows 1 and 2
+     - ``BUFx4f``
+     - 55.3 ps
+     - 99.9 ps
+     - 57.0 ps
+   * - band register to a row-2 pin
+     - ``BUFx4f``
+     - 55.3 ps
+     - 46.8 ps
+     - 59.2 ps
+   * - row-3 result pin to a register in the strip
+     - the tile's port buffer (``HB1xp67``)
+     - 357.2 ps (the tile's, its own tree included)
+     - 34.4 ps
+     - 477.3 ps
+   * - the same, with a ``BUFx4f`` at the pin, in the channel under the tile
+     - ``BUFx4f``
+     - 198.2 ps (the tile's)
+     - 80.1 ps
+     - 128.8 ps
+
+The slew limit is Liberty's ``max_transition`` of 320 ps (the tile's inputs
+306 to 320 ps, its outputs 320 ps), since the limits of the sign-off command
+set none of their own besides the clock pins' 60 ps at the typical corner.
+The planned driver of ``BUFx4f`` reaches a row-3 input at 132.5 ps, well
+within it, and half as much wire capacitance again from switching neighbours
+would take it to about 200 ps, so the inputs need no repeater. A row-3
+tile's outputs do. Its port buffer would drive the whole wire at 477 ps of
+slew and spend 159 ps more inside the tile, against the 4 fF that the tile's
+budget assumes. A ``BUFx4f`` in the channel just under each row-2 and row-3
+tile takes the result bits, as repair does for today's back row in the
+channel between the rows. Repeaters for the inputs, where a stronger edge is
+wanted, stand in the channels between rows 1 and 2 and between rows 2 and 3,
+which are 9.99 um tall and run the whole width.
+
+Tile port paths at 666 ps
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tile's budget (section "Tile port budgets") gives the top 350 ps on
+either side of a tile pin, counted from the mean clock arrival, and leaves
+the tile 666 - 21 - 350 = 295 ps. The tile's configuration holds the top's
+share as the ports' external delay (``input_ns`` and ``output_ns`` of 0.35
+ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top's part at SS, 5% derate
+     - With 30 ps of port skew
+     - Budget
+   * - band register, ``BUFx4f`` and 180.9 um to a row-3 operand pin (scratch)
+     - 128.4 ps
+     - 158.4 ps
+     - 350 ps
+   * - band register to a row-2 operand pin (scratch)
+     - 102.1 ps
+     - 132.1 ps
+     - 350 ps
+   * - row-3 result pin, ``BUFx4f`` and 180.9 um to a register in the strip, with its setup (scratch)
+     - 125.6 ps
+     - 155.6 ps
+     - 350 ps
+   * - worst back-row operand leg of the routed top, 94.4 um (tile 5)
+     - 228.7 ps
+     - 258.7 ps
+     - 350 ps
+
+The scratch wire is the plain length. The routed top's worst back-row
+operand leg takes 228.7 ps where the scratch design gives 102.1 ps for a leg
+of that length, for detours, repair's repeaters and coupling. By that ratio
+a row-3 operand leg comes to about 290 ps, and 320 ps with the skew, still
+within 350 ps.
+
+The operand legs are short next to the broadcast and result legs, whose
+registers stand under their pins and serve every tile. Those already spend
+more than 350 ps today (410.5 ps from the weight distribution register to
+tile 0, 414.2 ps from the parameter registers to tile 1, 359.8 ps from tile
+0's results to the collector) and are met with the tile's unused margin. In
+the new outline their farthest tile is in row 3, and their longest legs grow
+by 40 to 150 um. ``scripts/outline_timing.tcl`` times the routed top on the
+extracted parasitics, fits each bus's worst setup slack per tile against the
+Manhattan distance from the bus's registers to the tile's pins, moves the
+registers to the same place among the pins of the new edge, and reads the
+fit at the tiles' new places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Slope
+     - Worst today (tile, distance, slack)
+     - Worst in 3x4 (tile, distance, slack)
+   * - results to the collector
+     - -0.98 ps a um
+     - tile 0, 310 um, +22.5 ps
+     - tile 2, 399 um, -45.9 ps
+   * - weights
+     - -0.55 ps a um
+     - tile 0, 238 um, +33.0 ps
+     - tile 2, 346 um, -5.4 ps
+   * - parameters
+     - -0.54 ps a um
+     - tile 10, 217 um, +35.6 ps
+     - tile 8, 269 um, -1.9 ps
+   * - reset
+     - -0.63 ps a um
+     - tile 1, 312 um, +53.5 ps
+     - tile 2, 352 um, -5.5 ps
+   * - drain
+     - -0.87 ps a um
+     - tile 10, 174 um, +73.5 ps
+     - tile 2, 327 um, -4.7 ps
+   * - results' valid
+     - -0.60 ps a um
+     - tile 0, 230 um, +45.5 ps
+     - tile 4, 185 um, +38.0 ps
+
+The fit is first order: it assumes that the units keep their place under
+their pins and that repair buffers the longer legs as it buffers today's.
+The result legs of the far row's west tiles miss by about 45 ps, and the
+weight, parameter, reset and drain legs come out within 6 ps of zero. These
+legs need a change before the first layout. The result byte registers
+(``u_collector.result_byte_q``, one byte a tile) can stand in a band under
+each tile's column, as the crossbar's output registers do, so that the long
+wire moves behind them into the collector, where it has a whole cycle. The
+broadcast registers have one copy each in the same module, so for them only
+their place can help. The new outline's slice script places the result
+byte registers so (setting ``result_band``), and the first layout shows
+whether the placer's own choice of place serves the broadcast legs.
+
+Clock tree
+^^^^^^^^^^
+
+Today, without derate, the tiles' clock pins see the clock at 153 to 165 ps
+in the front row and 157 to 168 ps in the back row at SS (99 to 105 and 102
+to 110 ps at FF), and the registers at 327 ps on the mean (197 ps at FF).
+The tree gives each tile pin the mean less the tile's own insertion (157 ps
+at SS), so that the tile's registers and the top's meet
+(``scripts/outline_timing.tcl``).
+
+A branch from the clock pin at the middle of the south edge to a column-0
+tile runs 205.5 um to row 1, 288.1 um to row 2 and 370.7 um to row 3,
+against 247.0 and 329.6 um to today's front and back rows. The scratch
+design drives each branch with a ``BUFx12`` SLVT at the pin and one every
+100 um on M7, and a ``BUFx4f`` SLVT leaf beside the tile's clock pin (6.31
+fF). It gives, without derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Length
+     - SS
+     - FF
+   * - today's front row
+     - 247.0 um
+     - 145.8 ps
+     - 96.3 ps
+   * - today's back row
+     - 329.6 um
+     - 185.6 ps
+     - 122.7 ps
+   * - row 1
+     - 205.5 um
+     - 135.1 ps
+     - 87.8 ps
+   * - row 2
+     - 288.1 um
+     - 157.3 ps
+     - 105.9 ps
+   * - row 3
+     - 370.7 um
+     - 197.1 ps
+     - 132.3 ps
+
+The scratch branch to today's back row is 17.9 ps slower than the routed
+tree's latest tile pin (167.7 ps), so we take row 3 at 197.1 - 17.9 = 179.2
+ps at SS and 119.9 ps at FF. That is 11.5 ps (SS) and 9.6 ps (FF) later than
+today's latest tile pin, and the spread over the tile pins grows from 14.6
+ps to about 26 ps before balancing, against the tree's target of 25 ps. The
+tree builder closes it by delaying the near rows' pins or by raising the
+whole tree by about 12 ps, which adds about 1 ps of derate on each side of a
+path.
+
+Hold at row 1 at FF: the shortest leg, a band register and a ``BUFx4f`` 1 um
+from the pin, arrives 35.7 ps after the mean in the scratch design, and the
+tile holds any input that arrives after the mean (its minimum budget is 0).
+Today's worst hold into a front tile is +48.4 ps (``op_bank`` of tile 10;
+sign-off reads +52.1 ps). If the first row's pins are delayed by 12 ps to
+meet row 3, about 36 ps remain.
+
+Supply drop
+^^^^^^^^^^^
+
+The drop limits are 2.5% for the top and 0.5% for the tile
+(``signoff/gce_top.limits.toml``, ``signoff/gce_tile.limits.toml``).
+Sign-off's analysis of the release top, with the bumps as sources and the M8
+and M9 mesh, gives by region (``scripts/outline_drop.tcl``, on the voltage
+files of run rel-1.4.1, at 0.70 V):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - VDD
+     - VSS
+   * - strip
+     - 6.29 mV, 0.90%
+     - 4.66 mV, 0.67%
+   * - front row of tiles
+     - 3.96 mV, 0.57%
+     - 3.82 mV, 0.55%
+   * - back row of tiles
+     - 3.21 mV, 0.46%
+     - 2.83 mV, 0.40%
+   * - channels
+     - 3.80 mV, 0.54%
+     - 3.25 mV, 0.47%
+
+The bumps stand on a 50 um grid over the whole die, so a tile is fed from
+the bumps above it, and the back row drops less than the front because it is
+further from the strip's current. The same rule on the new die gives 6
+columns by 7 rows, 42 bumps (21 of VDD) against 45 (23) today, on 2% more
+area, so about 10% more current for each VDD bump. A row-3 tile then drops
+about 1.1 x 0.46 = 0.5% in the top, and 0.64% with the tile's own 0.14%,
+against 3%. The strip comes to about 1.0% against 2.5%. Neither is close.
+
+Scan
+^^^^
+
+The netlist is the same, so the chains are the same: 12 in the top (75
+flip-flops of ``cfg_clk``, ten core chains of 1,365 and one of 1,356; one
+more flip-flop in chain 6 with release 1.4.1's ECO) and four in each tile
+(1,227 and 1,228), 60 in all, each within 1,500. The top's chains are
+stitched by location within each clock gate's flip-flops, so their hops stay
+local: 15,069 hops of 51,965 um today, 3.4 um on the mean and 155.8 um at
+most (``scripts/outline_scan.tcl``). What changes is the legs to the west
+edge. The tiles' scan ports come to 22,339 um of wire in all instead of
+26,902 um, the longest 486 um instead of 561 um, because the tiles stand
+closer to the west edge. The top's own scan pins move from 88.7 to 111.9 um
+up the edge, 25 to 48 um above today's strip, to 138.3 to 174.7 um, 44 to 80
+um above the new strip, so their legs to the strip grow by about 20 to 30
+um. The longest leg is 432 um today. Shift runs at 5 ns with 1.5 ns for the
+scan ports outside, so these lengths cost wire and buffers, not timing.
+
+Spare cells
+^^^^^^^^^^^
+
+The spare stage places clusters until every register of the top has one
+within 35 um (``spare_reach``), the control units' registers within 20 um,
+and every site of the rows within the reach, on a 4 um grid. Its last pass
+alone, the cover of every row site at 35 - 2.83 - 2 = 30.17 um, takes 56
+clusters today and 53 in the new outline (``scripts/outline_spares.tcl``,
+the stage's greedy cover on the rows outside the tiles and their halo).
+Release 1.4's top has 55 clusters, so the two earlier passes add little to
+that cover, and the new outline needs about 53 to 56. At 26 cells a cluster
+that is 1,378 to 1,456 spare cells, 1.4% to 1.5% of about 96,800 placed
+cells, under 2%.
+
+Figures near or past their limits
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - die area, strip at today's density
+     - 98,242 um2 (strip 94.50 um)
+     - 98,500 um2 (strip 95.31 um)
+   * - input band at a return pin pitch of 0.144 um
+     - 20 rows
+     - 20 rows
+   * - result legs to the collector from row 3, west
+     - -45.9 ps
+     - 0
+   * - weight, parameter, reset and drain legs to row 3
+     - -1.9 to -5.5 ps
+     - 0
+   * - slew of a row-3 result pin without a repeater
+     - 477 ps
+     - 320 ps
+   * - top's part of a row-3 operand leg, scaled to the routed top, with skew
+     - about 320 ps
+     - 350 ps
+   * - M7 tracks over a row-1 tile, every column on its own
+     - 473
+     - 662 after the adjustment
+   * - clock pins of the tiles before balancing
+     - about 26 ps
+     - 25 ps
+
 Names
 -----
 
@@ -1676,7 +2307,7 @@ Names
    * - Item
      - Name
    * - levels
-     - ``gce_top``, ``gce_tile``
+     - ``gce_top``, ``gce_top_3x4`` (the top in three rows of four), ``gce_tile``
    * - clocks and their ports
      - ``clk``, ``cfg_clk``
    * - resets
