@@ -57,14 +57,21 @@ lappend east res_valid res_ready {*}[bus res_data] {*}[bus res_addr]
 spread $east [expr {$middle + 2.0}] [expr {$die_width - 2.0}] south
 
 # West edge, from the south: the register port beside its logic at the west
-# end of the strip, the configuration clock and reset, then scan
+# end of the strip, the configuration clock and reset, then scan. A level
+# whose die is much taller than its strip keeps the register port within
+# west_register_span of the south edge.
 set west {reg_req reg_ack reg_write}
 lappend west {*}[bus reg_addr] {*}[bus reg_wdata] {*}[bus reg_rdata]
-lappend west cfg_clk cfg_rst_n scan_en
+set west_rest {cfg_clk cfg_rst_n scan_en}
 foreach in [bus scan_in] out [bus scan_out] {
-  lappend west $in $out
+  lappend west_rest $in $out
 }
-spread $west 2.0 [expr {$die_height - 2.0}] west
+if {[info exists west_register_span]} {
+  spread $west 2.0 $west_register_span west
+  spread $west_rest [expr {$west_register_span + 1.0}] [expr {$die_height - 2.0}] west
+} else {
+  spread [concat $west $west_rest] 2.0 [expr {$die_height - 2.0}] west
+}
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

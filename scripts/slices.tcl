@@ -156,12 +156,21 @@ proc gce_top_register {name} {
   if {[regexp "${row}(first|last|bank)_out_q\\\$" $name -> c r flag]} {
     return [list "op_$flag" [expr {2 * $c + $r}]]
   }
+  if {[result_band] && [regexp {^u_collector\.result_byte_q\[(\d+)\]\[(\d+)\]} $name -> t k]} {
+    return [list "res_data\[$k\]" $t]
+  }
   return {}
+}
+
+# Where a level's settings ask for it, the collector's result byte registers
+# stand in the band of their tile's row, over the tile's result pins
+proc result_band {} {
+  expr {[info exists ::result_band] && $::result_band}
 }
 
 proc gce_top_expected {} {
   set lanes [dict get $::slice_layout lanes]
-  expr {384 * $lanes + 12 * (32 * $lanes + $lanes + 6)}
+  expr {384 * $lanes + 12 * (32 * $lanes + $lanes + 6) + ([result_band] ? 12 * 8 : 0)}
 }
 
 proc gce_top_sites {} {
@@ -192,13 +201,15 @@ proc gce_top_sites {} {
       set box [lindex [[lindex [[$block findBTerm $pin] getBPins] 0] getBoxes] 0]
       set band input
       set first $input_band_row
+      set depth [expr {[info exists ::input_band_depth] ? $::input_band_depth : $band_depth}]
     } else {
       set box [[[dict get $tiles $tile] findITerm $pin] getBBox]
       set band [expr {$tile % $::tile_rows}]
       set first [dict get $output_band_rows $band]
+      set depth $band_depth
     }
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    dict lappend bands $band [list $centre [$inst getName] $inst $first]
+    dict lappend bands $band [list $centre [$inst getName] $inst $first $depth]
   }
 
   dict with slice_layout {}
@@ -206,11 +217,11 @@ proc gce_top_sites {} {
   dict for {band members} $bands {
     set rows {}
     foreach member [lsort -integer -index 0 [lsort -index 1 $members]] {
-      lassign $member centre name inst first
+      lassign $member centre name inst first depth
       set width [[$inst getMaster] getWidth]
       set x [expr {$left + $site_width * int(round(($centre - $width / 2.0 - $left) / $site_width))}]
       set placed 0
-      for {set row 0} {$row < $band_depth && !$placed} {incr row} {
+      for {set row 0} {$row < $depth && !$placed} {incr row} {
         set y [expr {$bottom + ($first + $row) * $row_height}]
         set taken [expr {[dict exists $rows $row] ? [dict get $rows $row] : {}}]
         if {[dict exists $taps $y]} {
