@@ -139,6 +139,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # to 8 ps in the ECO round of release 1.4.1.
 set constraints_on_wires 1
 set port_buffer BUFx2_ASAP7_75t_L
+set hold_port_buffers 1
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
