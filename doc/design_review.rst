@@ -14,7 +14,13 @@ gates, before the RTL change was taken, by a reviewer who had no part in it
 and was given the plan's power section, the interface specification and the
 change; it worked the cases of writes from the configuration domain, each
 reset and the cycle after it, the shift mode, the enables' setup and hold,
-idle, and gates that stay open.
+idle, and gates that stay open. Rows 34 to 39 come from a review of the plan's section
+"Release 2.0: three rows of four", before the first layout of that outline,
+by a reviewer who had no part in it and was given the requirements and the
+section. It worked through the tracks over a row-1 tile, a row-3 operand bit
+at SS and a row-1 input at FF, the middle cut and the strip's height, the
+clock to rows 3 and 1, the drop at a row-3 tile and the south pins, with
+figures recomputed on release 1.4's routed top and scratch wires.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +408,60 @@ idle, and gates that stay open.
      - Corrected to the layouts of tile-s7, top-s12 and eco-s13 (eco-s14
        for the ECO since).
      - Documents only.
+   * - 34
+     - Release 2.0: the buses of rows 2 and 3 over a row-1 tile fit over the
+       tile's whole width (473 of 662 adjusted M7 tracks), but 208 of a
+       tile's 254 pins lie in its weight span, so two tiles behind land 416
+       wires there against 277 adjusted tracks over the span, and 208
+       against about 106 in its densest 10 um.
+     - medium
+     - The plan says that these wires run over the whole width on M7 and
+       reach their pins on M6 jogs (about 140 a column against 754 M6
+       tracks).
+     - Congestion of the first global route of ``gce_top_3x4`` over rows 1
+       and 2, and no router violations there.
+   * - 35
+     - Release 2.0: the tile's part of a row-3 input path was taken at a
+       repeater's slew. At the 132.5 ps that the top's wire delivers, the
+       tile's own setup is about 21 ps worse; the plan's hold remainder at
+       row 1 subtracted an SS delay from an FF figure (12 ps, not 8).
+     - low
+     - The plan counts both: the port paths keep over 150 ps, and about
+       40 ps of hold remain at row 1.
+     - Flat timing of ``gce_top_3x4`` (``make check-flat-3x4``) at SS and
+       FF.
+   * - 36
+     - Release 2.0: the middle cut's M2 was counted at 7.5 tracks a row
+       over 346 rows; the kit has six usable M2 tracks a row and the strip
+       349 core rows, so the cut has 4,146 adjusted tracks, not 4,501, and
+       the 1,970 nets take 47.5%, not 44%.
+     - medium
+     - Figures corrected in the plan; the conclusion holds.
+     - Congestion of the first global route of ``gce_top_3x4``.
+   * - 37
+     - Release 2.0: by the plan's own fit the weight, parameter, reset and
+       drain legs to row 3 miss by 1.9 to 5.5 ps with no fix, while the tree
+       is balanced so that the row-3 pins lose their natural lateness of
+       about 9 ps, which would help those legs.
+     - medium
+     - No planned skew: the tree builder balances every sink to one target.
+       The legs are left to repair and read in the first layout.
+     - Setup of ``gce_top_3x4`` at sign-off and in ``make check-flat-3x4``.
+   * - 38
+     - Release 2.0: the worst tile row for the drop is row 1, nearest the
+       strip (0.77% with the tile), not row 3 (0.65%).
+     - low
+     - The plan quotes row 1.
+     - Sign-off's drop analysis of ``gce_top_3x4``.
+   * - 39
+     - Release 2.0: the plan did not say how the buffer partition meets the
+       new outline, whose south edge is the short one (294.624 against
+       334.26 um), with its pins 0.144 um apart over 110.6 um instead of
+       0.240 um over 184.3 um; the pin script's rule is a pitch of at least
+       two tracks, not two tracks between pins.
+     - medium
+     - The plan and the integration notes say that the new outline serves
+       a die with a narrower buffer partition, in the same pin order at the
+       places of its ``pins.txt``; the wording is corrected.
+     - ``make check-floorplan-3x4`` (pin sides and order) and the hand-off's
+       ``pins.txt`` of ``gce_top_3x4``.

@@ -1853,10 +1853,12 @@ pitches of the technology LEF and the router's 25% adjustment on M2 to M7:
      - 1,705
      - 2,554
 
-The 1,970 nets need 44% of the new strip's adjusted tracks across the cut,
-or 77% of M4 and M6 alone, against 55% of today's tracks that the routed
-crossings take. The cut is not the limit of the new strip. Note that one M2
-track in seven lies on a row's rail.
+The table counts M2 at its pitch. A row of 0.27 um holds seven M2 tracks,
+one of them on the rail, so six are usable (16.67 adjusted tracks a um),
+and the strip of 353 rows has 349 core rows (94.23 um). The cut then has
+4,146 adjusted tracks, of which the 1,970 nets need 47.5%, against 60% of
+today's tracks that the routed crossings take (review, row 36). The cut is
+not the limit of the new strip.
 
 South pins
 ^^^^^^^^^^
@@ -1865,7 +1867,7 @@ The south edge has 1,479 pins: 769 of the return bus and its valid, ``clk``
 and ``rst_n``, and 708 of the weight, request and write buses. The pin
 script spreads each group over whole M5 tracks (0.048 um) from 2 um inside
 the corner to 2 um short of the middle, and from 2 um past the middle to 2
-um short of the east corner, with at least two tracks between pins
+um short of the east corner, at a pitch of at least two tracks
 (``scripts/outline_tracks.tcl``, which applies the script's rule to both
 edges).
 
@@ -1895,6 +1897,12 @@ edges).
 
 Both groups fit with one or two tracks to spare between pins. The return bus
 still lies over tile columns 0 and 1, the columns of tiles 0 to 5.
+
+This outline serves a die whose buffer partition is narrower and meets the
+block on its short south edge. The buffer's pins keep their order and take
+the places of ``pins.txt`` of the new outline, which the integration notes
+give (review, row 39). The outline of two rows of six keeps its 2:1 shape,
+its long edge and its pin places for the other dies.
 
 The west edge grows from 219.78 to 333.45 um, and the pin script spreads its
 206 pins over the whole edge, 1.584 um apart instead of 1.008 um. The
@@ -1964,7 +1972,17 @@ shared source (71% of 662), and about 254 if each shared source crosses once
 (38%). Today's front tiles carry 74 M7 wires each. The weight pins are the
 densest group: 128 pins over 26.2 um of a tile, under 409 M7 tracks, and the
 two tiles behind need 256 of them. Row 1 has room for the buses of rows 2
-and 3, and M6 keeps 754 tracks for jogs.
+and 3 over its whole width, and M6 keeps 754 tracks for jogs.
+
+The pins are not spread evenly, though. The weight span of a tile (18.6 to
+44.8 um from its west edge) also holds the interleaved operand pins and the
+control, parameter, drain and result pins, 208 of the 254, so the two tiles
+behind need 416 wires that land there, against 277 adjusted M7 tracks over
+that span, and 208 against about 106 in its densest 10 um. These wires must
+run over the whole width of the tile in front on M7 and reach their pins on
+M6 jogs in the channel and over the last few um of the tile (about 140 jogs
+a column against 754 M6 tracks). The first global route shows it (review,
+row 34).
 
 Long wires to rows 2 and 3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2187,14 +2205,22 @@ today's latest tile pin, and the spread over the tile pins grows from 14.6
 ps to about 26 ps before balancing, against the tree's target of 25 ps. The
 tree builder closes it by delaying the near rows' pins or by raising the
 whole tree by about 12 ps, which adds about 1 ps of derate on each side of a
-path.
+path. Left about 10 ps late, the row-3 pins would give the broadcast legs
+to row 3 that much more time, but the tree builder balances every sink to
+one target and takes no planned skew, so we leave the legs to repair and
+read them in the first layout (review, row 37). The section's clock pins
+read about 15 ps earlier than a measurement on the same database, with the
+same spread.
 
 Hold at row 1 at FF: the shortest leg, a band register and a ``BUFx4f`` 1 um
 from the pin, arrives 35.7 ps after the mean in the scratch design, and the
 tile holds any input that arrives after the mean (its minimum budget is 0).
 Today's worst hold into a front tile is +48.4 ps (``op_bank`` of tile 10;
-sign-off reads +52.1 ps). If the first row's pins are delayed by 12 ps to
-meet row 3, about 36 ps remain.
+sign-off reads +52.1 ps). If the first row's pins are delayed by 12 ps at SS
+to meet row 3, which is about 8 ps at FF, about 40 ps remain. A row-3 input
+reaches its pin at 132.5 ps of slew where the tile's model assumes a
+repeater's, which costs the tile's own setup about 21 ps; its port paths
+keep over 150 ps (review, row 35).
 
 Supply drop
 ^^^^^^^^^^^
@@ -2230,7 +2256,9 @@ further from the strip's current. The same rule on the new die gives 6
 columns by 7 rows, 42 bumps (21 of VDD) against 45 (23) today, on 2% more
 area, so about 10% more current for each VDD bump. A row-3 tile then drops
 about 1.1 x 0.46 = 0.5% in the top, and 0.64% with the tile's own 0.14%,
-against 3%. The strip comes to about 1.0% against 2.5%. Neither is close.
+against 3%. The worst tile row is row 1, nearest the strip: 1.1 x 0.57% =
+0.63%, 0.77% with the tile (review, row 38). The strip comes to about 1.0%
+against 2.5%. Neither is close.
 
 Scan
 ^^^^

@@ -104,3 +104,5 @@ rel-1.4.1,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"release run: make records o
 rel-1.4.1,gce_top,final,20.3,0,6.8,0,0,13078,96754,"same release run on top-s12 (release 1.4): SIGNOFF PASS (30 passed; setup +20.3 ps, hold +6.8 ps, 46.73 mW with the tiles against 98, drop 0.90%, worst slew 100.4 ps, coverage 99.8/99.5%, mutants 100/95%); idle 16.354 mW against 25, sustained layer 211.34 mW against 221.8 (goals PASS)"
 rel-1.4.1,gce_top_eco,final,19.7,0,6.8,0,0,13078,96754,"same release run on eco-s14 (release 1.4.1): SIGNOFF PASS (31 passed; frozen with base layers, placement and clock tree, equiv, rtl, gatesim, goals: 0 cells added/moved/removed/resized, 180 nets rerouted against 290; setup +19.7 ps, hold +6.8 ps, 46.73 mW, worst slew 135.2 ps, mutants 100/100%)"
 rebuild-1.4.1,all,final,,,,,,,,"make release-1.4.1 (RELEASE_THREADS=8): commit 3264240 extracted into build/release-1.4.1/src and built there (tile, release 1.4's top, release 1.4.1's ECO top on it, views, hand-off) in 8 min 11 s; make release-1.4.1-check: the three DEFs equal rel-1.4.1's (RELEASE 1.4.1 DEFS EQUAL)"
+top-w1,gce_top,final,13.89,0,7.27,0,0,13502,99420,"release 2.0, two rows of six on the folded RTL (DROPPED in the base layers), repairs reading the constraints on the wires; 3,752 hold buffers; sign-off on it fails electrical port_buffers: a setup repair took the buffer of act_ret_valid out"
+top-w2,gce_top,final,29.26,0,7.27,0,0,13393,99840,"top-w1 with the port nets held from the repair stage on (1,671 nets); act_ret_valid drives one buffer; 4,807 hold buffers; tile DEF equal to tile-s7"
