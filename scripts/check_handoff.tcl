@@ -117,7 +117,7 @@ proc liberty_ports {label path} {
         } elseif {$depth == 1 && $kind eq "type"} {
           dict set types [lindex $names 0] {bit_from "" bit_to ""}
         }
-        if {[lindex $stack 1] eq [list cell $::design]} {
+        if {[lindex $stack 1] eq [list cell $::module]} {
           if {$kind eq "bundle"} {
             fail "$label: bundle [lindex $names 0] is not read"
           } elseif {$kind eq "pin" && $depth == 2} {
@@ -154,7 +154,7 @@ proc liberty_ports {label path} {
           fail "$label: bus naming style $value"
         } elseif {$depth == 2 && $group eq "type" && $kind in {bit_from bit_to}} {
           dict set types $name $kind $value
-        } elseif {[lindex $stack 1] ne [list cell $::design]} {
+        } elseif {[lindex $stack 1] ne [list cell $::module]} {
           continue
         } elseif {$group eq "bus" && $kind in {bus_type direction}} {
           dict set buses $name $kind $value
@@ -169,8 +169,8 @@ proc liberty_ports {label path} {
   if {[llength $stack] || [string trim $statement] ne ""} {
     error "ends inside a group"
   }
-  if {$cells ne [list $::design]} {
-    fail "$label: cells {$cells}, expected $::design alone"
+  if {$cells ne [list $::module]} {
+    fail "$label: cells {$cells}, expected $::module alone"
   }
 
   # Bus bits take the bus direction where their own is not given
