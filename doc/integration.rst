@@ -1,16 +1,19 @@
 Manduria-GCE integration notes
 ==============================
 
-Manduria-GCE (``gce_top``) is a hard block of 439.776 x 219.78 um
-(96,654 um2, runs top-15, rel-1, rel-1.2 and rel-1.3) on ASAP7. Release 1.3
-is the 1.5 GHz grade (666 ps), with release 1.2's function; release 1.2 is
-the 1.41 GHz grade (709 ps) and draws far less power than 1.1, whose
-registers were not clocked through gates (section "Releases"). All four
-releases have the same outline, pins, pin order and port budgets in ps;
-release 1.3's tile is seven rows shorter.
-Each NPU die carries eight of them, and each abuts its own tensor buffer
-partition with its long south edge. Inside, twelve instances of the hardened
-group tile (``gce_tile``) sit in two rows of six over a strip of top logic.
+Manduria-GCE is a hard block on ASAP7 that comes in two outlines of one
+design. ``gce_top`` is 439.776 x 219.78 um (96,654 um2), with twelve
+instances of the hardened group tile (``gce_tile``) in two rows of six over
+a strip of top logic. ``gce_top_3x4`` is 294.624 x 334.26 um (98,481 um2),
+with the same tiles in three rows of four. Both abut their tensor buffer
+partition with the south edge. The dies that carry eight engines beside a
+wide buffer partition take ``gce_top``, whose long edge meets the buffer.
+The die whose engine stands beside a narrower buffer partition, in a slot
+that is about square, takes ``gce_top_3x4``, whose short edge meets the
+buffer. Release 2.0 is the block to integrate in either outline. It is
+release 1.4.1's function, with ``STATUS`` bit 2 (``DROPPED``) in the base
+layers, at the 1.5 GHz grade (666 ps) of release 1.3 (section
+"Releases").
 The block has no macros of the kit and no memories. It is built with
 ``LANES`` = 2, which fixes the widths of the return and request buses.
 
@@ -22,13 +25,16 @@ Hand-off
 --------
 
 Every view is built from a clean checkout by make. ``make handoff`` builds
-release 1.3's tile and top to GDS with their views and copies them into
-``build/gce_tile/handoff/`` and ``build/gce_top/handoff/``. Releases 1.0
-to 1.2 are built from their commits by ``make release-1.0``, ``make
-release-1.1`` and ``make release-1.2``, whose hand-off stands under
-``build/release-VERSION/src/build/`` in the same layout (release 1.1's top
-in ``gce_top_eco/handoff/``). Every top is named ``gce_top`` and its files
-have the same names. The top's GDS
+release 2.0's tile and both tops to GDS with their views and copies them
+into ``build/gce_tile/handoff/``, ``build/gce_top/handoff/`` and
+``build/gce_top_3x4/handoff/``. The files of the second outline carry its
+level's name (``gce_top_3x4.lef``, ``gce_top_3x4_SS.lib`` and so on), and
+the cell in them is ``gce_top`` as in the first, so a chip instantiates
+``gce_top`` in either outline. Releases 1.0 to 1.4.1 are built from their
+commits by ``make release-1.0`` to ``make release-1.4.1``, whose hand-off
+stands under ``build/release-VERSION/src/build/`` in the same layout
+(the ECO tops of releases 1.1 and 1.4.1 in ``gce_top_eco/handoff/``). The
+top's GDS
 contains the tile's. Its netlist and parasitics stop at the tile's pins, so
 timing into the tiles needs the tile's netlist and parasitics, or its
 Liberty models, from the tile's hand-off. The hand-off SDCs name the driving
@@ -82,7 +88,51 @@ them, are ``constraints/gce_top_func.sdc`` and
 Releases
 --------
 
-Release 1.4.1 is the block to integrate. It is release 1.4 with ``STATUS``
+Release 2.0
+^^^^^^^^^^^
+
+Release 2.0 takes ``DROPPED`` into the RTL, so synthesis builds it in the
+base layers, and lays the top out in a second outline of three rows of
+four. Function, latency, ports, port budgets and the 666 ps period are
+release 1.4.1's, and the tile is release 1.4's, its hand-off views byte for
+byte. The top in two rows of six keeps release 1.4's abstract and
+``pins.txt`` byte for byte, so a floorplan made for release 1.4 or 1.4.1
+serves it. Every mask of the top differs from release 1.4.1's, since the
+top is built again from the new netlist, and its spare clusters are placed
+by release 1.4's plan.
+
+.. list-table:: Release 1.4.1 and the two outlines of release 2.0
+   :header-rows: 1
+
+   * - 
+     - Release 1.4.1
+     - Release 2.0, ``gce_top``
+     - Release 2.0, ``gce_top_3x4``
+   * - ``DROPPED``
+     - in metal, from spare cells
+     - in the base layers
+     - in the base layers
+   * - outline
+     - 439.776 x 219.78 um
+     - the same
+     - 294.624 x 334.26 um
+   * - tiles
+     - two rows of six
+     - the same
+     - three rows of four, tile 0 at (6.912, 95.31) um, tiles 3c to 3c + 2 in column c from the south
+   * - pins, pin order
+     - release 1.4's
+     - release 1.4's, byte for byte
+     - the same order, new places (below)
+   * - spare cells of the top
+     - 1,430 in 55 clusters, 19 taken
+     - placed anew by release 1.4's plan
+     - 1,560 in 60 clusters (run top3x4-1)
+
+Release 1.4.1
+^^^^^^^^^^^^^
+
+Release 1.4.1 is It is release 1.4 with ``STATUS``
 bit 2, ``DROPPED``, made in metal and vias alone on release 1.4's routed
 top (interface specification, section "Dropped writes"). Release 1.4 is
 release 1.3 with spare cells in the base layers of both levels, so that
@@ -298,8 +348,8 @@ release-1.2``, ``make release-1.0`` or ``make release-1.1``. Release 1.1 was the
 Placement and abutment
 ----------------------
 
-The block is placed R0 with its south edge against the buffer partition
-over the whole 439.776 um. Its signal pins on that edge are on M5 at the
+Either outline is placed R0 with its south edge against the buffer
+partition. ``gce_top`` meets it over the whole 439.776 um. Its signal pins on that edge are on M5 at the
 die boundary, 0.024 um wide and 0.4 um deep, and the buffer's pins must
 face them in the same order:
 
@@ -336,6 +386,17 @@ weight, request and result buses follow on a 0.288 um pitch up to
 425.532 um. The west edge's pins stand 1.008 um apart from y = 2.028 um
 (``reg_req``) to 208.668 um (``scan_out[59]``). The buffer partition's pins
 must face these in the same order and on the same tracks.
+
+``gce_top_3x4`` keeps the same order on its 294.624 um south edge and the
+same west edge order, at other places (``build/gce_top_3x4/handoff/pins.txt``,
+run top3x4-1). The return bus spans x = 2.028 to 112.620 um on a 0.144 um
+pitch, ``clk`` and ``rst_n`` stand at 146.844 and 147.804 um, and the
+weight, request and result buses follow on a 0.192 um pitch from 149.340 to
+285.084 um. On the west edge the register port stands from y = 2.028 um
+(``reg_req``) to 92.556 um (``reg_rdata[31]``), 1.104 um apart, beside the
+strip of its logic, and ``cfg_clk``, ``cfg_rst_n``, ``scan_en`` and the
+scan pairs follow from 94.044 um to 328.284 um. The buffer partition of
+that die must face these pins in the same order and on the same tracks.
 
 The block routes signals up to M7 and uses M8 and M9 for its supply mesh.
 The abstract blocks every layer that the block uses over its whole area,

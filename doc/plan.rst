@@ -2292,6 +2292,14 @@ that cover, and the new outline needs about 53 to 56. At 26 cells a cluster
 that is 1,378 to 1,456 spare cells, 1.4% to 1.5% of about 96,800 placed
 cells, under 2%.
 
+The first layout placed 60 clusters (1,560 cells, 1.6% of 97,341 placed
+cells), with the worst register 31.1 um from one (run top3x4-1). The
+reach for a change larger than one cluster stays a stated limit, as in
+release 1.4 (review, row 29). A change of release 1.1's size takes about
+eleven clusters, and in the taller strip the eleven nearest the register
+port lie within 53.9 um of its cells, where in two rows of six they lie
+within 74.1 um (``scripts/spare_reach.py`` on runs top3x4-1 and top-w2).
+
 Figures near or past their limits
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

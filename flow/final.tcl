@@ -10,6 +10,10 @@ write_verilog -remove_cells $netlist_skip_cells [file join $build final.v]
 extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
 write_spef [file join $build final.spef]
 read_spef [file join $build final.spef]
+
+# Where the level's settings ask for it, the constraints handed off count
+# their port budgets from the register that the extracted wires give
+constraints_on_wires
 write_sdc [file join $build final.sdc]
 set_mode shift
 write_sdc [file join $build final_shift.sdc]

@@ -310,8 +310,12 @@ ECO round, on extracted wires, reads input setup at SS about 8 ps high and
 input hold at FF about 5 ps low. On rel-1.3's final layout every port group
 is clear of the ECO's margins (setup 10 ps, hold 3 ps) in both readings, but
 an ECO on a later layout could leave an input path 8 ps short of what it
-reads, and pad input holds that already meet. The stages are unchanged. The
-hand-off ``final.sdc`` also keeps the register chosen without wires
+reads, and pad input holds that already meet. Release 2.0 changes the
+top's stages (runs top-w1 and after): the clock tree stage, global route and
+the ECO round read the constraints again once their wires are estimated or
+extracted, before they repair (setting ``constraints_on_wires``). The tile
+stays release 1.4's layout, so its stages are unchanged. The hand-off
+``final.sdc`` also keeps the register chosen without wires
 (``u_addr_gen.table_entry[0].entry[10].entry_address[4]``), 8.6 ps before
 the routed mean at SS.
 
