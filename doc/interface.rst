@@ -6,6 +6,9 @@ the signals, the register map, the transfer rules and what each reset does.
 A testbench must be able to check the engine from this page and the
 arithmetic given in the plan (section "Arithmetic").
 Widths are given for the parameter ``LANES`` (L, 1 to 3, set to 2).
+The two outlines of the block from release 2.0, two rows of six tiles
+(``gce_top``) and three rows of four (``gce_top_3x4``), lay out the same
+module, so this page holds for both.
 
 Ports
 -----
@@ -254,8 +257,8 @@ does not name reads as 0 and ignores writes.
      - 0
      - [0] ``BUSY``: a layer runs. [1] ``DONE``: the last layer has finished. ``START`` clears ``DONE``.
        [2] ``DROPPED``: a write has been ignored because ``BUSY`` was set,
-       since the last ``START`` or reset (release 1.4.1; release 1.4 and
-       earlier read 0 here). See "Dropped writes".
+       since the last ``START`` or reset (from release 1.4.1; release 1.4
+       and earlier read 0 here). See "Dropped writes".
    * - 0x000C
      - ``CONFIG``
      - RW
@@ -394,7 +397,8 @@ count for the end of the layer, read through the register port.
 Dropped writes
 ^^^^^^^^^^^^^^
 
-``DROPPED`` (release 1.4.1) tells software that a write made while
+``DROPPED`` (from release 1.4.1, in the RTL from release 2.0) tells
+software that a write made while
 ``BUSY`` was set has been ignored. A processor that writes the next layer's
 settings without first polling ``BUSY`` can check it after the layer, and
 repeat those writes. It is held in the core domain beside ``BUSY`` and

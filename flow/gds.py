@@ -51,5 +51,8 @@ if orphans:
     sys.exit(f"{len(orphans)} cells are outside the top, such as {orphans[0]}")
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+# Without timestamps the same DEF gives the same bytes, so a GDS that is
+# written again still matches the sign-off run that judged it
+save_options.gds2_write_timestamps = False
 result.write(output, save_options)
 print(f"{output}: {sum(1 for _ in result.each_cell())} cells")

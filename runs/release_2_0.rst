@@ -1,0 +1,143 @@
+Release 2.0: DROPPED in the RTL, and the top in three rows of four
+==================================================================
+
+Release 2.0 is one RTL, release 1.4.1's function, laid out in two outlines
+from one set of scripts: the top in two rows of six (``gce_top``) as
+before, and in three rows of four (``gce_top_3x4``) for a die whose buffer
+partition is narrower. The tile is release 1.4's. This record gives the
+runs of the fold, the derivation and review of the new outline, its first
+layouts and the sign-off of both tops (plan, section "Release 2.0: three
+rows of four").
+
+DROPPED in the RTL
+------------------
+
+The patches of release 1.4.1 became the sources: rtl/ and tb/ equal the
+patched copy byte for byte, and the model, ``design.json``, the interface
+specification, the plan and the review table took their patches. ``eco/``
+keeps only its README. Release 1.4.1 itself is built from its commit
+(section "Rebuild of release 1.4.1" of the record "Release 1.4.1: the
+DROPPED ECO": ``RELEASE 1.4.1 DEFS EQUAL``). The 69 mutants of the
+``DROPPED`` logic are caught on the folded sources (``make
+check-dropped-mutants``, 485 s), and with the bench's dropped run left out
+31 survive (the check's fault).
+
+The tile is not rebuilt from new inputs. Its stages ran again after the
+shared scripts changed, and its DEF stayed release 1.4's
+(``2e23e5f9...``), and so did its hand-off views.
+
+The top in two rows of six
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Top-w1 built the folded RTL with release 1.4's scripts and settings and one
+change: the repairs behind the clock tree read the constraints again once
+the wires are estimated or extracted (setting ``constraints_on_wires``).
+Read before the wires, the port budgets counted from a register picked on
+a tree without wires, which moved a port path by up to 8 ps in release
+1.4.1's ECO round.
+
+.. code-block:: text
+
+   top-w1 final.rpt
+   worst slack max func SS 13.89 u_xbar.column[4].u_column.row[0].lane[0].operand[3].data_q[3]$_DFF_P_/D
+   worst slack min func FF 7.27 u_ctrl_regs.param_data[4]$_DFF_P_/SI
+
+A sign-off run on top-w1 (stopped after 26 minutes, once the fault was
+known) failed one item:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 748 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: act_ret_valid
+
+Timing-driven global placement had put a repeater on ``act_ret_valid``'s
+net, and a setup repair in the repair stage took the port buffer out, so
+the pin drove two clock gates and the repeater. Release 1.4 escaped it by
+the luck of its netlist. Top-w2 holds the net from each port to its buffer
+from the repair stage on (setting ``hold_port_buffers``, 1,671 nets), and
+the pin now drives one buffer. The tile leaves both settings unset, since
+it stays release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, flow
+     - Hold, flow
+     - Router violations
+     - Hold buffers
+   * - top-s12 (release 1.4)
+     - +18.36 ps
+     - +6.86 ps
+     - 0
+     - 3,383
+   * - top-w1
+     - +13.89 ps
+     - +7.27 ps
+     - 0
+     - 3,752
+   * - top-w2
+     - +29.26 ps
+     - +7.27 ps
+     - 0
+     - 4,807
+
+The top's abstract and ``pins.txt`` of top-w2 are byte for byte release
+1.4's, and so are the tile's hand-off views.
+
+The outline of three rows of four
+---------------------------------
+
+Derivation and review
+^^^^^^^^^^^^^^^^^^^^^
+
+The plan's section was derived before the first layout, from release 1.4's
+routed top and scratch wires timed in OpenSTA (``scripts/outline_*.tcl``).
+It set the strip at 353 rows (95.31 um), the tallest that keeps the die
+within 98,500 um2 (98,481 um2), three rows over the 350 that the top's
+cells need at the present strip's density. It found two things to change
+before the first layout: the input band 24 rows deep, since the return pins
+come 0.144 um apart and their registers pack into 20 rows, and the
+collector's result byte registers over their tile's pins, since by a fit of
+today's slacks the result legs from the far row's west tiles would miss by
+about 46 ps. A review of the section, before the first layout, found six
+cases (review table, rows 34 to 39), of which the weight span's tracks over
+a row-1 tile and the middle cut's M2 count changed figures in the plan.
+
+First layout
+^^^^^^^^^^^^
+
+Run top3x4-1 is the first layout of the outline, with the plan's settings
+and nothing tuned. It placed 1,728 slice registers (the 96 result byte
+registers among them) and 60 spare clusters (1,560 cells, worst register
+31.1 um from one) and routed without a violation in 6 min 17 s at 8
+threads:
+
+.. code-block:: text
+
+   outline 294.624 334.260 um, 3 rows of 4 tiles from 6.912 95.310 on a pitch of 72.576 82.620 um
+   back-row drivers: 1636 made stronger, 0 buffered, 292 kept
+   worst slack max func SS 28.70 u_weight_prefetch.entry[9].data_q[43]$_DFF_P_/D
+   worst slack min func FF 7.31 u_weight_prefetch.distribution_data_q[227]$_DFF_P_/SI
+   HOLD BUFFERS PASS: 3524 in build/gce_top_3x4/final.v, goal at most 6000 (97341 cells)
+
+Congestion at global route (the flow's global route stage, after its
+repairs; usage of the adjusted capacity):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M2             1074980        195057           18.15%             1 /  0 / 42
+   M3             1446647        327699           22.65%             0 /  0 /  0
+   M4             1071702        341101           31.83%             2 /  0 / 145
+   M5              957213        176724           18.46%             0 /  0 /  0
+   M6             1756304        318854           18.15%             2 /  0 / 119
+   M7             1802973        416351           23.09%             0 /  1 / 86
+   Total          8109819       1775786           21.90%             5 /  1 / 392
+
+The 392 tracks over capacity lie on 387 gcell edges that all have free
+tracks, and detailed routing ended with none. M7 over rows 1 and 2, where
+the plan counted at most 71% of the adjusted tracks over a tile, stays at
+23% on the whole layer. The picture (``runs/images/gce_top_3x4_routed.png``)
+shows the buses of rows 2 and 3 over rows 1 and 2 on M7 and the strip
+along the south edge; row 3 carries no top wire.
