@@ -514,8 +514,10 @@ has its register at the pin. The derivation is in the plan, section
      - 1,500 ps of 5 ns
 
 The block's own side of every budget is met at SS with the 21 ps setup
-uncertainty and at SS and FF for hold, in both modes (sign-off of run
-rel-1.3: setup +23.1 ps, hold +6.9 ps at the worst port or register).
+uncertainty and at SS and FF for hold, in both modes and in both outlines
+(release 2.0 in the checkout: setup +30.7 ps and hold +7.1 ps in two rows
+of six, run so-top-w2; setup +28.9 ps and hold +7.2 ps in three rows of
+four, run so-3x4-1; at the worst port or register).
 
 Scan
 ----
@@ -561,15 +563,19 @@ strip's M5 straps and, by stacked vias, to the tiles' M5 straps. The chip's
 bumps must land on the M9 straps. The block's drop was analyzed with bumps
 on a 50 um grid, 9 by 5, with VDD and VSS alternating and 16 um pads, each
 pad feeding the straps under it at points 2 um apart, as written from the
-routed database by ``make top-power-sources``.
+routed database by ``make top-power-sources``. The outline of three rows
+of four has the same mesh and 6 by 7 bumps on the same grid.
 
 The static drop limit of 3% of the supply per rail is shared between the
 levels: 2.5% from the bumps to the top's cells and to the tiles' supply
 straps, and 0.5% inside a tile from its straps to its cells. The top's drop
-is 0.91% (sign-off, rel-1.2), the tile's 0.14% (sign-off, rel-1.2), so
-the worst cell of a tile sees about 1.1% below the bump. On the workload at
-TT the block draws 43.9 mW, of which the twelve tiles draw 24.4 mW,
-and 13.3 mW idle (sign-off, rel-1.2).
+is 1.06% in two rows of six and 0.94% in three rows of four (release 2.0,
+runs so-top-w2 and so-3x4-1), the tile's 0.14% (so-tile-1), so the worst
+cell of a tile sees about 1.2% below the bump. On the workload at TT the
+block in two rows of six draws 47.5 mW, of which the twelve tiles draw
+27.0 mW (so-top-w2), 17.0 mW idle and 211.7 mW under a sustained layer;
+in three rows of four it draws 16.7 mW idle and 214.7 mW under a
+sustained layer (release 2.0's idle and layer runs).
 
 Timing views
 ------------
@@ -598,16 +604,20 @@ into and out of each tile from them in the shift mode at SS and FF (record
 Known limitations
 -----------------
 
-* The tile and the top are signed off with the release bars in one run,
-  rel-1.3 (record "Release 1.3: the 1.5 GHz grade"). Hold margins are thin:
-  +6.9 ps in the top and +10.1 ps in the tile.
+* Release 2.0 is not yet signed off with the release bars on a clean
+  checkout; its figures here come from sign-off runs in the checkout.
+  Release 1.4.1 was signed off with the release bars (run rel-1.4.1).
+  Hold margins are thin: +7.1 and +7.2 ps in the two outlines of the top
+  and +10.1 ps in the tile.
 * The router estimates that switching neighbours may slow the edges of 11
   pins past 108 ps, worst 124.6 ps against the 320 ps limit (run top-r11,
-  the layout of rel-1.3). Sign-off's worst slew is 117.5 ps at SS (rel-1.3).
+  the layout of rel-1.3). Sign-off's worst slew is 117.5 ps at SS in two
+  rows of six and 153.5 ps in three rows of four (so-top-w2, so-3x4-1).
 * The top's coverage misses the default branch of the register port's
   state machine.
 * A lost reset of the requantizer's ``res_valid`` in the tile shows only in
-  the tile's own testbench, not at the top.
+  the tile's own testbench, not at the top, because the collector shares
+  the tile's reset.
 * The workload's power is close to idle power, since the layer runs in
-  about 2,300 of its 13,393 cycles; a sustained layer draws 208.9 mW
-  (rel-1.3).
+  about 2,300 of its 13,393 cycles; a sustained layer draws 211.7 mW in
+  two rows of six and 214.7 mW in three rows of four (release 2.0).

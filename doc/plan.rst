@@ -2334,6 +2334,45 @@ Figures near or past their limits
      - about 26 ps
      - 25 ps
 
+First layout
+^^^^^^^^^^^^
+
+The first layout took the settings above with nothing tuned (run
+top3x4-1, record "Release 2.0: DROPPED in the RTL, and the top in three
+rows of four"). It routed without a violation, and the
+figures near their limits came out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - First layout
+   * - die area
+     - 98,481 um2
+     - 98,481 um2 (sign-off)
+   * - input band at 0.144 um
+     - 20 of 24 rows
+     - every slice register placed (1,728, with the 96 result byte registers)
+   * - worst setup, top
+     - result legs about -46 ps without the result band
+     - +28.9 ps at SS (sign-off, ``wgt_data[43]`` into the weight FIFO)
+   * - hold
+     - about 40 ps into row 1
+     - +7.2 ps at FF (sign-off, a scan hop in the weight distribution register)
+   * - slew
+     - 477 ps at a row-3 result pin without a repeater
+     - 153.5 ps worst (sign-off)
+   * - global route usage
+     - M7 over a row-1 tile up to 71%
+     - 21.9% in all, M4 31.8%, M7 23.1%; 392 tracks over on 387 gcell edges, all with free tracks
+   * - drop
+     - about 1.0% in the strip, 0.77% in row 1 with the tile
+     - 0.94% VDD, 0.76% VSS (sign-off)
+   * - spare clusters
+     - 53 to 56
+     - 60 (1,560 cells, 1.6%), worst register 31.1 um from one
+
 Names
 -----
 

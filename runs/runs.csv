@@ -106,3 +106,7 @@ rel-1.4.1,gce_top_eco,final,19.7,0,6.8,0,0,13078,96754,"same release run on eco-
 rebuild-1.4.1,all,final,,,,,,,,"make release-1.4.1 (RELEASE_THREADS=8): commit 3264240 extracted into build/release-1.4.1/src and built there (tile, release 1.4's top, release 1.4.1's ECO top on it, views, hand-off) in 8 min 11 s; make release-1.4.1-check: the three DEFs equal rel-1.4.1's (RELEASE 1.4.1 DEFS EQUAL)"
 top-w1,gce_top,final,13.89,0,7.27,0,0,13502,99420,"release 2.0, two rows of six on the folded RTL (DROPPED in the base layers), repairs reading the constraints on the wires; 3,752 hold buffers; sign-off on it fails electrical port_buffers: a setup repair took the buffer of act_ret_valid out"
 top-w2,gce_top,final,29.26,0,7.27,0,0,13393,99840,"top-w1 with the port nets held from the repair stage on (1,671 nets); act_ret_valid drives one buffer; 4,807 hold buffers; tile DEF equal to tile-s7"
+top3x4-1,gce_top_3x4,final,28.70,0,7.31,0,0,13550,97341,"release 2.0, first layout of three rows of four with the plan's settings (strip of 353 rows, input band of 24 rows, result byte registers in the tiles' bands, register port within 93 um): 294.624 x 334.26 um, 98,481 um2; 60 spare clusters (1,560 cells, worst register 31.1 um); global route usage 21.9% (M4 31.8%, M7 23.1%), 392 tracks over on 387 gcell edges; 3,524 hold buffers; 6 min 17 s at 8 threads"
+so-tile-1,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off in the checkout, no release bars, on the tile built again to tile-s7's DEF: SIGNOFF PASS (28 passed; 2.247 mW, drop 0.14%, 70.13%, worst slew 194.1 ps, coverage 100/100%, mutants 100/100% with the tile bench counted); idle 0.783 mW, sustained layer 11.37 mW"
+so-top-w2,gce_top,final,30.7,0,7.1,0,0,13089,99840,"sign-off in the checkout with --record, no release bars, on top-w2: SIGNOFF PASS (29 passed; 47.52 mW with the tiles against 98, drop 1.06%, worst slew 117.5 ps, coverage 99.8/99.5%, mutants 100/100%); idle 16.98 mW against 25, sustained layer 211.7 mW against 221.8 (goals PASS)"
+so-3x4-1,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off in the checkout with --record, no release bars, on top3x4-1: SIGNOFF FAIL on levels alone (the tile's GDS had been written again since its run; 28 passed: drop 0.94%, worst slew 153.5 ps, coverage 99.8/99.5%, mutants 100/100%); its power of 20.98 mW left the tiles out for the same reason; idle 16.66 mW against 25, sustained layer 214.7 mW against 221.8 (goals PASS)"
