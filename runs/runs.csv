@@ -110,3 +110,5 @@ top3x4-1,gce_top_3x4,final,28.70,0,7.31,0,0,13550,97341,"release 2.0, first layo
 so-tile-1,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off in the checkout, no release bars, on the tile built again to tile-s7's DEF: SIGNOFF PASS (28 passed; 2.247 mW, drop 0.14%, 70.13%, worst slew 194.1 ps, coverage 100/100%, mutants 100/100% with the tile bench counted); idle 0.783 mW, sustained layer 11.37 mW"
 so-top-w2,gce_top,final,30.7,0,7.1,0,0,13089,99840,"sign-off in the checkout with --record, no release bars, on top-w2: SIGNOFF PASS (29 passed; 47.52 mW with the tiles against 98, drop 1.06%, worst slew 117.5 ps, coverage 99.8/99.5%, mutants 100/100%); idle 16.98 mW against 25, sustained layer 211.7 mW against 221.8 (goals PASS)"
 so-3x4-1,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off in the checkout with --record, no release bars, on top3x4-1: SIGNOFF FAIL on levels alone (the tile's GDS had been written again since its run; 28 passed: drop 0.94%, worst slew 153.5 ps, coverage 99.8/99.5%, mutants 100/100%); its power of 20.98 mW left the tiles out for the same reason; idle 16.66 mW against 25, sustained layer 214.7 mW against 221.8 (goals PASS)"
+so-tile-2,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off in the checkout, no release bars, on the same tile with its GDS written again without timestamps: SIGNOFF PASS (28 passed)"
+so-3x4-2,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off in the checkout with --record, no release bars, on top3x4-1 after so-tile-2: SIGNOFF PASS (29 passed; 47.95 mW with the tiles against 98, drop 0.94%, worst slew 153.5 ps, coverage 99.8/99.5%, mutants 100/100%)"
