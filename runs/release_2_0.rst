@@ -141,3 +141,69 @@ the plan counted at most 71% of the adjusted tracks over a tile, stays at
 23% on the whole layer. The picture (``runs/images/gce_top_3x4_routed.png``)
 shows the buses of rows 2 and 3 over rows 1 and 2 on M7 and the strip
 along the south edge; row 3 carries no top wire.
+
+Sign-off in the checkout
+------------------------
+
+The release run of release 2.0 has not been made. Sign-off without the
+release bars, in the checkout, on the layouts above:
+
+.. code-block:: text
+
+   so-tile-1   SIGNOFF PASS gce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   so-top-w2   SIGNOFF PASS gce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   so-3x4-1    SIGNOFF FAIL gce_top_3x4 (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+               fail gce_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   so-tile-2   SIGNOFF PASS gce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   so-3x4-2    SIGNOFF PASS gce_top_3x4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+So-3x4-1 failed the levels check because the tile's stages had run again
+after the shared scripts changed, and make wrote the tile's GDS again from
+the same DEF with a new timestamp inside, which no run of the tile had
+judged. Its power (20.98 mW) left out the tiles for the same reason. The
+GDS is now written without timestamps (two writes of the tile's GDS give
+the same sum), and after the tile's run on it (so-tile-2) the same layout
+passed, with each tile counted at 2.247 mW (47.95 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two rows of six (so-top-w2)
+     - Three rows of four (so-3x4-2)
+   * - setup at SS, hold
+     - +30.7 ps, +7.1 ps
+     - +28.9 ps, +7.2 ps
+   * - power at TT on the workload, with the tiles
+     - 47.52 mW
+     - 47.95 mW
+   * - idle, sustained layer (goals 25 and 221.8 mW)
+     - 16.98 mW, 211.7 mW
+     - 16.66 mW, 214.7 mW
+   * - static drop, VDD
+     - 1.06%
+     - 0.94%
+   * - worst slew
+     - 117.5 ps
+     - 153.5 ps
+   * - die area
+     - 96,654 um2
+     - 98,481 um2
+   * - coverage, mutants
+     - 99.8/99.5%, 100/100%
+     - 99.8/99.5%, 100/100%
+
+``make checks`` on the same layouts passed 23 of 24. The hand-off check of
+the new outline failed on its own script, which compared the Liberty
+cell's name with the level's instead of the module's; mended, it passed,
+and its fault (an abstract without ``act_ret_data[5]``) fails as it must.
+The new faults of the second outline were each seen to fail the check:
+a rotated tile, a moved return pin and tiles 2 and 5 swapped (floorplan),
+a scan enable tied low in chain 1 (scan shift), a delayed operand
+register (latency), a shortened clock (flat timing), a moved slice
+register and an all-SLVT copy.
+
+Not run: the release bars, ``make records`` on a clean checkout, the
+faults of the two-rows-of-six checks on the new layouts (the floorplan's
+were run on top-w1 and failed as they must; the other scripts changed only
+in how they find the arrangement), and ``make check-faults`` as a whole.
