@@ -8,10 +8,11 @@
 # step whose name stands as a row of signoff/pending is a listed miss; any
 # other failure fails the run.
 #
-# Two groups run side by side: the simulations (bench, coverage and mutants,
-# 4 jobs) and the flow with the checks that read its layout (THREADS). Each
-# group's steps run in order; the simulation group's report follows the
-# flow's.
+# Three groups run side by side: sign-off's simulations (bench, coverage
+# and mutants) with the result pin monitor, the project's other simulations
+# (mutants of the REMAINING and DROPPED logic, gate assertions), each on 4
+# jobs, and the flow with the checks that read its layout (THREADS). Each group's
+# steps run in order; the simulation groups' reports follow the flow's.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,10 +53,7 @@ simulations() {
   step bench-gce_tile signoff run signoff/gce_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_tile"
   step bench-gce_top signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_gce_top"
 
-  # Mutants of the REMAINING read path against the bench, the assertions on
-  # the clock gates and the monitor of the result pins, each with the bench
-  step remaining-mutants scripts/remaining_mutants.sh .
-  step check-gating make check-gating
+  # The monitor of the result pins, with the bench
   step check-result-pins make check-result-pins
 
   # A functional ECO in eco/: the patched copy's model and bench; the top's
@@ -67,7 +65,16 @@ simulations() {
 }
 
 
-# The patched copy first, which both groups read
+# Mutants of the REMAINING read path and of the DROPPED register and its
+# read term against the bench, and the assertions on the clock gates with
+# the bench
+own_simulations() {
+  step remaining-mutants scripts/remaining_mutants.sh .
+  step dropped-mutants make check-dropped-mutants
+  step check-gating make check-gating
+}
+
+# The patched copy first, which every group reads
 if [ -n "$eco_patches" ]; then
   step eco-src make eco-src eco-design
 fi
@@ -75,6 +82,8 @@ fi
 # The simulations in the background, the flow here
 simulations > "$BUILD/ci/simulations.out" 2>&1 &
 simulations_pid=$!
+own_simulations > "$BUILD/ci/own_simulations.out" 2>&1 &
+own_simulations_pid=$!
 
 # The flow at full size, the tile first since the top places its views
 step flow-gce_tile make tile-gds tile-views
@@ -112,14 +121,14 @@ for check in $own_checks; do
   step "$check" make "$check" CHECK_STAGE=final
 done
 
-# The mutants of the DROPPED register and its read term, here to even out
-# the two groups
-step dropped-mutants make check-dropped-mutants
-
 wait "$simulations_pid"
+wait "$own_simulations_pid"
 echo
 echo "=== simulation group"
 cat "$BUILD/ci/simulations.out"
+echo
+echo "=== own simulation group"
+cat "$BUILD/ci/own_simulations.out"
 
 passed=$(grep -c '^passed ' "$results")
 failed=$(grep -c '^failed ' "$results")
