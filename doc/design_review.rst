@@ -215,18 +215,17 @@ figures recomputed on release 1.4's routed top and scratch wires.
        then a read that rises after it, and ``rst_n`` while a read is in
        flight, each against the stated outcome.
    * - 18
-     - The count is loaded at the 39th edge after the ``START`` write, and the
-       next access is performed 49 or 50 edges after it (34.4 ns or more)
-       with a processor that raises its request in the first cycle after
-       ``reg_ack`` falls, so the 30-ns bound holds at 709 ps. The guarantee
-       rests on the clock ratio, since 39 ``clk`` periods must stay under
-       about 34.4 ns (a period of 0.88 ns at most). At a 1-ns ``clk`` the
-       first read after ``START`` is performed 35 edges after it and returns
-       0 with ``BUSY`` set, at every ``cfg_clk`` phase tried. The layer's
+     - The count is loaded at the 39th edge after the ``START`` write. With a
+       processor that registers ``reg_ack``, the next access is performed
+       about 45 ns after it, less up to one ``clk`` period, so a read there
+       returns the count at 709 ps. The guarantee rests on the clock ratio,
+       since the read must come at least 40 ``clk`` edges after the
+       ``START`` (a period of about 1.09 ns at most). At a 1.2-ns ``clk`` the
+       first read after ``START`` returns 0 with ``BUSY`` set. The layer's
        start pulses at the 38th edge, and the count is loaded at the 39th.
      - minor
-     - The specification names the condition (39 ``clk`` periods shorter than
-       34 ns), says that software which reads 0 with ``BUSY`` set reads
+     - The specification names the condition (a ``clk`` period of about
+       1.09 ns at most), says that software which reads 0 with ``BUSY`` set reads
        again, and says that the count, rather than the layer's start, is
        loaded at the 39th edge.
      - ``remaining``: the first access after ``START`` reads W x H x D at

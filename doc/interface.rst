@@ -32,7 +32,7 @@ transfer.
    * - ``clk``
      - in
      - 1
-     - Core clock, 666 ps in functional mode (release 1.3, the 1.5 GHz grade; 709 ps in release 1.2, the 1.41 GHz grade).
+     - Core clock. ``clk`` may run at any period from 666 ps to 5 ns in functional mode; only the time a register access takes and the ``REMAINING`` read right after ``START`` depend on it. 666 ps is release 1.3's 1.5 GHz grade (709 ps in release 1.2, the 1.41 GHz grade).
    * - ``rst_n``
      - in
      - 1
@@ -213,17 +213,24 @@ Register port
 -------------
 
 The port is a four-phase handshake in the ``cfg_clk`` domain. The processor
-sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``.
-The engine performs the access and raises ``reg_ack``. The processor then
-lowers ``reg_req`` and the engine lowers ``reg_ack``. The address, write flag
-and write data must stay steady while ``reg_req`` is high. ``reg_rdata`` is
-valid while ``reg_ack`` is high after a read. A new request may rise in any
-cycle after ``reg_ack`` has fallen. The engine holds a new request until the
-previous access has finished in the core domain, so a request can wait a few
-cycles longer than usual after a reset.
+sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` no later than it raises
+``reg_req`` (the same ``cfg_clk`` cycle will do). The engine performs the
+access and raises ``reg_ack``. The processor then lowers ``reg_req`` and the
+engine lowers ``reg_ack``. The address, write flag and write data must stay
+steady while ``reg_req`` is high. ``reg_rdata`` is valid while ``reg_ack`` is
+high after a read. A new request may rise in any cycle after ``reg_ack`` has
+fallen. The engine holds a new request until the previous access has
+finished in the core domain.
 
-An access takes about eight ``cfg_clk`` cycles, because the request and the
-acknowledge each cross a two-flop synchronizer.
+With ``clk`` at 666 ps, ``reg_ack`` rises at the fifth ``cfg_clk`` edge after
+``reg_req`` rises and falls at the second edge after ``reg_req`` falls. The
+core domain takes, performs and acknowledges the request within one
+``cfg_clk`` cycle at that period, and a slower ``clk`` can lengthen its part.
+A request that rises once both domains have left reset takes no longer than
+any other. One that was on its way when ``rst_n`` fell is acknowledged by the
+third ``cfg_clk`` edge after the core domain leaves reset, and one that is
+already high when the configuration domain leaves reset is acknowledged
+without effect (section "Resets").
 
 Register map
 ------------
@@ -361,12 +368,13 @@ count for the end of the layer, read through the register port.
   loaded at the 39th ``clk`` edge after the edge at which the ``START`` write
   is performed, once the shape arithmetic is done. A read performed before
   that edge returns 0 while ``BUSY`` reads 1, and software that sees this
-  pair reads again. The next access after ``START`` can be performed no
-  sooner than 30 ns after it (two synchronizer crossings each way and the
-  processor's handshake at ``cfg_clk`` 5 ns), which is 45 cycles at the
-  specified ``clk`` period of 666 ps (42 at release 1.2's 709 ps). A read issued after ``START`` has been
-  acknowledged therefore returns the loaded count as long as the ``clk``
-  period is at most 0.88 ns.
+  pair reads again. The processor registers ``reg_ack``, since its side of
+  the port's budget is 2.75 ns of the 5 ns ``cfg_clk`` cycle, so its next
+  request rises no sooner than nine ``cfg_clk`` cycles (45 ns) after the
+  ``START``'s. The next access is therefore performed no sooner than about
+  45 ns after the ``START``, less up to one ``clk`` period of synchronizer
+  phase, and a read issued right after ``START`` has been acknowledged
+  returns the loaded count at every ``clk`` period up to about 1.09 ns.
 * It falls by one at every ``clk`` edge with a transfer on ``res_``
   (``res_valid`` and ``res_ready`` high), and reaches 0 at the edge of the
   layer's last transfer. ``BUSY`` falls and ``DONE`` rises one edge later, so
@@ -431,8 +439,8 @@ The edge cases follow from these rules:
 * ``BUSY`` rises at the edge that ends the ``START`` write's cycle, and
   ``DROPPED`` falls at that same edge. No other access can be performed in
   that cycle, since the core domain performs one access at a time. The next
-  access can be performed no sooner than 45 cycles later (section
-  "Remaining writes"). If ``BUSY`` still reads 1 then, a write is dropped.
+  access is performed no earlier than section "Remaining writes" gives. If
+  ``BUSY`` still reads 1 then, a write is dropped.
 * ``BUSY`` falls and ``DONE`` rises at the edge after the layer's last
   transfer on ``res_``. A write performed in the cycle that ends at that
   edge still sees ``BUSY`` at 1, so it is dropped and sets ``DROPPED``. The
@@ -500,15 +508,20 @@ must still be in reset in both cases, so that it never takes a request from
 before the reset as a new one. 36 cycles leave about 8 ns over the longer of
 the two. The minimum of
 ``cfg_rst_n`` covers its synchronizer and one cycle of the handshake state.
-The clock of a domain must run while its reset is low.
+A reset needs no minimum high time: each change of the pin reaches its
+domain at the third rising clock edge after it, and a high time that no
+rising edge samples has no effect.
+
+The clock of a domain must run while its reset is low. Either clock may
+stop while its reset is high, and its domain carries on when it runs again.
 
 ``rst_n`` alone
 ^^^^^^^^^^^^^^^
 
 * The layer is abandoned. Every pipeline and queue is emptied, and the core
   registers (``STATUS``, ``CONFIG``, ``SHAPE_*``, ``*_BASE``, ``SHUFFLE``)
-  return to their reset values. ``BIAS``, ``SCALE`` and ``SHIFT`` keep
-  whatever they hold, which is not defined.
+  return to their reset values. ``BIAS``, ``SCALE`` and ``SHIFT`` keep the
+  values last written.
 * ``act_req_valid``, ``res_valid`` and ``wgt_ready`` are low from edge R until
   a new layer starts. A transfer at an edge before R completes normally on the
   neighbour's side. A transfer at edge R completes on the neighbour's side,

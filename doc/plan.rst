@@ -644,15 +644,15 @@ one row in four columns across the slice:
      - 2
    * - sum
      - 18
-     - 68
+     - 61
      - 1
    * - accumulator
      - 192
-     - 76
+     - 68
      - 2
    * - drain
      - 192
-     - 173
+     - 165
      - 2
 
 The accumulator and drain bands take every other row, so the datapath fills
@@ -660,8 +660,9 @@ the tile's height and the logic between their registers has room beside
 them (run tile-6).
 
 In the strip, the crossbar's registers stand in three bands, each 20 rows
-deep. The output bands are counted down from the strip's north edge, 4 and
-26 rows under it:
+deep. The strip's north edge is tile 0's south edge, at y = 63.45 um, which
+is 231 rows above the core's margin of 1.08 um. The output bands are counted
+down from it and end 4 and 26 rows under it:
 
 .. list-table::
    :header-rows: 1
@@ -675,12 +676,12 @@ deep. The output bands are counted down from the strip's north edge, 4 and
      - 2.16 to 7.56
      - over their return pin
    * - output registers of the back row (edge 3)
-     - 177 to 196
-     - 48.87 to 54.27
+     - 185 to 204
+     - 51.03 to 56.43
      - under the tile pin that each drives
    * - output registers of the front row (edge 3)
-     - 199 to 218
-     - 54.81 to 60.21
+     - 207 to 226
+     - 56.97 to 62.37
      - under the tile pin that each drives
 
 Where two registers would overlap, the later one takes the next row of its
@@ -1318,8 +1319,8 @@ grade. What follows from the period:
      - the same, in ps: the buffer partition's launch and wires are no faster
    * - first access after ``START``: clock-ratio condition of ``REMAINING``
        (interface specification, section "Remaining writes")
-     - 42 cycles in the 30 ns, at most 0.88 ns
-     - 45 cycles in the 30 ns, at most 0.88 ns
+     - about 45 ns, a period of at most about 1.09 ns
+     - about 45 ns, a period of at most about 1.09 ns
    * - latency from the return pins to the operand register
      - 4 cycles (bound 5)
      - 4 cycles (bound 5)
