@@ -189,14 +189,16 @@ check-floorplan-fault:
 	! LEVEL=gce_tile DB=$(CHECK_DIR)/floorplan/sparse.odb $(CHECK_PNR) scripts/check_floorplan.tcl
 
 # Hand-off views of each level read back in a fresh session against its
-# routed database, the constraints with each corner's libraries alone.
+# routed database, the constraints with each corner's libraries alone, the
+# scan arcs of every model, and the slice script run in the hand-off folder.
 # Each fault is a copy of a top's views with one changed and the others
 # linked: an abstract without the pin act_ret_data[5], an FF model without
-# that bit's pin group, and constraints as the final timing wrote them,
-# whose driving cells name the slow library, so that they read at SS and
-# fail at FF.
+# that bit's pin group, constraints as the final timing wrote them, whose
+# driving cells name the slow library, so that they read at SS and fail at
+# FF, an SS model without the setup arc of scan_in[1], and settings whose
+# input band starts a row higher than the layout's.
 HANDOFF_DIR := $(BUILD)/gce_top/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gce_top,.v _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(addprefix gce_top,.v _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib .settings.tcl) slices.tcl)
 HANDOFF_FAULT := $(CHECK_DIR)/handoff
 handoff_check = DESIGN=$(1) HANDOFF=$(2) DB=$(3) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   $(CHECK_PNR) scripts/check_handoff.tcl
@@ -225,10 +227,25 @@ check-handoff-fault:
 	! $(call HANDOFF_CHECK,$(HANDOFF_FAULT)/sdc) > $(HANDOFF_FAULT)/sdc.log 2>&1
 	@grep 'HANDOFF FAIL: SDC of func at FF: ' $(HANDOFF_FAULT)/sdc.log
 	! grep 'HANDOFF FAIL: SDC of func at SS: ' $(HANDOFF_FAULT)/sdc.log
+	$(call handoff_links,$(HANDOFF_FAULT)/scan_arc,gce_top_SS.lib,$(HANDOFF_VIEWS))
+	awk '/^    pin\("scan_in\[1\]"\) \{$$/ {pin = 1} \
+	  pin && /^      timing\(\) \{$$/ {held = $$0 "\n"; depth = 1; next} \
+	  depth {held = held $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	    if (!depth && held !~ /timing_type : setup_rising;/) printf "%s", held; next} \
+	  pin && /^    \}$$/ {pin = 0} 1' $(HANDOFF_DIR)/gce_top_SS.lib > $(HANDOFF_FAULT)/scan_arc/gce_top_SS.lib
+	! cmp -s $(HANDOFF_DIR)/gce_top_SS.lib $(HANDOFF_FAULT)/scan_arc/gce_top_SS.lib
+	! $(call HANDOFF_CHECK,$(HANDOFF_FAULT)/scan_arc) > $(HANDOFF_FAULT)/scan_arc.log 2>&1
+	@grep 'HANDOFF FAIL: SS Liberty: scan_in\[1\] has no setup_rising arc to clk$$' $(HANDOFF_FAULT)/scan_arc.log
+	! grep 'HANDOFF FAIL: SS Liberty: scan_in\[1\] has no hold_rising' $(HANDOFF_FAULT)/scan_arc.log
+	$(call handoff_links,$(HANDOFF_FAULT)/slices,gce_top.settings.tcl,$(HANDOFF_VIEWS))
+	sed 's/^set input_band_row \([0-9]*\)$$/set input_band_row 1\1/' $(HANDOFF_DIR)/gce_top.settings.tcl > $(HANDOFF_FAULT)/slices/gce_top.settings.tcl
+	! cmp -s $(HANDOFF_DIR)/gce_top.settings.tcl $(HANDOFF_FAULT)/slices/gce_top.settings.tcl
+	! $(call HANDOFF_CHECK,$(HANDOFF_FAULT)/slices) > $(HANDOFF_FAULT)/slices.log 2>&1
+	@grep 'HANDOFF FAIL: slice sites differ: u_xbar' $(HANDOFF_FAULT)/slices.log
 
 # The ECO's top, with the shift constraints as its fault
 ECO_HANDOFF = $(ECO_BUILD)/handoff
-ECO_HANDOFF_VIEWS = $(addprefix $(ECO_HANDOFF)/gce_top,.v _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib)
+ECO_HANDOFF_VIEWS = $(addprefix $(ECO_HANDOFF)/,$(addprefix gce_top,.v _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib .settings.tcl) slices.tcl)
 
 check-handoff-eco:
 	$(call handoff_check,gce_top,$(ECO_HANDOFF),$(ECO_DB))
@@ -378,10 +395,12 @@ check-floorplan-3x4-fault:
 	done
 
 # Hand-off views of the new outline, whose files carry the level's name and
-# whose cell is the top module; the fault is its abstract without the pin
-# act_ret_data[5]
+# whose cell is the top module; the faults are its abstract without the pin
+# act_ret_data[5], and its folder without the settings of two rows of six
+# that its own settings read
 TOP3X4_HANDOFF := $(BUILD)/$(TOP3X4)/handoff
-TOP3X4_HANDOFF_VIEWS := $(addprefix $(TOP3X4_HANDOFF)/$(TOP3X4),.v _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib)
+TOP3X4_HANDOFF_VIEWS := $(addprefix $(TOP3X4_HANDOFF)/,$(addprefix $(TOP3X4),.v _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib .settings.tcl) \
+  gce_top.settings.tcl slices.tcl)
 TOP3X4_HANDOFF_CHECK = MODULE=gce_top $(call handoff_check,$(TOP3X4),$(1),$(call CHECK_DB,$(TOP3X4)))
 
 check-handoff-3x4:
@@ -393,3 +412,6 @@ check-handoff-3x4-fault:
 	! cmp -s $(TOP3X4_HANDOFF)/$(TOP3X4).lef $(HANDOFF_FAULT)/3x4/$(TOP3X4).lef
 	! $(call TOP3X4_HANDOFF_CHECK,$(HANDOFF_FAULT)/3x4) > $(HANDOFF_FAULT)/3x4.log 2>&1
 	@grep 'HANDOFF FAIL: LEF lacks port act_ret_data\[5\] ' $(HANDOFF_FAULT)/3x4.log
+	$(call handoff_links,$(HANDOFF_FAULT)/3x4_settings,gce_top.settings.tcl,$(TOP3X4_HANDOFF_VIEWS))
+	! $(call TOP3X4_HANDOFF_CHECK,$(HANDOFF_FAULT)/3x4_settings) > $(HANDOFF_FAULT)/3x4_settings.log 2>&1
+	@grep 'HANDOFF FAIL: slice script in the hand-off folder: couldn.t read file ".*gce_top.settings.tcl"' $(HANDOFF_FAULT)/3x4_settings.log

@@ -1,7 +1,7 @@
 # Layout settings of the engine top in three rows of four, by stage. The
 # top's settings hold for every stage, and these replace the arrangement.
 
-source flow/gce_top.settings.tcl
+source [file join [file dirname [info script]] gce_top.settings.tcl]
 
 # Floorplan
 # Four tiles in a row with the channels and ends of two rows of six, three

@@ -3,6 +3,7 @@
 # another name, MODULE in the environment)
 source flow/kit.tcl
 set design $::env(DESIGN)
+set level $design
 set module [expr {[info exists ::env(MODULE)] ? $::env(MODULE) : $design}]
 set folder $::env(HANDOFF)
 set corners {SS TT FF}
@@ -74,7 +75,8 @@ proc terminals {terms} {
 # Liberty, parsed as text. The timer keeps the pins of the first library
 # that holds a cell, so it would not show the second corner's own. Every
 # signal bit must have a pin group of its own, because a bus bit without one
-# still exists by its bus type but has no capacitance or timing.
+# still exists by its bus type but has no capacitance or timing. Returns the
+# ports with their directions and the arcs {type related_pin} of each pin.
 proc liberty_ports {label path} {
   set channel [open $path]
   set text [read $channel]
@@ -88,6 +90,7 @@ proc liberty_ports {label path} {
   set buses {}
   set pins {}
   set cells {}
+  set arcs {}
   foreach token [regexp -all -inline {"[^"]*"|[{};]|[^"{};]+} $text] {
     if {$token ni {"\{" "\}" ";"}} {
       append statement $token
@@ -135,6 +138,10 @@ proc liberty_ports {label path} {
             set group [list pin $names]
           } elseif {$kind eq "bus" && $depth == 2} {
             dict set buses [lindex $names 0] {bus_type "" direction ""}
+          } elseif {$kind eq "timing" && [lindex $parent 0] in {pin bus}} {
+            set group [list timing [lindex $parent 1] [lindex $parent 0]]
+            set arc_type combinational
+            set arc_related ""
           }
         }
         lappend stack $group
@@ -142,6 +149,12 @@ proc liberty_ports {label path} {
       "\}" {
         if {!$depth} {
           error "unbalanced \}"
+        }
+        lassign $parent group name of
+        if {$group eq "timing"} {
+          foreach pin [expr {$of eq "bus" ? [list "bus $name"] : $name}] {
+            dict lappend arcs $pin [list $arc_type $arc_related]
+          }
         }
         set stack [lrange $stack 0 end-1]
       }
@@ -162,6 +175,10 @@ proc liberty_ports {label path} {
           foreach pin $name {
             dict set pins $pin $value
           }
+        } elseif {$group eq "timing" && $kind eq "timing_type"} {
+          set arc_type $value
+        } elseif {$group eq "timing" && $kind eq "related_pin"} {
+          set arc_related $value
         }
       }
     }
@@ -186,6 +203,9 @@ proc liberty_ports {label path} {
     lassign [lsort -integer $range] low high
     for {set bit $low} {$bit <= $high} {incr bit} {
       set name $bus\[$bit\]
+      if {[dict exists $arcs "bus $bus"]} {
+        dict lappend arcs $name {*}[dict get $arcs "bus $bus"]
+      }
       if {[dict exists $pins $name]} {
         set direction [dict get $pins $name]
         dict set ports $name [expr {$direction eq "" ? [dict get $entry direction] : $direction}]
@@ -199,9 +219,46 @@ proc liberty_ports {label path} {
     }
     dict set ports $name $direction
   }
-  dict map {name direction} $ports {
+  list [dict map {name direction} $ports {
     expr {$direction eq "" ? "NONE" : [string toupper $direction]}
+  }] $arcs
+}
+
+# Scan arcs of a model: setup and hold on every scan_in bit and a clock to
+# output arc on every scan_out bit, against the clock of the bit's chain.
+# The top's first TOP_CFG_CHAINS chains are the configuration domain's.
+proc scan_clock {chain} {
+  if {$::module ne "gce_top"} {
+    return clk
   }
+  set channel [open rtl/gce_pkg.sv]
+  set package [read $channel]
+  close $channel
+  if {![regexp {localparam int TOP_CFG_CHAINS = (\d+);} $package -> configuration]} {
+    error "no TOP_CFG_CHAINS in gce_pkg"
+  }
+  expr {$chain < $configuration ? "cfg_clk" : "clk"}
+}
+
+proc check_scan_arcs {label ports arcs} {
+  set checked 0
+  foreach name [lsort -dictionary [dict keys $ports]] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> side chain]} {
+      continue
+    }
+    set clock [scan_clock $chain]
+    set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+    foreach type [expr {$side eq "in" ? {setup_rising hold_rising} : {rising_edge}}] {
+      if {[list $type $clock] ni $found} {
+        fail "$label: $name has no $type arc to $clock"
+      }
+    }
+    incr checked
+  }
+  if {!$checked} {
+    fail "$label: no scan ports"
+  }
+  return $checked
 }
 
 # Terminals of one view against those of another
@@ -294,17 +351,55 @@ if {[quietly LEF [list read_lef $lef]]} {
 
 # Timing models
 dict for {corner file} $libs {
-  if {[catch {liberty_ports "$corner Liberty" $file} pins]} {
-    fail "$corner Liberty: $pins"
+  if {[catch {liberty_ports "$corner Liberty" $file} result]} {
+    fail "$corner Liberty: $result"
     continue
   }
+  lassign $result pins arcs
   if {$linked} {
     compare "$corner Liberty" $pins $ports netlist
   }
-  puts "$corner Liberty: [dict size $pins] pins"
+  set scan [check_scan_arcs "$corner Liberty" $pins $arcs]
+  puts "$corner Liberty: [dict size $pins] pins, scan arcs on $scan scan ports"
+}
+
+# Slice script of the hand-off, run in the hand-off folder with nothing but
+# the files beside it, against the repository's on the routed database. The
+# settings set globals of their own, so this comes last.
+proc slice_sites_of {settings script} {
+  uplevel #0 [list source $settings]
+  uplevel #0 [list source $script]
+  lsort -index 0 [lmap site [slice_sites] {
+    lassign $site inst x y
+    list [$inst getName] $x $y
+  }]
+}
+
+set repository [pwd]
+cd $folder
+set handed_failed [catch {slice_sites_of $level.settings.tcl slices.tcl} handed]
+cd $repository
+if {$handed_failed} {
+  fail "slice script in the hand-off folder: $handed"
+} elseif {[catch {slice_sites_of flow/$level.settings.tcl scripts/slices.tcl} reference]} {
+  fail "slice script of the repository: $reference"
+} else {
+  set differ {}
+  foreach site $handed expected $reference {
+    if {$site ne $expected} {
+      lappend differ "[lindex $site 0] at {[lrange $site 1 2]}, [lindex $expected 0] at {[lrange $expected 1 2]}"
+    }
+  }
+  if {[llength $handed] != [llength $reference]} {
+    fail "slice script in the hand-off folder gives [llength $handed] sites, the repository's [llength $reference]"
+  }
+  foreach difference [lrange $differ 0 4] {
+    fail "slice sites differ: $difference"
+  }
+  puts "slice script in the hand-off folder: [llength $handed] sites, [expr {[llength $handed] - [llength $differ]}] equal to the repository's"
 }
 
 if {[llength $failures]} {
   finish
 }
-puts "HANDOFF PASS: $design, [dict size $ports] ports, constraints read at [join $corners {, }]"
+puts "HANDOFF PASS: $level, [dict size $ports] ports, constraints read at [join $corners {, }], scan arcs in every model, slice sites from the hand-off folder"

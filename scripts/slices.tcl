@@ -14,11 +14,21 @@ proc slice_layout {} {
   dict set slice_layout bottom [$core yMin]
   dict set slice_layout site_width [$site getWidth]
   dict set slice_layout row_height [$site getHeight]
-  set channel [open rtl/gce_pkg.sv]
-  set package [read $channel]
-  close $channel
-  if {![regexp {localparam int LANES = (\d+);} $package -> lanes]} {
-    error "no LANES in gce_pkg"
+
+  # Lanes, from the tile's op_valid bits, so that the script needs no more
+  # than the database and the level's settings
+  if {[$block getName] eq "gce_tile"} {
+    set terms [$block getBTerms]
+  } else {
+    set master [[ord::get_db] findMaster gce_tile]
+    if {$master eq "NULL"} {
+      error "no gce_tile in the database"
+    }
+    set terms [$master getMTerms]
+  }
+  set lanes [llength [lsearch -all -regexp [lmap term $terms { $term getName }] {^op_valid\[\d+\]$}]]
+  if {!$lanes} {
+    error "gce_tile has no op_valid bits"
   }
   dict set slice_layout lanes $lanes
   dict set slice_layout slices [expr {4 * $lanes}]
