@@ -42,8 +42,12 @@ cells without a library, so they read at every corner. ``make
 check-handoff`` reads each level's netlist,
 abstract, models and both SDCs back in a fresh session for each corner (SS,
 TT and FF, with only that corner's libraries loaded), and fail on any
-warning, on a port that is missing from a view or differs in direction, or
-on an abstract whose size differs from the routed database.
+warning, on a port that is missing from a view or differs in direction, on
+an abstract whose size differs from the routed database, on a model whose
+``scan_in`` bit lacks a setup or hold arc or whose ``scan_out`` bit lacks a
+clock-to-output arc against its chain's clock, or on a slice script that,
+run in the hand-off folder with nothing but the files there, gives other
+sites on the routed database than the repository's.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +78,7 @@ on an abstract whose size differs from the routed database.
      - ``make top-handoff``, read from the final database
    * - slice script
      - ``slices.tcl``, ``gce_top.settings.tcl``
-     - ``make top-handoff``, the script that computes the site of every crossbar and tile datapath register from its name, with the settings that it reads
+     - ``make top-handoff``, the script that computes the site of every crossbar and tile datapath register from its name, with the settings that it reads. It runs from the folder alone on the level's routed database (``source gce_top.settings.tcl; source slices.tcl; slice_sites``) and takes the lane count from the tile's ``op_valid`` bits
    * - all of the above
      - 
      - ``make top-handoff``, and ``make tile-handoff`` for the tile
@@ -516,8 +520,8 @@ has its register at the pin. The derivation is in the plan, section
 The block's own side of every budget is met at SS with the 21 ps setup
 uncertainty and at SS and FF for hold, in both modes and in both outlines
 (release 2.0 in the checkout: setup +30.7 ps and hold +7.1 ps in two rows
-of six, run so-top-w2; setup +28.9 ps and hold +7.2 ps in three rows of
-four, run so-3x4-1; at the worst port or register).
+of six, run so-top-w3; setup +28.9 ps and hold +7.2 ps in three rows of
+four, run so-3x4-3; at the worst port or register).
 
 Scan
 ----
@@ -569,11 +573,11 @@ of four has the same mesh and 6 by 7 bumps on the same grid.
 The static drop limit of 3% of the supply per rail is shared between the
 levels: 2.5% from the bumps to the top's cells and to the tiles' supply
 straps, and 0.5% inside a tile from its straps to its cells. The top's drop
-is 1.06% in two rows of six and 0.94% in three rows of four (release 2.0,
-runs so-top-w2 and so-3x4-1), the tile's 0.14% (so-tile-1), so the worst
+is 1.06% in two rows of six and 0.95% in three rows of four (release 2.0,
+runs so-top-w3 and so-3x4-3), the tile's 0.14% (so-tile-3), so the worst
 cell of a tile sees about 1.2% below the bump. On the workload at TT the
 block in two rows of six draws 47.5 mW, of which the twelve tiles draw
-27.0 mW (so-top-w2), 17.0 mW idle and 211.7 mW under a sustained layer;
+27.0 mW (so-top-w3), 17.0 mW idle and 211.7 mW under a sustained layer;
 in three rows of four it draws 16.7 mW idle and 214.7 mW under a
 sustained layer (release 2.0's idle and layer runs).
 
@@ -584,14 +588,21 @@ The Liberty models are written from the routed database and its extracted
 parasitics, one corner in each session (SS, TT and FF), because with
 several corners loaded the fast model took the slow clock-to-output and
 would hide hold misses. Each session reads the functional mode's
-constraints with the driving cells and the case analysis on ``scan_en``
-removed. A driving cell on the clock would be counted into every arc, and
-the chip drives the clock pin itself. Without the case analysis the models
+constraints with the driving cells, the case analysis on ``scan_en`` and the
+false paths on the scan ports removed. A driving cell on the clock would be
+counted into every arc, and the chip drives the clock pin itself. A false
+path from an input would leave it with no setup or hold arc. Without them the models
 carry the scan arcs (``scan_in`` and ``scan_en`` into the registers, the
 last register of each chain to ``scan_out``) beside the functional ones,
 so one model of a corner serves both modes: the chip's own mode settles
 which arcs apply. Where both modes reach a register, the model's setup and
 hold are the worse of the two. The abstract is written in the SS session.
+
+Every input of the top's models has setup and hold arcs against its clock
+but three groups. ``rst_n`` and ``cfg_rst_n`` have a setup arc alone, since
+they enter their synchronizers at any phase and their hold is false in both
+modes. ``reg_wdata[31:20]`` have a capacitance and no arc, because no
+register takes them. Every output has a clock-to-output arc.
 
 The models leave out what a boundary model cannot hold: the internal paths
 between registers (signed off inside the block), the asynchronous crossings
@@ -612,7 +623,7 @@ Known limitations
 * The router estimates that switching neighbours may slow the edges of 11
   pins past 108 ps, worst 124.6 ps against the 320 ps limit (run top-r11,
   the layout of rel-1.3). Sign-off's worst slew is 117.5 ps at SS in two
-  rows of six and 153.5 ps in three rows of four (so-top-w2, so-3x4-1).
+  rows of six and 153.5 ps in three rows of four (so-top-w3, so-3x4-3).
 * The top's coverage misses the default branch of the register port's
   state machine.
 * A lost reset of the requantizer's ``res_valid`` in the tile shows only in

@@ -2369,7 +2369,7 @@ figures near their limits came out as follows.
      - 21.9% in all, M4 31.8%, M7 23.1%; 392 tracks over on 387 gcell edges, all with free tracks
    * - drop
      - about 1.0% in the strip, 0.77% in row 1 with the tile
-     - 0.94% VDD, 0.76% VSS (sign-off)
+     - 0.95% VDD, 0.79% VSS (sign-off, with the tiles' power)
    * - spare clusters
      - 53 to 56
      - 60 (1,560 cells, 1.6%), worst register 31.1 um from one

@@ -207,3 +207,86 @@ Not run: the release bars, ``make records`` on a clean checkout, the
 faults of the two-rows-of-six checks on the new layouts (the floorplan's
 were run on top-w1 and failed as they must; the other scripts changed only
 in how they find the arrangement), and ``make check-faults`` as a whole.
+
+Hand-off views: scan arcs and the slice script
+----------------------------------------------
+
+Two items of the hand-off failed as an integrator would use them. The
+views stage wrote each model from the functional constraints with the
+driving cells and the case analysis on ``scan_en`` taken out, but the
+top's functional constraints also hold ``set_false_path -from [get_ports
+scan_in*]`` (true there, since no scan flop takes its scan input in that
+mode), and the model writer builds an input's setup and hold arcs from the
+arrivals that it seeds at that input. So the SS, TT and FF models of both
+outlines gave ``scan_in[0]`` to ``scan_in[59]`` a capacitance and no
+timing. The ``scan_out`` arcs survived, since a ``-to`` exception stops no
+arrival. The tile's constraints hold no such false path, and its models
+were sound. The second item was the slice script, which read ``LANES``
+from the RTL package, and the new outline's settings, which read the
+settings of two rows of six by their path in the repository, so neither
+ran from the hand-off folder.
+
+The views stage now also drops the false paths on the scan ports, the
+slice script counts the lanes from the tile's ``op_valid`` bits in the
+database, and the new outline's settings read the others from their own
+folder. The hand-off check requires setup and hold on every ``scan_in``
+and a clock-to-output arc on every ``scan_out``, against the clock of its
+chain (``cfg_clk`` for chain 0 of the top, ``clk`` for the rest), in each
+model, and runs the handed-off slice script in its folder on the routed
+database against the repository's. The new check was run on the views of
+the layouts below, written once by the old stage and once by the new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+   * - ``gce_tile``
+     - scan arcs on all 8 scan ports at each corner; slice script:
+       ``couldn't open "rtl/gce_pkg.sv"``
+     - ``HANDOFF PASS``, 4,112 sites equal
+   * - ``gce_top``
+     - ``scan_in[0]`` to ``[59]`` without setup and hold at SS, TT and FF
+       (360 faults); slice script: ``couldn't open "rtl/gce_pkg.sv"``
+     - ``HANDOFF PASS``, 1,632 sites equal
+   * - ``gce_top_3x4``
+     - the same 360 faults; slice script: ``couldn't read file
+       "flow/gce_top.settings.tcl"``
+     - ``HANDOFF PASS``, 1,728 sites equal
+
+Only the tops' models changed. The tile's models, every abstract, netlist,
+GDS, SDC and pin list of the hand-off stayed byte for byte, and the
+layouts are those of top-w2 and top3x4-1 (flow figures +29.26/+7.27 ps and
++28.70/+7.31 ps again; the tile's DEF ``2e23e5f9...``). Besides
+``scan_in``, the top's models leave ``rst_n`` and ``cfg_rst_n`` with a
+setup arc alone (their hold is false in both modes) and
+``reg_wdata[31:20]``, which no register takes, without an arc; the
+integration notes say so. The new faults each fail the check: an SS model
+without the setup arc of ``scan_in[1]``, settings whose input band starts
+ten rows higher (sites differ), and the new outline's folder without the
+settings of two rows of six.
+
+Sign-off was run again on these layouts, in the checkout without the
+release bars, with the idle and sustained-layer power and ``make checks``:
+
+.. code-block:: text
+
+   so-tile-3   SIGNOFF PASS gce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   so-top-w3   SIGNOFF PASS gce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   so-3x4-3    SIGNOFF PASS gce_top_3x4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   idle        gce_top 16.98 mW, gce_top_3x4 16.66 mW (goals PASS)
+   layer       gce_top 211.7 mW, gce_top_3x4 214.7 mW (goals PASS)
+   make checks 24 passed, 0 failed
+
+Setup, hold and power repeat so-tile-2, so-top-w2 and so-3x4-2 (+17.7 and
++10.1 ps, 2.247 mW; +30.7 and +7.1 ps, 47.52 mW; +28.9 and +7.2 ps,
+47.95 mW). The new outline's drop reads 0.95% at VDD and 0.79% at VSS
+with the tiles' power; the table above gives 0.94%, the figure of
+so-3x4-1, whose power left out the tiles. The record runs wrote the same
+figures into ``runs/signoff.csv``. These layouts were built at seven
+threads; the tile's DEF is ``2e23e5f9...``, the top's ``a39738e8...`` and
+the new outline's ``d7891a90...``.
+
+Not run: the release bars, ``make records`` on a clean checkout, and
+``make check-faults`` as a whole (the hand-off faults were run).

@@ -112,3 +112,8 @@ so-top-w2,gce_top,final,30.7,0,7.1,0,0,13089,99840,"sign-off in the checkout wit
 so-3x4-1,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off in the checkout with --record, no release bars, on top3x4-1: SIGNOFF FAIL on levels alone (the tile's GDS had been written again since its run; 28 passed: drop 0.94%, worst slew 153.5 ps, coverage 99.8/99.5%, mutants 100/100%); its power of 20.98 mW left the tiles out for the same reason; idle 16.66 mW against 25, sustained layer 214.7 mW against 221.8 (goals PASS)"
 so-tile-2,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off in the checkout, no release bars, on the same tile with its GDS written again without timestamps: SIGNOFF PASS (28 passed)"
 so-3x4-2,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off in the checkout with --record, no release bars, on top3x4-1 after so-tile-2: SIGNOFF PASS (29 passed; 47.95 mW with the tiles against 98, drop 0.94%, worst slew 153.5 ps, coverage 99.8/99.5%, mutants 100/100%)"
+top-w3,gce_top,final,29.26,0,7.27,0,0,13089,99840,"release 2.0 layout built again from 28a06fe (seven threads) with the hand-off views' mend: flow figures and cells of top-w2 (area here is sign-off's cell area); 4,807 hold buffers; the top's models now carry setup and hold on every scan_in (HANDOFF PASS, 1,632 slice sites from the hand-off folder)"
+top3x4-2,gce_top_3x4,final,28.70,0,7.31,0,0,13220,97341,"top3x4-1 built again from 28a06fe (seven threads): same flow figures and cells (area here is sign-off's cell area); 3,524 hold buffers; HANDOFF PASS with scan arcs in every model and 1,728 slice sites from the hand-off folder"
+so-tile-3,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off in the checkout with --record, no release bars, on tile-s7's tile built again: SIGNOFF PASS (27 passed, record written)"
+so-top-w3,gce_top,final,30.7,0,7.1,0,0,13089,99840,"sign-off in the checkout with --record, no release bars, on top-w3: SIGNOFF PASS (29 passed; 47.52 mW with the tiles against 98, drop 1.06%, worst slew 117.5 ps, coverage 99.8/99.5%, mutants 100/100%); idle 16.98 mW against 25, sustained layer 211.7 mW against 221.8 (goals PASS); make checks 24 passed, 0 failed"
+so-3x4-3,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off in the checkout with --record, no release bars, on top3x4-2: SIGNOFF PASS (29 passed; 47.95 mW with the tiles against 98, drop 0.95% VDD and 0.79% VSS, worst slew 153.5 ps, coverage 99.8/99.5%, mutants 100/100%); idle 16.66 mW against 25, sustained layer 214.7 mW against 221.8 (goals PASS)"
