@@ -286,7 +286,9 @@ with the tiles' power; the table above gives 0.94%, the figure of
 so-3x4-1, whose power left out the tiles. The record runs wrote the same
 figures into ``runs/signoff.csv``. These layouts were built at seven
 threads; the tile's DEF is ``2e23e5f9...``, the top's ``a39738e8...`` and
-the new outline's ``d7891a90...``.
+the new outline's ``d7891a90...``. A dry run of CI on a clean clone of
+28a06fe built them at eight threads to the same DEFs, and its hand-off
+equals this one byte for byte (39 steps passed, 2,065 s).
 
 Not run: the release bars, ``make records`` on a clean checkout, and
 ``make check-faults`` as a whole (the hand-off faults were run).
