@@ -615,9 +615,10 @@ into and out of each tile from them in the shift mode at SS and FF (record
 Known limitations
 -----------------
 
-* Release 2.0 is not yet signed off with the release bars on a clean
-  checkout; its figures here come from sign-off runs in the checkout.
-  Release 1.4.1 was signed off with the release bars (run rel-1.4.1).
+* Release 2.0 passed sign-off with the release bars at the tile and both
+  tops on a clean clone (runs rel-2.0-tile, rel-2.0-top, rel-2.0-3x4); its
+  power goals and own checks come from runs in the checkout on the same
+  layouts, and the release target has not been run as one.
   Hold margins are thin: +7.1 and +7.2 ps in the two outlines of the top
   and +10.1 ps in the tile.
 * The router estimates that switching neighbours may slow the edges of 11

@@ -290,5 +290,16 @@ the new outline's ``d7891a90...``. A dry run of CI on a clean clone of
 28a06fe built them at eight threads to the same DEFs, and its hand-off
 equals this one byte for byte (39 steps passed, 2,065 s).
 
-Not run: the release bars, ``make records`` on a clean checkout, and
-``make check-faults`` as a whole (the hand-off faults were run).
+With the release bars, on the clean clone of 28a06fe that the CI dry run
+had built, the sign-off command compared these runs' recorded figures:
+
+.. code-block:: text
+
+   rel-2.0-tile  SIGNOFF PASS gce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   rel-2.0-top   SIGNOFF PASS gce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   rel-2.0-3x4   SIGNOFF PASS gce_top_3x4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not run: ``make records`` and ``make signoff SIGNOFF_FLAGS=--release`` as
+one run on a clean checkout (the idle, layer and own checks ran in the
+checkout), and ``make check-faults`` as a whole (the hand-off faults were
+run).

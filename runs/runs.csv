@@ -117,3 +117,6 @@ top3x4-2,gce_top_3x4,final,28.70,0,7.31,0,0,13220,97341,"top3x4-1 built again fr
 so-tile-3,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off in the checkout with --record, no release bars, on tile-s7's tile built again: SIGNOFF PASS (27 passed, record written)"
 so-top-w3,gce_top,final,30.7,0,7.1,0,0,13089,99840,"sign-off in the checkout with --record, no release bars, on top-w3: SIGNOFF PASS (29 passed; 47.52 mW with the tiles against 98, drop 1.06%, worst slew 117.5 ps, coverage 99.8/99.5%, mutants 100/100%); idle 16.98 mW against 25, sustained layer 211.7 mW against 221.8 (goals PASS); make checks 24 passed, 0 failed"
 so-3x4-3,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off in the checkout with --record, no release bars, on top3x4-2: SIGNOFF PASS (29 passed; 47.95 mW with the tiles against 98, drop 0.95% VDD and 0.79% VSS, worst slew 153.5 ps, coverage 99.8/99.5%, mutants 100/100%); idle 16.66 mW against 25, sustained layer 214.7 mW against 221.8 (goals PASS)"
+rel-2.0-tile,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off with --release on a clean clone of 28a06fe built by the CI dry run (DEF equal to tile-s7): SIGNOFF PASS (28 passed, record compared), 17 min"
+rel-2.0-top,gce_top,final,30.7,0,7.1,0,0,13089,99840,"sign-off with --release on the same clean clone, top equal to top-w3 byte for byte: SIGNOFF PASS (30 passed, 17 recorded figures compared), 58 min"
+rel-2.0-3x4,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off with --release on the same clean clone, top equal to top3x4-2 byte for byte: SIGNOFF PASS (30 passed), 65 min"
