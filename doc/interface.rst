@@ -223,14 +223,22 @@ fallen. The engine holds a new request until the previous access has
 finished in the core domain.
 
 With ``clk`` at 666 ps, ``reg_ack`` rises at the fifth ``cfg_clk`` edge after
-``reg_req`` rises and falls at the second edge after ``reg_req`` falls. The
-core domain takes, performs and acknowledges the request within one
-``cfg_clk`` cycle at that period, and a slower ``clk`` can lengthen its part.
+``reg_req`` rises and falls at the second edge after ``reg_req`` falls. At
+any ``clk`` period the request reaches the core domain at the second
+``cfg_clk`` edge, the core domain acknowledges at the fourth ``clk`` edge
+after that, and ``reg_ack`` rises at the third ``cfg_clk`` edge after the
+acknowledge: at the fifth edge at every period up to 1.2 ns, by the seventh
+at 2.5 ns and by the ninth at 5 ns. With ``clk`` slower than about 3.3 ns, a
+request that rises as soon as ``reg_ack`` has fallen can find the previous
+access not yet finished in the core domain. The engine then holds it for one
+more ``cfg_clk`` cycle, so it reaches the core domain at the third edge and
+``reg_ack`` rises by the tenth at 5 ns. The fall does not depend on ``clk``.
 A request that rises once both domains have left reset takes no longer than
-any other. One that was on its way when ``rst_n`` fell is acknowledged by the
-third ``cfg_clk`` edge after the core domain leaves reset, and one that is
-already high when the configuration domain leaves reset is acknowledged
-without effect (section "Resets").
+any other. A request that rises before the core domain leaves reset is
+acknowledged by the third ``cfg_clk`` edge after it leaves reset, or at its
+usual time if that is later. One that is already high at the edge where the
+configuration domain leaves reset is acknowledged without effect at the next
+edge (section "Resets").
 
 Register map
 ------------
