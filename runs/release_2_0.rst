@@ -206,7 +206,8 @@ register and an all-SLVT copy.
 Not run: the release bars, ``make records`` on a clean checkout, the
 faults of the two-rows-of-six checks on the new layouts (the floorplan's
 were run on top-w1 and failed as they must; the other scripts changed only
-in how they find the arrangement), and ``make check-faults`` as a whole.
+in how they find the arrangement), and ``make check-faults`` as a whole
+(run later as faults-2.0, section "Every own check on its bad input").
 
 Hand-off views: scan arcs and the slice script
 ----------------------------------------------
@@ -301,5 +302,41 @@ had built, the sign-off command compared these runs' recorded figures:
 
 Not run: ``make records`` and ``make signoff SIGNOFF_FLAGS=--release`` as
 one run on a clean checkout (the idle, layer and own checks ran in the
-checkout), and ``make check-faults`` as a whole (the hand-off faults were
-run).
+checkout).
+
+Every own check on its bad input
+--------------------------------
+
+``make check-faults CHECK_THREADS=8`` ran in the checkout at 858e714 on the
+same layouts (DEFs ``2e23e5f9...``, ``a39738e8...``, ``d7891a90...``),
+after ``make top top3x4 handoff`` had found them up to date, in 66 minutes
+(run faults-2.0). Each of the 24 checks of ``make checks`` was fed its bad
+input and failed as it must; a line of each, cut short:
+
+.. code-block:: text
+
+   PASS check-scan-fault          SCAN SHIFT FAIL: 1 of 4 chains
+   PASS check-reset-fault         RESET CHECK FAIL: 443 unknown or high control outputs
+   PASS check-flat-fault          FLAT TIMING FAIL (func SS): negative slack
+   PASS check-latency-fault       LATENCY FAIL: 1 operand register bits over 5 stages or not reached
+   PASS check-floorplan-fault     FLOORPLAN FAIL: gce_top, 1 faults; ... gce_top, 2 faults; ... gce_tile, 1 faults
+   PASS check-handoff-fault       HANDOFF FAIL: LEF lacks port act_ret_data[5] of the netlist; ...
+   PASS tile-slice-check-fault    SLICE CHECK FAIL: 1 of 4112 registers unplaced or off their sites
+   PASS top-slice-check-fault     SLICE CHECK FAIL: 1 of 1632 registers unplaced or off their sites
+   PASS tile-vt-check-final-fault VT SHARE FAIL: SLVT 17758 of 17758 cells, 100.0% (limit 28%)
+   PASS top-vt-check-final-fault  VT SHARE FAIL: SLVT 99840 of 99840 cells, 100.0% (limit 28%)
+   PASS check-eq-fault            EQUIV FAIL (gce_tile): eqcheck exit 1 (0 equivalent, 1 not, 2 no answer)
+   PASS check-remaining-mutants-fault REMAINING MUTANTS FAIL
+   PASS check-dropped-mutants-fault DROPPED MUTANTS FAIL
+   PASS check-gating-fault        GATING FAULTS PASS: the checks catch 33 of 33 faults
+   PASS check-result-pins-fault   RESULT PINS FAULT PASS: the assertions fail in 12 runs, the plain bench passes on the fault
+   PASS check-hold-buffers-fault  HOLD BUFFERS FAIL: 1555 in ..., goal at most 1554 (18909 cells)
+   PASS check-spares-fault        SPARES FAIL: gce_tile, 2 failures; SPARES FAIL: 3153 registers lie further than 20 um from a cluster; ...
+   PASS check-scan-3x4-fault      SCAN SHIFT FAIL: 1 of 60 chains
+   PASS check-flat-3x4-fault      FLAT TIMING FAIL (func SS): negative slack
+   PASS check-latency-3x4-fault   LATENCY FAIL: 1 operand register bits over 5 stages or not reached
+   PASS check-floorplan-3x4-fault FLOORPLAN FAIL: gce_top_3x4, 1 faults; ... 2 faults; ... 4 faults
+   PASS check-handoff-3x4-fault   HANDOFF FAIL: ...; slice script in the hand-off folder: couldn't read file "./gce_top.settings.tcl"
+   PASS top3x4-slice-check-fault  SLICE CHECK FAIL: 1 of 1728 registers unplaced or off their sites
+   PASS top3x4-vt-check-final-fault VT SHARE FAIL: SLVT 97341 of 97341 cells, 100.0% (limit 28%)
+   24 passed, 0 failed

@@ -120,3 +120,4 @@ so-3x4-3,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off in the checkout 
 rel-2.0-tile,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off with --release on a clean clone of 28a06fe built by the CI dry run (DEF equal to tile-s7): SIGNOFF PASS (28 passed, record compared), 17 min"
 rel-2.0-top,gce_top,final,30.7,0,7.1,0,0,13089,99840,"sign-off with --release on the same clean clone, top equal to top-w3 byte for byte: SIGNOFF PASS (30 passed, 17 recorded figures compared), 58 min"
 rel-2.0-3x4,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off with --release on the same clean clone, top equal to top3x4-2 byte for byte: SIGNOFF PASS (30 passed), 65 min"
+faults-2.0,all,final,,,,,,,,"make check-faults CHECK_THREADS=8 in the checkout at 858e714, on the layouts of tile-s7, top-w3 and top3x4-2 (DEFs 2e23e5f9, a39738e8, d7891a90): every own check fed its bad input failed as it must, 24 passed, 0 failed, in 66 min"
