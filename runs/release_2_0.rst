@@ -206,8 +206,11 @@ register and an all-SLVT copy.
 Not run: the release bars, ``make records`` on a clean checkout, the
 faults of the two-rows-of-six checks on the new layouts (the floorplan's
 were run on top-w1 and failed as they must; the other scripts changed only
-in how they find the arrangement), and ``make check-faults`` as a whole
-(run later as faults-2.0, section "Every own check on its bad input").
+in how they find the arrangement), and ``make check-faults`` as a whole.
+All of these ran later: the release bars as rel-2.0-tile, rel-2.0-top and
+rel-2.0-3x4, ``make records`` as records-2.0, and every fault, those of the
+two-rows-of-six checks included, as faults-2.0 (section "Every own check
+on its bad input").
 
 Hand-off views: scan arcs and the slice script
 ----------------------------------------------
@@ -300,9 +303,25 @@ had built, the sign-off command compared these runs' recorded figures:
    rel-2.0-top   SIGNOFF PASS gce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    rel-2.0-3x4   SIGNOFF PASS gce_top_3x4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Not run: ``make records`` and ``make signoff SIGNOFF_FLAGS=--release`` as
-one run on a clean checkout (the idle, layer and own checks ran in the
-checkout).
+``make records THREADS=8 SIGNOFF_JOBS=8`` on a clean clone of c4229ae (run
+records-2.0, 141 minutes) built the same three DEFs and their hand-off,
+ran each level's recorded checks and the tile's whole sign-off, and
+rewrote ``runs/signoff.csv`` byte for byte as committed:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL gce_tile (not signed off): 8 passed; not applicable: record; not run: ...
+   SIGNOFF PASS gce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PARTIAL gce_top (not signed off): 8 passed; not applicable: record; not run: ...
+   SIGNOFF PARTIAL gce_top_3x4 (not signed off): 8 passed; not applicable: record; not run: ...
+   RECORDS DONE: runs/signoff.csv holds the figures of build/signoff/records
+
+(PARTIAL is the sign-off command's word for a run limited by ``--only``.)
+Both halves of the release target have now run on clean clones:
+``make records`` as records-2.0 and the release bars as rel-2.0-tile,
+rel-2.0-top and rel-2.0-3x4. Not run: the two as one run, with ``make
+signoff SIGNOFF_FLAGS=--release`` going on to the idle and layer power and
+the own checks, which ran in the checkout.
 
 Every own check on its bad input
 --------------------------------

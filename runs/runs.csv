@@ -121,3 +121,4 @@ rel-2.0-tile,gce_tile,final,17.7,0,10.1,0,0,3076,17758,"sign-off with --release 
 rel-2.0-top,gce_top,final,30.7,0,7.1,0,0,13089,99840,"sign-off with --release on the same clean clone, top equal to top-w3 byte for byte: SIGNOFF PASS (30 passed, 17 recorded figures compared), 58 min"
 rel-2.0-3x4,gce_top_3x4,final,28.9,0,7.2,0,0,13220,97341,"sign-off with --release on the same clean clone, top equal to top3x4-2 byte for byte: SIGNOFF PASS (30 passed), 65 min"
 faults-2.0,all,final,,,,,,,,"make check-faults CHECK_THREADS=8 in the checkout at 858e714, on the layouts of tile-s7, top-w3 and top3x4-2 (DEFs 2e23e5f9, a39738e8, d7891a90): every own check fed its bad input failed as it must, 24 passed, 0 failed, in 66 min"
+records-2.0,all,final,,,,,,,,"make records THREADS=8 SIGNOFF_JOBS=8 on a clean clone of c4229ae: tile and both outlines built to the DEFs of tile-s7, top-w3 and top3x4-2 (2e23e5f9, a39738e8, d7891a90) with their hand-off; recorded checks of each level (8 passed), the tile's whole sign-off SIGNOFF PASS (28 passed), both tops' power with each tile counted; RECORDS DONE, runs/signoff.csv rewritten byte for byte equal to the committed one; 141 min"
